@@ -1,0 +1,235 @@
+Display bridge receiver and band store
+======================================
+
+The bridge takes panel updates from a four-lane link and replays them to a
+7680 x 1080 pillar-to-pillar panel that keeps its own frame and rewrites only
+dirty regions. It corrects each link word with a Reed-Solomon code,
+descrambles it, parses region descriptors and pixel words, and stores the
+dirty lines in a small band store that is spread over four stripe partitions.
+Lines leave the store in scan order, behind the panel's tearing pulse, on a
+96-bit bus of four pixels a word. The design is built in ASAP7 at 1.0625 GHz
+(SS, 0.63 V, 100 C) and signed off at two levels: the partition ``stripe``,
+hardened once and placed four times as ``u_stripe0`` to ``u_stripe3`` (stripe 0
+at the west), and the top ``bridge``.
+
+The ports, formats, registers and resets are given in the interface chapter.
+This chapter gives the structure, the rates and budgets from which the sizes
+follow, and the rules that the second revision adds. The floorplan chapter
+gives the outlines and the power grid.
+
+Structure
+---------
+
+The top's units, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Memory
+   * - ``link_rx``
+     - Input registers at the west edge
+     -
+   * - ``rs_decoder``
+     - Syndromes as words arrive, location and magnitude at the block end,
+       corrected read-out of words 0 to 29 one a cycle
+     - ``fakeregfile_64x64``, two block slots
+   * - ``descrambler``
+     - x^58 + x^39 + 1, 64 bits a cycle
+     -
+   * - ``parser``
+     - Frame hunt, header, descriptor checks, descriptor lists, pixel word
+       tags (stripe, band, address), band placement
+     - two ``fakeram7_128x64``, one list each
+   * - ``dispatcher``
+     - One word a cycle to the owning stripe, eight credits a stripe, taps
+       under each stripe's port edge
+     -
+   * - ``timing_generator``
+     - Tearing pulse synchroniser and window, list walk, line part requests,
+       seam commands, band placement of the replay side
+     -
+   * - ``stripe_merge``
+     - Grants, stripe selection and the pixel bus registers near the east edge
+     -
+   * - ``control_registers``
+     - The top's ring node and registers
+     -
+
+Each ``stripe`` contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Memory
+   * - ``write_queue``
+     - Eight entries of word, bank, row, band and part tag. The pick takes the
+       oldest eligible entry, writes it to its bank and retires it in the same
+       cycle, and returns a credit.
+     -
+   * - ``bank_array``
+     - Twelve banks in two halves of six, interleaved by word
+     - twelve ``fakeram_256x64``
+   * - ``replay_sequencer``
+     - Read requests and seam commands, the bank-busy mask for the pick
+     -
+   * - ``output_fifo``
+     - Packs three 64-bit words into two pixel words, holds
+       ``OUT_FIFO_DEPTH`` of them, sends them while granted
+     - flip-flops
+   * - ``stripe_registers``
+     - The stripe's ring node and registers. Nodes are addressed by hop count,
+       so the four copies need no strap.
+     -
+
+The microarchitecture of the receive path, the replay path and the partition
+is described in their own chapters.
+
+Rates and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Link rate
+     - 68 Gb/s
+     - 64 bits at 1.0625 GHz, 30 data words in every 32
+   * - Link line time
+     - 3,072 cycles
+     - 2,880 words a full line, 32/30 of that on the link
+   * - Stripe burst
+     - 720 words in 768 cycles
+     - A stripe owns 240 groups of three words
+   * - Replay rate
+     - one pixel word a cycle
+     - 480 cycles a stripe line, 1,920 a panel line, below the link line time
+   * - Stripe read rate
+     - three words every two cycles
+     - Two banks, then one, of the six in a half, so each bank is read once in
+       four cycles and never in two cycles running
+   * - Stripe write rate
+     - one word a cycle
+     - At most two banks are read in a cycle, so four of six are free
+   * - Credit loop
+     - six cycles
+     - Send register, tap, stripe input, queue entry, credit register, tap.
+       Eight credits cover six cycles and two cycles of refusal.
+   * - Replay latency
+     - eight cycles of ten
+     - Request register, tap, stripe input, bank address, SRAM read, pack,
+       output register, merge register, pixel register, less the merge's
+       request register already counted; two cycles are spare for wire stages
+   * - Codeword buffer
+     - about 28 cycles of hold-up
+     - A block's slot is rewritten from 64 cycles after its first word; its
+       read-out starts four cycles after its last word arrives, so up to 28
+       cycles of hold-up leave the read ahead of the rewrite
+
+A band holds at least two full-width lines of every stripe, because a half is
+1,440 words and a stripe line at most 720. With the frame started, a
+full-width update therefore writes a band two lines after the band that last
+used the same half began to replay. A stripe replays its part of a line 480
+cycles after the part is complete, and the next write into that half comes
+at least 6,144 cycles after it, so the band hold never stops a full-width
+update. The write pick sees at most two of six banks busy, so the oldest
+eligible entry is written in the cycle after a refusal and the queue stays
+short.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Use
+   * - ``clk``
+     - 941.176 ps
+     - 10 ns
+     - Core, every SRAM
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - Register ring nodes
+
+The clocks are asynchronous. Each ring node crosses to ``clk`` by a request
+and acknowledge handshake with two-flop synchronisers, and ``panel_te`` passes
+a two-flop synchroniser. Both ends of every crossing are held by both resets,
+each synchronised into its own clock. Full scan uses ``SDFHx1`` (only QN, so
+chains invert), swapped in after synthesis, with chains of at most about 500
+flops within one clock. Clock gates are ``ICGx1`` with ``SE`` on ``scan_en``,
+inserted by synthesis on register groups with a shared enable (queue entries,
+FIFO words, pipeline data, configuration). Those groups have no reset, only an
+enable, so synthesis can gate them. In ``shift`` both clocks run at 10 ns with
+``scan_en`` at 1, and in ``func`` ``scan_en`` is 0, each by case analysis in
+the sign-off modes. The implementation constraints leave ``scan_en`` free,
+because an ICG with ``SE`` held at 1 passes no edge in the timer and its
+registers would go untimed and unrepaired.
+
+Timing budgets
+--------------
+
+At the slow corner a flop-to-flop path has about 690 ps of logic with RVT scan
+flops and about 730 ps with LVT, after clock-to-output, setup, 28 ps of
+uncertainty, 5% derate and skew. The SRAMs have a typical view only and carry
+a 10% derate: 240 ps clock-to-output and 55 ps setup and hold. A path that
+ends at SRAM pins has about 580 to 640 ps. Hold at the SRAM inputs is met with
+delay on the read-address branch ahead of each bank's multiplexer rather than
+an early SRAM clock, which would cost the write path about 60 ps.
+
+The write pick (busy mask from the sequencer, oldest eligible entry, issue and
+retire) must close in one cycle, since a second cycle would halve the write
+rate below the link's. Its endpoint is a bank's address, enable and data pins,
+up to about 125 um from the south band, so its budget is the SRAM figure
+above. Wires between top units cross up to 550 um in one cycle and are
+registered at both ends.
+
+Power
+-----
+
+Each SRAM is taken at 3 mW, so a stripe draws about 2.2 W/mm2. The static
+drop of 3% per rail is shared: 0.5% inside a stripe, fed over its M6 pins, and
+2.5% in the top. The stripe grid uses M1, M2, M5 and M6. The top adds M7
+connections and an M8/M9 mesh of straps about 1.6 um wide. Each rail's bumps
+stand at most 50 um apart, and each bump is fed to sign-off as points along the
+M9 straps under its 16 um pad.
+
+Sizing
+------
+
+``OUT_FIFO_DEPTH`` can be set from 8 to 24 pixel words without a stall on the
+link, and is 16. It must stay within 11 to 24 for revision B: below about eight
+words plus the words in flight the FIFO never holds eight words while a read
+is issued, and the new rule could never act.
+
+Revision B
+----------
+
+Revision B adds one rule to the write pick: a write that has waited 16 cycles
+takes its bank ahead of the read while its stripe's output FIFO holds at least
+eight words.
+
+A write has waited when the oldest queued entry has been refused, because a
+read of its own bank was issued, in 16 cycles since it became the oldest
+entry. Cycles in which it is held by the band hold, or is not the oldest, do
+not count, and the rule never lets a write past the band hold. The count
+needs five flops (0 to 16, cleared when the oldest entry retires) and one for
+the registered FIFO level compare, six in all. An exact wait for each of eight
+entries would need about 40 flops and would not fit the change's budget of
+250 cells.
+
+Reads take consecutive words, so a bank is read once in four cycles and never
+in two cycles running. The oldest entry, refused in one cycle, is therefore
+written in the next, and the count never passes 1 under either panel's timing
+or any other traffic that this specification allows. The rule can never act
+with this bank map. Revision B is then checked by its equivalence to the
+changed RTL and by a proof of the rule's properties alone, and is listed as
+such.
