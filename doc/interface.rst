@@ -217,10 +217,11 @@ An error ends the frame, never the bridge. The parser returns to the hunt.
      - a lost or uncorrectable block inside the frame
      - ``FRAMES_DROPPED`` (and the block's own counter)
 
-Lines of a dropped frame whose pixel words were all received before the error
-are replayed if the frame has started (see replay). The line in progress and
-the rest of the frame are freed without replay. If the frame had not started,
-none of its lines is replayed.
+If the frame has started (see replay), every line part of a dropped frame
+whose pixel words were all received before the error is replayed, including
+the complete parts of the line in progress. The part cut by the error and the
+rest of the frame are freed without replay. If the frame had not started, none
+of its lines is replayed.
 
 Band store
 ----------

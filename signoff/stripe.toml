@@ -1,0 +1,26 @@
+include = "signoff/stripe.limits.toml"
+design = "designs/stripe.json"
+patience = 4
+
+[files]
+synth = "build/stripe/synth.v"
+odb = "build/stripe/final.odb"
+gds = "build/stripe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stripe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stripe/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
