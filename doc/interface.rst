@@ -257,7 +257,9 @@ The descriptor lists alternate between two SRAMs. A list passes to the timing
 generator when it is complete and the previous list has been walked to its
 end. The frame then starts at once if a tearing pulse has been seen and no
 more than ``TE_WINDOW`` cycles have passed since the latest one. Otherwise it
-starts at the next tearing pulse. After a core reset no pulse has been seen.
+starts at the next tearing pulse. The window's length is taken from
+``TE_WINDOW`` at each pulse, so a write to the register acts from the next
+pulse. After a core reset no pulse has been seen.
 
 Set ``TE_WINDOW`` to the panel's vertical blanking time less one link line time
 (3,200 cycles). A host must send a frame so that its list passes while the
@@ -472,7 +474,9 @@ uncertainty (six ring cycles), with two to spare. ``ring_in_valid`` must be low
 while ``ring_rst_n`` is low and until the end of the ring reset. A packet may
 start in the first ring cycle after it (the fifth after ``ring_rst_n`` is
 sampled high). The first link word taken after a core reset is the one in the
-fifth cycle after ``rst_n`` is sampled high.
+fifth cycle after ``rst_n`` is sampled high. Ring packets are served again from
+the fifth ring cycle after the ring side's synchroniser samples ``rst_n``
+high.
 
 Where requests meet
 -------------------

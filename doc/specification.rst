@@ -206,9 +206,32 @@ Sizing
 ------
 
 ``OUT_FIFO_DEPTH`` can be set from 8 to 24 pixel words without a stall on the
-link, and is 16. It must stay within 11 to 24 for revision B: below about eight
-words plus the words in flight the FIFO never holds eight words while a read
-is issued, and the new rule could never act.
+link. It must stay within 11 to 24 for revision B: below about eight words plus
+the words in flight the FIFO never holds eight words while a read is issued,
+and the new rule could never act. Within that range the depth moves the
+stripe's size the most (about 1,400 cells for each eight words), and it is
+set to 24, which comes nearest the estimate of 20,000 cells a stripe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OUT_FIFO_DEPTH``
+     - Stripe cells after synthesis
+     - Flip-flops
+   * - 8
+     - 7,158
+     - 2,305
+   * - 16
+     - 8,700
+     - 3,089
+   * - 24
+     - 10,092
+     - 3,873
+
+The counts are from Yosys with the RVT slow-corner library, the banks as black
+boxes and clock gates included, before buffering. The logic of a stripe is
+therefore about half the estimate, and even the largest FIFO leaves it there.
+No logic is added to reach the estimate.
 
 Revision B
 ----------

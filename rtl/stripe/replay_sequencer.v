@@ -21,7 +21,7 @@ module replay_sequencer #(
   output reg  [11:0]   data_second
 );
 
-  localparam [4:0] ROOM = OUT_FIFO_DEPTH;
+  localparam [4:0] ROOM = OUT_FIFO_DEPTH[4:0];
 
   // Request queue, entry 0 at the head
   reg  [1:0]  queue_valid;

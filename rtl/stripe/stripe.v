@@ -1,6 +1,6 @@
 // Band store stripe
 module stripe #(
-  parameter OUT_FIFO_DEPTH = 16
+  parameter OUT_FIFO_DEPTH = 24
 ) (
   input  wire        clk,
   input  wire        rst_n,

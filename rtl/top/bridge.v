@@ -1,7 +1,5 @@
 // Display bridge top
-module bridge #(
-  parameter OUT_FIFO_DEPTH = 16
-) (
+module bridge (
   input  wire        clk,
   input  wire        rst_n,
 
@@ -417,9 +415,7 @@ module bridge #(
     .q   ({write_credit[0], request_credit[0], part_done[11:0]})
   );
 
-  stripe #(
-    .OUT_FIFO_DEPTH (OUT_FIFO_DEPTH)
-  ) u_stripe0 (
+  stripe u_stripe0 (
     .clk            (clk),
     .rst_n          (stripe_rst_n),
     .ring_clk       (ring_clk),
@@ -485,9 +481,7 @@ module bridge #(
     .q   ({write_credit[1], request_credit[1], part_done[23:12]})
   );
 
-  stripe #(
-    .OUT_FIFO_DEPTH (OUT_FIFO_DEPTH)
-  ) u_stripe1 (
+  stripe u_stripe1 (
     .clk            (clk),
     .rst_n          (stripe_rst_n),
     .ring_clk       (ring_clk),
@@ -553,9 +547,7 @@ module bridge #(
     .q   ({write_credit[2], request_credit[2], part_done[35:24]})
   );
 
-  stripe #(
-    .OUT_FIFO_DEPTH (OUT_FIFO_DEPTH)
-  ) u_stripe2 (
+  stripe u_stripe2 (
     .clk            (clk),
     .rst_n          (stripe_rst_n),
     .ring_clk       (ring_clk),
@@ -621,9 +613,7 @@ module bridge #(
     .q   ({write_credit[3], request_credit[3], part_done[47:36]})
   );
 
-  stripe #(
-    .OUT_FIFO_DEPTH (OUT_FIFO_DEPTH)
-  ) u_stripe3 (
+  stripe u_stripe3 (
     .clk            (clk),
     .rst_n          (stripe_rst_n),
     .ring_clk       (ring_clk),
