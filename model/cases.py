@@ -205,6 +205,36 @@ def narrow():
     case.frame([full(40, 41), Region(42, 42, 0, 0)])
     frame = case.check_last('done')
     assert frame.bands[1][1] != frame.bands[2][1] and frame.bands[2][2] == [(0, 0, 3)]
+
+    # In each stripe, a full line that misses the room left by 120 words opens a band
+    regions = []
+    for stripe in range(bridge.STRIPES):
+        first_group = stripe * bridge.STRIPE_GROUPS
+        line = 50 + 3 * stripe
+        regions += [Region(line, line, first_group, first_group + 239),
+                    Region(line + 1, line + 1, first_group, first_group + 39),
+                    Region(line + 2, line + 2, first_group, first_group + 239)]
+    case.frame(regions)
+    frame = case.check_last('done')
+    bands = [band for _, band, _ in frame.bands]
+    for stripe in range(bridge.STRIPES):
+        assert bands[3 * stripe] == bands[3 * stripe + 1] != bands[3 * stripe + 2]
+
+    # Parts of stripe 2 queue up behind a wide part of stripe 1. One part of 12 groups fills a
+    # 24-word output FIFO (4 and 8 groups suit the smaller depths), so the next two requests both
+    # wait in the stripe. The link gaps vary how long they wait.
+    episodes = ((70, 12, 0.0), (80, 12, 0.05), (90, 12, 0.1), (100, 12, 0.02), (110, 8, 0.0),
+                (120, 4, 0.0))
+    for first_line, groups, gap_chance in episodes:
+        case.frame([Region(first_line, first_line, 240, 479),
+                    Region(first_line + 1, first_line + 5, 600, 599 + groups)],
+                   gap_chance=gap_chance)
+        case.check_last('done')
+
+    # Stripe 1 fills its output FIFO while stripe 0 sends. Parts of 13 groups (26 pixel words)
+    # start each fill at a different FIFO entry.
+    case.frame([Region(140, 151, 180, 252)])
+    case.check_last('done')
     return case
 
 
@@ -312,6 +342,14 @@ def errors():
     case.idle(100)
     case.frame([Region(253, 253, 100, 110)])
     case.check_last('done')
+
+    # Eight corrected bytes in one block
+    case.begin()
+    blocks = case.encode([Region(260, 261, 800, 830)])
+    for lane in range(bridge.LANES):
+        blocks[1][4 * lane + 1] ^= case.rng.randrange(1, 256) << (8 * lane)
+    case.send(blocks)
+    case.check_last('done')
     return case
 
 
@@ -328,7 +366,22 @@ def ring():
     case.send(blocks[:held_block + 1])
     case.begin()
     case.send(blocks[held_block + 1:])
-    case.check_last('done')
+    read_band = case.check_last('done').bands[-1][1]
+
+    # Stripes 1 to 3 in turn: the third line lands two bands ahead of the read band
+    for stripe in range(1, bridge.STRIPES):
+        first_group = stripe * bridge.STRIPE_GROUPS
+        regions = [Region(10 * stripe, 10 * stripe + 2, first_group, first_group + 239)]
+        blocks = case.encode(regions)
+        held_block = (3 + 1 + 2 * 720) // bridge.DATA_WORDS
+        case.begin()
+        case.send(blocks[:held_block + 1])
+        case.begin()
+        case.send(blocks[held_block + 1:])
+        frame = case.check_last('done')
+        bands = [band for _, band, _ in frame.bands]
+        assert bands == [(read_band + 1) % bridge.BANDS] * 2 + [(read_band + 2) % bridge.BANDS]
+        read_band = bands[-1]
     return case
 
 

@@ -708,6 +708,11 @@ module bridge_tb;
   task automatic run_errors();
     logic [31:0] value;
     int overrun_frame;
+    logic [31:0] presets [0:1];
+    int preset_count;
+    int corrected_bytes;
+    int corrected_total;
+    longint counted;
     start_run();
 
     // Three headers before any tearing pulse: the third finds both lists in use
@@ -754,11 +759,34 @@ module bridge_tb;
       check_read(3'd0, address, 32'd0, "cleared counter");
     end
 
-    // Correctable, uncorrectable, descriptor, last-block and cut-block errors
+    // Correctable, uncorrectable, descriptor, last-block, cut-block and eight-byte errors. The two
+    // segments that correct bytes start CORRECTED at 0x0000_FFFC and 0xFFFF_FFFA, so that it counts
+    // across bit 16 and into saturation, and it is set back to the model's count after each.
+    presets = '{32'h0000_FFFC, 32'hFFFF_FFFA};
+    preset_count = 0;
+    corrected_total = 0;
     for (int segment = 2; segment < segment_count; segment++) begin
       note($sformatf("error case %0d", segment - 1));
+      corrected_bytes = segment_field(segment, 4);
+      if (corrected_bytes > 0 && preset_count < 2) begin
+        ring_write(3'd0, CORRECTED, presets[preset_count]);
+      end
       send_segment(segment);
       wait_replay(segment_frames_end(segment), 20000);
+      if (corrected_bytes > 0 && preset_count < 2) begin
+        counted = longint'(presets[preset_count]) + longint'(corrected_bytes);
+        if (counted > longint'(ALL_ONES)) begin
+          counted = longint'(ALL_ONES);
+        end
+        check_read(3'd0, CORRECTED, counted[31:0],
+                   $sformatf("CORRECTED after %0d bytes from %h", corrected_bytes, presets[preset_count]));
+        preset_count++;
+        ring_write(3'd0, CORRECTED, 32'(corrected_total + corrected_bytes));
+      end
+      corrected_total += corrected_bytes;
+    end
+    if (preset_count != 2) begin
+      fail($sformatf("%0d error cases with corrected bytes, expected 2", preset_count));
     end
     check_counters(2, segment_count - 1);
   endtask
@@ -916,8 +944,33 @@ module bridge_tb;
       @(negedge clk);
     end
     send_segment(1);
-    wait_replay(frame_count, 20000);
+    wait_replay(segment_frames_end(1), 20000);
     check_counters(0, 1);
+
+    // Stripes 1 to 3 in turn: close the window so that the seam cannot come, and fill the queue
+    for (int stripe = 1; stripe < 4; stripe++) begin
+      note($sformatf("stripe %0d held for a band seam", stripe));
+      for (int hop = 1; hop <= 4; hop++) begin
+        ring_write(3'(hop), BAND_HOLD, 32'd0);
+      end
+      ring_write(3'd0, TE_WINDOW, 32'd0);
+      te_pulse();
+
+      // A word of the held frame before the release fails the scoreboard
+      send_segment(2 * stripe);
+      repeat (300) @(negedge clk);
+      for (int hop = 1; hop <= 4; hop++) begin
+        ring_read(3'(hop), BAND_HOLD, value);
+        if ((hop == stripe + 1) != (value != 0)) begin
+          fail($sformatf("BAND_HOLD of hop %0d reads %0d with stripe %0d held", hop, value, stripe));
+        end
+      end
+      ring_write(3'd0, TE_WINDOW, ALL_ONES);
+      te_pulse();
+      send_segment(2 * stripe + 1);
+      wait_replay(segment_frames_end(2 * stripe + 1), 20000);
+    end
+    check_counters(0, segment_count - 1);
   endtask
 
   // Drive the rest of the interrupted stream through a core reset, then the next segment in the first cycle after it
