@@ -94,10 +94,10 @@ Top ports
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 40, 40
+     - 47, 47
      - per chain
-     - Scan chains. Bits 8s to 8s+7 pass through ``u_stripe``\ s, bits 32 to 38
-       are the top's ``clk`` chains and bit 39 its ``ring_clk`` chain
+     - Scan chains. Bits 9s to 9s+8 pass through ``u_stripe``\ s, bits 36 to 45
+       are the top's ``clk`` chains and bit 46 its ``ring_clk`` chain
 
 There is no back-pressure on the link and none on the pixel bus. Every output
 is driven from a register.
@@ -580,8 +580,8 @@ every output driven from a register.
      - Ring output
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 8, 8
-     - Scan; chains 0 to 6 on ``clk``, chain 7 on ``ring_clk``
+     - 1, 9, 9
+     - Scan; chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
 
 A read request names no band: the stripe reads the half of its current read
 band. A seam command makes the next band the read band, after the reads of the

@@ -32,9 +32,9 @@ module stripe #(
   // Scan chains are stitched by the flow after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire        scan_en,
-  input  wire [7:0]  scan_in,
+  input  wire [8:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [7:0]  scan_out
+  output wire [8:0]  scan_out
 );
 
   reg         core_reset;
@@ -237,6 +237,6 @@ module stripe #(
     .band_hold         (band_hold)
   );
 
-  assign scan_out = 8'd0;
+  assign scan_out = 9'd0;
 
 endmodule

@@ -24,9 +24,9 @@ module bridge (
   input  wire        scan_en,
   // Top chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [39:0] scan_in,
+  input  wire [46:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [39:0] scan_out
+  output wire [46:0] scan_out
 );
 
   // Resets
@@ -444,8 +444,8 @@ module bridge (
     .ring_out_valid (stripe_ring_valid[0]),
     .ring_out_data  (stripe_ring_data[7:0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
-    .scan_out       (scan_out[7:0])
+    .scan_in        (scan_in[8:0]),
+    .scan_out       (scan_out[8:0])
   );
 
   // Stripe 1
@@ -510,8 +510,8 @@ module bridge (
     .ring_out_valid (stripe_ring_valid[1]),
     .ring_out_data  (stripe_ring_data[15:8]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:8]),
-    .scan_out       (scan_out[15:8])
+    .scan_in        (scan_in[17:9]),
+    .scan_out       (scan_out[17:9])
   );
 
   // Stripe 2
@@ -576,8 +576,8 @@ module bridge (
     .ring_out_valid (stripe_ring_valid[2]),
     .ring_out_data  (stripe_ring_data[23:16]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:16]),
-    .scan_out       (scan_out[23:16])
+    .scan_in        (scan_in[26:18]),
+    .scan_out       (scan_out[26:18])
   );
 
   // Stripe 3
@@ -642,12 +642,12 @@ module bridge (
     .ring_out_valid (stripe_ring_valid[3]),
     .ring_out_data  (stripe_ring_data[31:24]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24])
+    .scan_in        (scan_in[35:27]),
+    .scan_out       (scan_out[35:27])
   );
 
   // Tie the top chains until the flow stitches them
-  assign scan_out[39:32] = 8'd0;
+  assign scan_out[46:36] = 11'd0;
 
   // Register the ring output
   always @(posedge ring_clk) begin

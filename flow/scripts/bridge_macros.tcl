@@ -1,0 +1,80 @@
+# Bridge macro placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# Find the stripes in index order
+set stripes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "stripe"} {
+    if {![regexp {^u_stripe([0-9])$} [$inst getName] -> index]} {
+      utl::error FLW 961 "Unexpected stripe instance [$inst getName]"
+    }
+    lappend stripes [list $index $inst]
+  }
+}
+set stripes [lsort -integer -index 0 $stripes]
+if {[llength $stripes] != 4} {
+  utl::error FLW 962 "Expected 4 stripes, found [llength $stripes]"
+}
+set master [[lindex $stripes 0 1] getMaster]
+set stripe_width [ord::dbu_to_microns [$master getWidth]]
+set stripe_height [ord::dbu_to_microns [$master getHeight]]
+
+# Place the stripes in a row along the north edge, stripe 0 at the west
+# Origins sit on a 0.432 um grid, a multiple of both the M5 track pitch and the
+# site width, so the stripes' M5 pins stay on the top's tracks. The channels
+# come out just under 10 um.
+set grid 0.432
+set channel 10.0
+set pitch [expr {floor(($stripe_width + $channel) / $grid) * $grid}]
+set row_width [expr {3 * $pitch + $stripe_width}]
+set first [expr {round(($core_left + $core_right - $row_width) / 2.0 / $grid) * $grid}]
+set y [expr {$core_top - $stripe_height}]
+foreach entry $stripes {
+  lassign $entry index inst
+  set x [expr {$first + $index * $pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  utl::info FLW 963 "Stripe $index at ([format %.3f $x], [format %.3f $y]) R0"
+}
+set strip_top $y
+
+# Place the memories in the south strip
+# The codeword buffer stands near the west end beside the decoder, pins facing
+# east into it. The two descriptor lists follow, facing each other across the
+# parser's logic.
+set site_width 0.054
+set memories {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name in {fakeregfile_64x64 fakeram7_128x64}} {
+    lappend memories [list [$inst getName] $inst $master_name]
+  }
+}
+set memories [lsort -index 0 $memories]
+set lists {}
+foreach entry $memories {
+  lassign $entry name inst master_name
+  if {$master_name eq "fakeregfile_64x64"} {
+    set x [expr {$core_left + 30.0}]
+    set orientation MY
+  } else {
+    set x [expr {$core_left + 80.0 + [llength $lists] * 40.0}]
+    set orientation [expr {[llength $lists] == 0 ? "MY" : "R0"}]
+    lappend lists $inst
+  }
+  set x [expr {round($x / $site_width) * $site_width}]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  if {$core_bottom + $height > $strip_top} {
+    utl::error FLW 964 "$name does not fit under the stripes"
+  }
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation -exact
+  utl::info FLW 965 "$master_name $name at ([format %.3f $x], [format %.3f $core_bottom]) $orientation"
+}
+if {[llength $memories] != 3} {
+  utl::error FLW 966 "Expected 3 memories, found [llength $memories]"
+}

@@ -1,0 +1,236 @@
+# Stripe after the clock tree
+
+set block [ord::get_db_block]
+
+# Measure the port budgets against the built tree
+# The constraints were read with ideal clocks, so every port still counts
+# from the clock source. Reading them again with the tree built refers each
+# port to the register nearest the mean clock arrival.
+set ::clock_tree_built 1
+source $::env(STRIPE_SDC)
+estimate_parasitics -placement
+
+# Return the driver of a net, or an empty string
+proc stripe_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Return the output net of an instance
+proc stripe_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Return the clock latency of a bank as {corner ps ...}
+# The latency is read from the first point of the bank's own read paths,
+# midway between early and late as for the registers' mean.
+proc stripe_bank_latency {inst} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==clk"]
+  set latency {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach side {min max} {
+      set path [find_timing_paths -from $pin -path_delay $side -corner $corner]
+      set first [lindex [get_property $path points] 0]
+      set sum [expr {$sum + [get_property $first arrival]}]
+    }
+    dict set latency $corner [expr {$sum / 2.0}]
+  }
+  return $latency
+}
+
+# Rebuild a bank's clock chain with a number of stages, and return its buffers
+# The chain starts at a clock gate's clk pin and ends beside the bank's clock
+# pin, with the tree's own buffer spread evenly along the way.
+proc stripe_bank_chain {bank stages} {
+  set block [ord::get_db_block]
+  set clock_pin [[dict get $bank inst] findITerm clk]
+  $clock_pin disconnect
+  foreach inst [dict get $bank chain] {
+    set net [stripe_output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+
+  set feed [dict get $bank feed]
+  set master [[[stripe_driver [$feed getNet]] getInst] getMaster]
+  lassign [$feed getAvgXY] found start_x start_y
+  lassign [dict get $bank end] end_x end_y
+  set index [dict get $bank index]
+  set net [$feed getNet]
+  set chain {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master clkbuf_bank_${index}_$stage]
+    set x [expr {$start_x + ($end_x - $start_x) * $stage / $stages}]
+    set y [expr {$start_y + ($end_y - $start_y) * $stage / $stages}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clk_bank_${index}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend chain $buffer
+    set net $output
+  }
+  $clock_pin connect $net
+  return $chain
+}
+
+# Find the clock pins of the gates on ungated clk nets
+# Clock gates stand beside their registers all over the core, and their
+# clk nets arrive well ahead of the registers.
+set feeds {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [stripe_output_net $inst]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } elseif {[string match ICG* $master]} {
+      lappend feeds $iterm
+    }
+  }
+}
+if {![llength $feeds]} {
+  utl::error FLW 964 "No ungated clk net feeds a clock gate"
+}
+
+# Give each bank the nearest feed
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {[$clock_pin getNet] ne "NULL"} {
+    continue
+  }
+  if {![regexp {store\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    utl::error FLW 965 "Bank [$inst getName] has no index"
+  }
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach feed $feeds {
+    lassign [$feed getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $feed
+      set best $distance
+    }
+  }
+
+  # End the chain in the channel, clear of the bank's halo
+  set bank_box [$inst getBBox]
+  set offset [ord::microns_to_dbu 2.5]
+  if {$pin_x > ([$bank_box xMin] + [$bank_box xMax]) / 2} {
+    set end_x [expr {$pin_x + $offset}]
+  } else {
+    set end_x [expr {$pin_x - $offset}]
+  }
+  dict set banks $index [dict create index $index inst $inst feed $nearest \
+    end [list $end_x $pin_y] chain {} stages 3 error {} done 0]
+}
+if {[dict size $banks] != 12} {
+  utl::error FLW 966 "Found [dict size $banks] unclocked banks of 12"
+}
+
+# Clock the banks with the registers
+# Each chain is lengthened or shortened by one stage while that brings the
+# bank closer to the registers' mean arrival at both corners. A bank clocked
+# early would cost the pick loop, which ends at the bank pins.
+set mean {}
+foreach corner {slow fast} {
+  dict set mean $corner [mean_clock_arrival clk $corner]
+}
+dict for {index bank} $banks {
+  dict set banks $index chain [stripe_bank_chain $bank 3]
+}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {index bank} $banks {
+    if {[dict get $bank done]} {
+      continue
+    }
+    set latency [stripe_bank_latency [dict get $bank inst]]
+    set error 0
+    set late 0
+    foreach corner {slow fast} {
+      set offset [expr {[dict get $latency $corner] - [dict get $mean $corner]}]
+      set error [expr {max($error, abs($offset))}]
+      set late [expr {$late + $offset}]
+    }
+    set stages [dict get $bank stages]
+    set previous [dict get $bank error]
+
+    # Go back one stage once a change made it worse
+    if {$previous ne "" && $error >= [lindex $previous 1]} {
+      set stages [lindex $previous 0]
+      dict set bank done 1
+    } else {
+      dict set bank error [list $stages $error]
+      set stages [expr {$late > 0 ? $stages - 1 : $stages + 1}]
+      if {$stages < 1 || $stages > 6} {
+        set stages [dict get $bank stages]
+        dict set bank done 1
+      }
+    }
+    if {$stages != [dict get $bank stages]} {
+      dict set bank chain [stripe_bank_chain $bank $stages]
+      dict set bank stages $stages
+      set changed 1
+    }
+    dict set banks $index $bank
+  }
+  if {!$changed} {
+    break
+  }
+}
+estimate_parasitics -placement
+dict for {index bank} $banks {
+  set latency [stripe_bank_latency [dict get $bank inst]]
+  utl::info FLW 967 [format "Bank %s clocked by %d stages at %.1f ps slow and %.1f ps fast, mean %.1f and %.1f" \
+    $index [dict get $bank stages] [dict get $latency slow] [dict get $latency fast] \
+    [dict get $mean slow] [dict get $mean fast]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair setup and hold against the tree
+repair_timing_helper
+
+# Legalise the repair
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the repaired tree
+report_worst_slack -max
+report_worst_slack -min
+report_tns
