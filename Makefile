@@ -4,7 +4,7 @@ SHELL := /bin/bash
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench sweep cases model signoff clean
+.PHONY: all ci bench sweep cases model signoff clean images
 
 all: ci
 
@@ -33,3 +33,13 @@ signoff:
 
 clean:
 	rm -rf build/*
+
+# Layout pictures of the placed levels for runs/
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl
+
+images:
+	mkdir -p build/images
+	IMAGE_DB=build/stripe/placed.odb IMAGE_FILE=build/images/stripe.png IMAGE_PIXELS=1600 $(IMAGE_RUN)
+	IMAGE_DB=build/bridge/placed.odb IMAGE_FILE=build/images/bridge.png IMAGE_PIXELS=4000 $(IMAGE_RUN)
+	convert build/images/stripe.png -resize 400x -colors 64 runs/stripe_placed.png
+	convert build/images/bridge.png -resize 1000x -colors 64 runs/bridge_placed.png

@@ -301,7 +301,7 @@ Pins
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
      - south
      - M5
-     - from x = 20 um, 1 um apart
+     - from x = 24 um, east of stripe 0's scan inputs, 1 um apart
    * - ``ring_out_valid``, ``ring_out_data``
      - south
      - M5

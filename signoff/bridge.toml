@@ -38,3 +38,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# Ports that the locked budgets leave out: scan, clocks, resets and the
+# tearing pulse in func, and every port in shift, where the link and pixel
+# budgets keep their functional values.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0941]
+output_ns = [0.0, 0.4706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

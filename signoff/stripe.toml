@@ -24,3 +24,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# Partition port budgets: every port meets a top register beside the south
+# edge, so each side of the boundary takes half of its clock's period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4706]
+output_ns = [0.0, 0.4706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5

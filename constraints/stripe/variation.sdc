@@ -11,5 +11,5 @@ set_timing_derate -late 1.05 -net_delay
 set banks [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay $banks
 set_timing_derate -late 1.10 -cell_delay $banks
-set_timing_derate -early 0.90 -cell_check $banks
+set_timing_derate -early 1.10 -cell_check $banks
 set_timing_derate -late 1.10 -cell_check $banks

@@ -89,9 +89,10 @@ foreach inst $stripes {
 }
 
 # Put the ring input at the west end of the south edge and its output at the east end
+# The input starts east of stripe 0's scan inputs, which end near x = 21 um.
 set position 0
 foreach name [concat [bridge_ports ring_clk] [bridge_ports ring_rst_n] [bridge_ports ring_in_valid] [bridge_ports ring_in_data*]] {
-  bridge_pin $name south [expr {20.0 + $position * 1.0}]
+  bridge_pin $name south [expr {24.0 + $position * 1.0}]
   incr position
 }
 set position 0

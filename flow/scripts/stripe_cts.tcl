@@ -30,22 +30,17 @@ proc stripe_output_net {inst} {
   return "NULL"
 }
 
-# Return the clock latency of a bank as {corner ps ...}
-# The latency is read from the first point of the bank's own read paths,
-# midway between early and late as for the registers' mean.
-proc stripe_bank_latency {inst} {
-  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==clk"]
-  set latency {}
-  foreach corner {slow fast} {
-    set sum 0.0
-    foreach side {min max} {
-      set path [find_timing_paths -from $pin -path_delay $side -corner $corner]
-      set first [lindex [get_property $path points] 0]
-      set sum [expr {$sum + [get_property $first arrival]}]
-    }
-    dict set latency $corner [expr {$sum / 2.0}]
+# Return the mean clock arrival of pins, as {late ps early ps}
+# Late is the slow corner's and early the fast corner's.
+proc stripe_arrival {pins} {
+  set late 0.0
+  set early 0.0
+  foreach pin $pins {
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
   }
-  return $latency
+  set count [llength $pins]
+  return [list late [expr {$late / $count}] early [expr {$early / $count}]]
 }
 
 # Rebuild a bank's clock chain with a number of stages, and return its buffers
@@ -53,8 +48,8 @@ proc stripe_bank_latency {inst} {
 # pin, with the tree's own buffer spread evenly along the way.
 proc stripe_bank_chain {bank stages} {
   set block [ord::get_db_block]
-  set clock_pin [[dict get $bank inst] findITerm clk]
-  $clock_pin disconnect
+  set clock_iterm [[dict get $bank inst] findITerm clk]
+  $clock_iterm disconnect
   foreach inst [dict get $bank chain] {
     set net [stripe_output_net $inst]
     odb::dbInst_destroy $inst
@@ -81,7 +76,7 @@ proc stripe_bank_chain {bank stages} {
     lappend chain $buffer
     set net $output
   }
-  $clock_pin connect $net
+  $clock_iterm connect $net
   return $chain
 }
 
@@ -118,14 +113,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
     continue
   }
-  set clock_pin [$inst findITerm clk]
-  if {[$clock_pin getNet] ne "NULL"} {
+  set clock_iterm [$inst findITerm clk]
+  if {[$clock_iterm getNet] ne "NULL"} {
     continue
   }
   if {![regexp {store\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
     utl::error FLW 965 "Bank [$inst getName] has no index"
   }
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  lassign [$clock_iterm getAvgXY] found pin_x pin_y
   set nearest ""
   set best 0
   foreach feed $feeds {
@@ -145,7 +140,8 @@ foreach inst [$block getInsts] {
   } else {
     set end_x [expr {$pin_x - $offset}]
   }
-  dict set banks $index [dict create index $index inst $inst feed $nearest \
+  set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==clk"]
+  dict set banks $index [dict create index $index inst $inst clock_pin $clock_pin feed $nearest \
     end [list $end_x $pin_y] chain {} stages 3 error {} done 0]
 }
 if {[dict size $banks] != 12} {
@@ -156,25 +152,28 @@ if {[dict size $banks] != 12} {
 # Each chain is lengthened or shortened by one stage while that brings the
 # bank closer to the registers' mean arrival at both corners. A bank clocked
 # early would cost the pick loop, which ends at the bank pins.
-set mean {}
-foreach corner {slow fast} {
-  dict set mean $corner [mean_clock_arrival clk $corner]
+set registers {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend registers $pin
+  }
 }
 dict for {index bank} $banks {
   dict set banks $index chain [stripe_bank_chain $bank 3]
 }
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
+  set mean [stripe_arrival $registers]
   set changed 0
   dict for {index bank} $banks {
     if {[dict get $bank done]} {
       continue
     }
-    set latency [stripe_bank_latency [dict get $bank inst]]
+    set latency [stripe_arrival [dict get $bank clock_pin]]
     set error 0
     set late 0
-    foreach corner {slow fast} {
-      set offset [expr {[dict get $latency $corner] - [dict get $mean $corner]}]
+    foreach side {late early} {
+      set offset [expr {[dict get $latency $side] - [dict get $mean $side]}]
       set error [expr {max($error, abs($offset))}]
       set late [expr {$late + $offset}]
     }
@@ -205,11 +204,12 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 estimate_parasitics -placement
+set mean [stripe_arrival $registers]
 dict for {index bank} $banks {
-  set latency [stripe_bank_latency [dict get $bank inst]]
-  utl::info FLW 967 [format "Bank %s clocked by %d stages at %.1f ps slow and %.1f ps fast, mean %.1f and %.1f" \
-    $index [dict get $bank stages] [dict get $latency slow] [dict get $latency fast] \
-    [dict get $mean slow] [dict get $mean fast]]
+  set latency [stripe_arrival [dict get $bank clock_pin]]
+  utl::info FLW 967 [format "Bank %s clocked through %d buffers, %.1f ps late and %.1f ps early, registers %.1f and %.1f" \
+    $index [dict get $bank stages] [dict get $latency late] [dict get $latency early] \
+    [dict get $mean late] [dict get $mean early]]
 }
 global_connect
 detailed_placement

@@ -9,7 +9,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export STRIPE_SDC = constraints/stripe/flow.sdc
 
 # Repair margins in ps
-# Sign-off extracts afresh and times the fast corner alone, which read a few
-# ps worse than the flow on other blocks, so hold keeps 10 ps in hand.
-export HOLD_SLACK_MARGIN = 10
+# Sign-off extracts afresh and times each corner alone, so hold repair keeps
+# 5 ps in hand. Most of it goes to scan links between leaf clusters, which
+# lose about 15 ps to derates on the clock branches that they do not share.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
+
+# Final report
+export POST_FINAL_REPORT_TCL = flow/scripts/stripe_final.tcl

@@ -1,0 +1,94 @@
+Runs
+====
+
+Every implementation run that decided something, newest last. Slack is the
+worst setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derate, 10%
+on the SRAMs and 28 ps of uncertainty, from the flow's own report after
+detailed placement with estimated wires and ideal clocks. These figures are
+estimates: the SRAMs have typical-only views and nothing is routed yet. Hold,
+overflow and DRC are not measured before the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 1
+     - da920ad
+     - stripe
+     - detailed placement
+     - -4.8
+     - -19.3
+     - not run
+     - not run
+     - not run
+     - 1,465 (synthesis)
+   * - 2
+     - dbe36c5
+     - stripe
+     - detailed placement
+     - +5.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,257
+   * - 3
+     - dbe36c5
+     - bridge
+     - detailed placement
+     - +1.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,542
+   * - 4
+     - dbe36c5
+     - stripe
+     - clock tree (failed)
+     - -297
+     - -34,081
+     - -378 ps
+     - not run
+     - not run
+     - 2,257 and 3,025 hold buffers
+   * - 5
+     - 0f6abb0
+     - stripe
+     - detailed placement
+     - -11.9 (+10.9 in ``func``)
+     - -859
+     - not run
+     - not run
+     - not run
+     - 2,245
+   * - 6
+     - 0f6abb0
+     - bridge
+     - detailed placement
+     - +0.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,531
+
+Records
+-------
+
+- :doc:`001_first_placement`: runs 1 to 3, the FIFO depth, both outlines and
+  the first slack.
+- :doc:`002_stock_clock_tree`: run 4, the hold repair that ran out of buffers.
+- :doc:`003_scan_chains`: runs 5 and 6, more chains, and the pick loop.
+
+The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
+written by ``make images`` from the databases of runs 5 and 6.
