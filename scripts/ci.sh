@@ -5,18 +5,28 @@ cd "$(dirname "$0")/.."
 
 jobs=${JOBS:-8}
 failed=0
+passed=0
 
 step() {
   echo
   echo "=== ci: $*"
 }
 
+# Count a check's outcome
+check() {
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
 # Check the sources, the bench and the mutants
 step "bench and mutants of bridge"
-signoff run signoff/bridge.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/bridge || failed=1
+check signoff run signoff/bridge.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/bridge
 
 step "lock and design of stripe"
-signoff run signoff/stripe.toml --only lock,design -j "$jobs" --out build/ci/stripe || failed=1
+check signoff run signoff/stripe.toml --only lock,design -j "$jobs" --out build/ci/stripe
 
 # Place the stripe and write its views for the top
 step "stripe through placement"
@@ -24,20 +34,20 @@ make --no-print-directory stripe-place NUM_CORES="$jobs"
 make --no-print-directory stripe-views NUM_CORES="$jobs"
 
 step "stripe placement checks"
-make --no-print-directory check-placed || failed=1
+check make --no-print-directory check-placed
 
 step "early sign-off of stripe"
-signoff run signoff/stripe.toml --early build/stripe/placed.odb -j "$jobs" || failed=1
+check signoff run signoff/stripe.toml --early build/stripe/placed.odb -j "$jobs"
 
 # Synthesise the top
 step "bridge synthesis"
 make --no-print-directory bridge-synth NUM_CORES="$jobs"
 
 step "early sign-off of bridge"
-signoff run signoff/bridge.toml --early build/bridge/synth.v -j "$jobs" || failed=1
+check signoff run signoff/bridge.toml --early build/bridge/synth.v -j "$jobs"
 
+echo
+echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
-  echo "ci: FAILED"
   exit 1
 fi
-echo "ci: all checks passed"
