@@ -74,7 +74,8 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The limit is split 0.5% in the stripe and 2.5% in the top, with bumps
        50 um apart and fed as points along the M9 straps under each pad.
-     - IR analysis at both levels and the sum of the two (not run yet)
+     - IR analysis at both levels and the sum of the two, at the routed
+       stage (not run yet, so this finding is still open)
    * - R9
      - At an output FIFO depth of 8 to 10 the revision B rule can never act.
      - serious
@@ -86,7 +87,8 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - "Waited" counts the cycles in which the oldest entry is refused by a
        read of its own bank, with six flops.
-     - Revision B proofs (not built yet)
+     - Revision B variant of the pick cycle model (model-checking chapter);
+       revision B's own proofs are not built yet
    * - R11
      - Revision B's rule may never fire with this bank map.
      - minor
@@ -126,7 +128,9 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Only refusals by a read of the same bank count, and the rule never
        bypasses the band hold.
-     - Cycle model of the pick, revision B proofs (not built yet)
+     - Revision B variant of the pick cycle model, which takes the bank at
+       the first refusal and never passes the band hold; revision B's own
+       proofs are not built yet
    * - S4
      - After a bad last block or a core reset the descrambler's wrong history
        destroys the marker, and a good frame is lost.

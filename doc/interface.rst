@@ -221,7 +221,13 @@ If the frame has started (see replay), every line part of a dropped frame
 whose pixel words were all received before the error is replayed, including
 the complete parts of the line in progress. The part cut by the error and the
 rest of the frame are freed without replay. If the frame had not started, none
-of its lines is replayed.
+of its lines is replayed, and its list is walked at once, without waiting for a
+tearing pulse. That walk sends the seams of the bands that the frame's lines
+opened and no read requests.
+
+The parser closes the part that is open when the error comes, if any, with a
+skip write to its stripe. No other part gets a skip: a part whose last word was
+received is already closed, and a part that received no word was never opened.
 
 Band store
 ----------
@@ -241,11 +247,22 @@ apply to the descriptor list:
    f_s + w_s - 1 of that half, and f_s grows by w_s.
 
 So a band holds at least two full-width lines, and many narrow ones. Band
-numbers start at 0 after a core reset.
+numbers start at 0 after a core reset. A line is placed when its first pixel
+word leaves the parser, so a line that an error cuts before its first word
+takes no place in a band and is not walked.
 
 A stripe accepts the writes of its current read band and of the next one. A
 write of the band after that waits in the queue until the stripe has carried
 out the seam that ends the reads of the earlier band in its half.
+
+No write reaches a stripe more than two bands ahead of that stripe's read band.
+The band field has two bits, so a stripe would take a write four bands ahead
+for a write of its read band. The dispatcher therefore holds every pixel word
+and skip whose band is three ahead, modulo 4, of the read band that any stripe
+is known to have reached. It counts a stripe's read band from the seam commands
+whose request credit has returned. Such a hold can last until a stripe has
+read a whole part. It is counted in ``LINK_STALL``, and a link that keeps
+sending during it overruns.
 
 Replay
 ------
@@ -277,7 +294,8 @@ the stripe reports it complete. When the walk passes into a new band, every
 stripe gets a seam command after its last request of the old band and only once
 its last part of the old band is complete, so no stripe changes halves while
 its own reads of the old band are pending. The stripes do not change halves in
-the same cycle.
+the same cycle. Every part that the walk passes, replayed or freed, is complete
+before the walk moves on.
 
 Pixel bus
 ^^^^^^^^^
@@ -541,7 +559,8 @@ every output driven from a register.
    * - ``wr_band``, ``wr_addr``, ``wr_data``
      - in
      - 2, 11, 64
-     - Band number, word address in the half, data
+     - Band number, word address in the half, data. ``wr_band`` is never more
+       than two bands ahead of the stripe's read band.
    * - ``wr_credit``
      - out
      - 1
@@ -586,4 +605,5 @@ every output driven from a register.
 A read request names no band: the stripe reads the half of its current read
 band. A seam command makes the next band the read band, after the reads of the
 earlier requests have been issued. A part is complete when its last word (or
-skip) has been received and every queued word of it has been written.
+skip) has been received and every word received before it has been written, so
+parts complete in the order received.

@@ -26,7 +26,8 @@ moves or holds as one, so that words never pass each other.
    * - ``band_placer``
      - Band packing of lines, shared with the timing generator
    * - ``dispatcher``
-     - Two-word hold queue, credits and the send registers of the four stripes
+     - Two-word hold queue, credits, band hold and the send registers of the
+       four stripes
 
 The formats, the codeword buffer rule and the frame errors are defined in the
 interface specification. This chapter describes how the modules carry them
@@ -112,7 +113,8 @@ decoder's output queue pops whenever stage 1 takes a word.
 
 ``LINK_STALL`` counts a cycle when any of these holds:
 
-* the head word of the dispatcher is not sent for want of a credit,
+* the head word of the dispatcher is not sent for want of a credit or
+  because of the band hold,
 * parser stage 4 holds a word because the hold queue of the dispatcher is full,
 * a pixel word waits in stage 1 for its descriptor.
 
@@ -465,15 +467,41 @@ Dispatcher
 
 The head of the dispatcher is the oldest word in its two-word hold queue, or
 the word in parser stage 4 when the queue is empty. The head is sent when its
-stripe has a credit. Its fields go into that stripe's send register and
-``wr_valid`` of that stripe is high for one cycle. A head that cannot be sent
-enters the queue, and the parser may deliver one more word before ``in_ready``
-falls. After a hold-up the queue keeps one word until the parser delivers a
-bubble, which costs a cycle of latency and no throughput.
+stripe has a credit and its band is not held. Its fields go into that stripe's
+send register and ``wr_valid`` of that stripe is high for one cycle. A head
+that cannot be sent enters the queue, and the parser may deliver one more word
+before ``in_ready`` falls. After a hold-up the queue keeps one word until the
+parser delivers a bubble, which costs a cycle of latency and no throughput.
 
 Each stripe has a count of eight credits after reset and a registered flag
 that the count is above zero. A credit pulse that arrives in a cycle is usable
 by the head in that same cycle.
+
+Band hold
+^^^^^^^^^
+
+The band hold keeps every write within two bands of the read band of every
+stripe, as the interface specification requires. The timing generator counts,
+for each stripe, the seam commands whose request credit has returned and
+drives the count on ``known_read_band``. The dispatcher registers a mask of
+held bands from it. Band b is held while some stripe's known read band is
+b + 1 modulo 4, and after reset band 3 is held. The head is tested against the
+mask bit of its band, a 4-to-1 select beside the credit select, so no
+arithmetic is added to the send path. A held head counts in ``LINK_STALL``
+like a head without a credit.
+
+The hold applies to words of every stripe, not only to the stripe whose read
+band lags. A stripe with no part in the bands between would otherwise receive
+the band four ahead as its first write and take it for its read band. Words
+leave in band order, so no word can pass the held band.
+
+The mask follows a seam four cycles after the stripe's ``rq_credit`` register
+(the tap, the generator's input register, the count and the mask), and the
+count lags the stripe's real read band. Both delays only hold words longer.
+The hold waits for seams, and a seam waits only for parts and reads that were
+sent before the held word, so the hold always ends. It can still last as long
+as a stripe takes to read a whole part, and the link overruns if it keeps
+sending meanwhile.
 
 Credit loop
 ^^^^^^^^^^^
@@ -577,3 +605,7 @@ them. Pulses are one cycle long and come from registers unless noted.
      - ``credit``
      - in
      - Credit pulses from the taps, bit s for stripe s
+   * - ``dispatcher``
+     - ``known_read_band``
+     - in
+     - Read band of stripe s in bits 2s + 1 to 2s, from the timing generator

@@ -380,11 +380,25 @@ states its result for ``wr_band``.
    band from the seam credits that it has received. No write therefore reaches
    a stripe more than two bands ahead of the stripe's read band.
 
-The testbench case replays a full-width line and, while stripe 1 still reads
-its part, sends three frames whose first line is cut by an uncorrectable block
-after its stripe 0 part has begun, then a frame with a full-width first line. It checks the
-replayed line. A monitor at every stripe's ports counts the read band from the
-seam commands and asserts that no write arrives three bands ahead of it.
+The RTL has this hold. The timing generator counts the seams whose credit has
+returned for each stripe, and the dispatcher holds a band while any stripe's
+count is one above it, modulo 4.
+
+In the design a stripe has at most one seam waiting behind a read, because its
+two request credits cover the read in progress. The testbench case in the
+``errors`` run therefore lets one dropped frame open two bands. A frame of
+lines 400 and 401 puts stripe 3's only part behind four parts of stripes 1 and
+2, so stripe 3 reads it about 1,900 cycles after the frame starts. A dropped
+frame that never starts then opens one band in stripe 0, and a second opens
+two, with the last data word of a block opening the second band and the next
+block uncorrectable. The next frame has a stripe 3 line, which opens the band
+four ahead of stripe 3's read band. Its first two blocks arrive while stripe 3
+still reads line 401, and the link then stays idle for 3,000 cycles. Without
+the hold, stripe 3 writes them over words 0 to 55 of its part of line 401, of
+which it has read ahead only what fits in its output FIFO, and the scoreboard
+fails on line 401. With the hold, the dispatcher holds the word that opens the
+third band until stripe 3's seam returns. The run then requires at least 1,000
+more ``LINK_STALL`` cycles, no overrun, and lines 400, 401 and 430 on the bus.
 
 Line placed before it is sent
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -129,6 +129,11 @@ The generator keeps, for each stripe, a count of the parts it has walked and
 compares it with the stripe's ``part_done``. A part is complete when the two
 differ, because parts complete in walk order. Each stripe has two request
 credits. A request or seam takes one, and ``rq_credit`` returns it.
+Commands finish in order, so the generator keeps the kind of each of the two
+outstanding commands in a slot per credit, written at the request and read
+when its credit returns. Each returned seam steps the stripe's known read band,
+a 2-bit register that the dispatcher uses for its band hold
+(``known_read_band``).
 ``part_done`` and ``rq_credit`` are registered once more on arrival, after
 their tap, so the comparison sees the stripe's count three cycles after the
 stripe's own register.

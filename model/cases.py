@@ -38,7 +38,7 @@ class Case:
             self.receiver.core_reset()
         self.segment = dict(link_first=len(self.cycles), frame_first=len(self.frames),
                             counters=dict(self.receiver.counters), abort=abort,
-                            busy=[], lines={})
+                            busy=[], unstarted=[], lines={})
 
     def end(self):
         segment = self.segment
@@ -54,6 +54,9 @@ class Case:
             if id(frame) in segment['lines']:
                 words = bridge.replay_words(frame.regions, frame.payload, segment['lines'][id(frame)])
             if frame in segment['busy'] or segment['abort']:
+                required = 0
+            if frame in segment['unstarted']:
+                words = []
                 required = 0
             self.frames.append((len(self.expect), len(words), required))
             self.expect.extend(words)
@@ -126,6 +129,9 @@ class Case:
 
     def busy(self):
         self.segment['busy'].append(self.receiver.frames[-1])
+
+    def unstarted(self):
+        self.segment['unstarted'].append(self.receiver.frames[-1])
 
     def only_lines(self, count):
         self.segment['lines'][id(self.receiver.frames[-1])] = count
@@ -296,9 +302,7 @@ def errors():
     # Uncorrectable block inside a frame, then a good frame
     case.begin()
     blocks = case.encode([Region(220, 225, 100, 139)])
-    magnitude = case.rng.randrange(1, 256)
-    blocks[12][4] ^= magnitude << 24
-    blocks[12][19] ^= magnitude << 24
+    uncorrectable(case, blocks[12])
     case.send(blocks)
     frame = case.check_last('bad block')
     assert 0 < len(frame.expected()) < 6 * 80
@@ -350,7 +354,48 @@ def errors():
         blocks[1][4 * lane + 1] ^= case.rng.randrange(1, 256) << (8 * lane)
     case.send(blocks)
     case.check_last('done')
+
+    # Band field wrap. Stripe 3 reads its part of line 401 last, behind four parts of stripes 1 and
+    # 2, and its seam waits behind that read. Two dropped frames that never start open three bands
+    # in stripe 0, and the stripe 3 line of the next frame opens the band four ahead of stripe 3's
+    # read band. Its first two blocks would overwrite the unread end of line 401 in stripe 3. The
+    # link is then idle, so the dispatcher can hold them without an overrun.
+    case.begin()
+    case.frame([Region(400, 400, 240, 719), Region(401, 401, 240, 959)])
+    case.check_last('done')
+    case.begin()
+    blocks = case.encode([Region(410, 410, 0, 239)])
+    uncorrectable(case, blocks[1])
+    case.send(blocks[:2])
+    case.check_last('bad block')
+    case.unstarted()
+    case.idle(200)
+
+    # The last data word of a block opens the third band, and the next block is bad
+    regions = [Region(420, 421, 0, 123), Region(422, 422, 0, 239)]
+    placed = bands_of(regions)
+    assert placed[1][1] == placed[0][1] and placed[2][1] == placed[0][1] + 1
+    opening = 3 + len(regions) + regions[0].words()
+    assert opening % bridge.DATA_WORDS == bridge.DATA_WORDS - 1
+    last_block = opening // bridge.DATA_WORDS
+    blocks = case.encode(regions)
+    uncorrectable(case, blocks[last_block + 1])
+    case.send(blocks[:last_block + 2])
+    case.check_last('bad block')
+    case.unstarted()
+    case.idle(300)
+    blocks = case.encode([Region(430, 430, 720, 959)])
+    case.send(blocks[:2])
+    case.idle(3000)
+    case.send(blocks[2:])
+    case.check_last('done')
     return case
+
+
+def uncorrectable(case, block):
+    magnitude = case.rng.randrange(1, 256)
+    block[4] ^= magnitude << 24
+    block[19] ^= magnitude << 24
 
 
 def ring():

@@ -713,6 +713,8 @@ module bridge_tb;
     int corrected_bytes;
     int corrected_total;
     longint counted;
+    int wrap_segment;
+    logic [31:0] stall_before;
     start_run();
 
     // Three headers before any tearing pulse: the third finds both lists in use
@@ -765,7 +767,8 @@ module bridge_tb;
     presets = '{32'h0000_FFFC, 32'hFFFF_FFFA};
     preset_count = 0;
     corrected_total = 0;
-    for (int segment = 2; segment < segment_count; segment++) begin
+    wrap_segment = segment_count - 2;
+    for (int segment = 2; segment < wrap_segment; segment++) begin
       note($sformatf("error case %0d", segment - 1));
       corrected_bytes = segment_field(segment, 4);
       if (corrected_bytes > 0 && preset_count < 2) begin
@@ -788,6 +791,28 @@ module bridge_tb;
     if (preset_count != 2) begin
       fail($sformatf("%0d error cases with corrected bytes, expected 2", preset_count));
     end
+
+    // Start the frame that stripe 3 reads last, then send the dropped frames and the stripe 3
+    // line while it is read. A write that reaches stripe 3 four bands ahead fails the scoreboard.
+    note("band field wrap after dropped frames");
+    ring_write(3'd0, TE_WINDOW, 32'd0);
+    te_pulse();
+    send_segment(wrap_segment);
+    repeat (200) @(negedge clk);
+    if (frame_output_seen(segment_field(wrap_segment, 2))) begin
+      fail("a frame started with the tearing window closed");
+    end
+    ring_read(3'd0, LINK_STALL, stall_before);
+    te_pulse();
+    send_segment(wrap_segment + 1);
+    check_read(3'd0, OVERRUN, 32'd0, "OVERRUN after the band hold");
+    ring_read(3'd0, LINK_STALL, value);
+    if (value - stall_before < 1000) begin
+      fail($sformatf("LINK_STALL counted %0d cycles of the band hold", value - stall_before));
+    end
+    ring_write(3'd0, TE_WINDOW, ALL_ONES);
+    te_pulse();
+    wait_replay(segment_frames_end(wrap_segment + 1), 20000);
     check_counters(2, segment_count - 1);
   endtask
 

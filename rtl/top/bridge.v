@@ -70,6 +70,7 @@ module bridge (
   wire [43:0]  send_addr;
   wire [255:0] send_data;
   wire [3:0]   write_credit;
+  wire [7:0]   known_read_band;
 
   // Lists and aborts
   wire         desc_read;
@@ -285,24 +286,25 @@ module bridge (
   );
 
   dispatcher u_dispatcher (
-    .clk        (clk),
-    .core_reset (core_reset),
-    .in_valid   (tagged_valid),
-    .in_skip    (tagged_skip),
-    .in_last    (tagged_last),
-    .in_stripe  (tagged_stripe),
-    .in_band    (tagged_band),
-    .in_addr    (tagged_addr),
-    .in_data    (tagged_data),
-    .in_ready   (dispatch_ready),
-    .held       (dispatch_held),
-    .wr_valid   (send_valid),
-    .wr_last    (send_last),
-    .wr_skip    (send_skip),
-    .wr_band    (send_band),
-    .wr_addr    (send_addr),
-    .wr_data    (send_data),
-    .credit     (write_credit)
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .in_valid        (tagged_valid),
+    .in_skip         (tagged_skip),
+    .in_last         (tagged_last),
+    .in_stripe       (tagged_stripe),
+    .in_band         (tagged_band),
+    .in_addr         (tagged_addr),
+    .in_data         (tagged_data),
+    .in_ready        (dispatch_ready),
+    .held            (dispatch_held),
+    .wr_valid        (send_valid),
+    .wr_last         (send_last),
+    .wr_skip         (send_skip),
+    .wr_band         (send_band),
+    .wr_addr         (send_addr),
+    .wr_data         (send_data),
+    .credit          (write_credit),
+    .known_read_band (known_read_band)
   );
 
   // Replay
@@ -331,6 +333,7 @@ module bridge (
     .rq_words          (request_words),
     .rq_credit         (request_credit),
     .part_done         (part_done),
+    .known_read_band   (known_read_band),
     .part_valid        (part_valid),
     .part_stripe       (part_stripe),
     .part_words        (part_words),

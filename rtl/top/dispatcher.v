@@ -17,7 +17,8 @@ module dispatcher (
   output reg  [7:0]   wr_band,
   output reg  [43:0]  wr_addr,
   output reg  [255:0] wr_data,
-  input  wire [3:0]   credit
+  input  wire [3:0]   credit,
+  input  wire [7:0]   known_read_band
 );
 
   localparam [3:0] CREDITS = 4'd8;
@@ -49,7 +50,14 @@ module dispatcher (
   reg  [15:0] credit_count;
   reg  [3:0]  credit_left;
   wire [3:0]  credit_now = credit_left | credit;
-  wire        send = head_valid && credit_now[head_stripe];
+
+  // Hold every word and skip of a band three ahead of the read band that
+  // any stripe is known to have reached. A stripe's 2-bit compare would take
+  // the band after that for its read band, and a stripe with no part in the
+  // bands between would receive it first. The held bands are kept as a
+  // registered mask, so the test is one bit.
+  reg  [3:0]  band_blocked;
+  wire        send = head_valid && credit_now[head_stripe] && !band_blocked[head_band];
   wire        store = accept && !(send && !queued);
   wire        take_out = send && queued;
 
@@ -77,6 +85,24 @@ module dispatcher (
     if (store && hold_write)
       hold1 <= incoming;
   end
+
+  // Block the band before each known read band
+  genvar band;
+  generate
+    for (band = 0; band < 4; band = band + 1) begin : g_band
+      localparam [1:0] NEXT = band + 1;
+
+      always @(posedge clk) begin
+        if (core_reset)
+          band_blocked[band] <= band == 3;
+        else
+          band_blocked[band] <= known_read_band[1:0] == NEXT ||
+                                known_read_band[3:2] == NEXT ||
+                                known_read_band[5:4] == NEXT ||
+                                known_read_band[7:6] == NEXT;
+      end
+    end
+  endgenerate
 
   genvar stripe;
   generate

@@ -34,6 +34,7 @@ module timing_generator (
   output reg  [9:0]  rq_words,
   input  wire [3:0]  rq_credit,
   input  wire [47:0] part_done,
+  output reg  [7:0]  known_read_band,
 
   output reg         part_valid,
   output reg  [1:0]  part_stripe,
@@ -114,6 +115,9 @@ module timing_generator (
   reg  [11:0] part_count [0:3];
   reg  [3:0]  available;
   reg  [1:0]  credits [0:3];
+  reg  [1:0]  command_seam [0:3];
+  reg  [3:0]  command_tail;
+  reg  [3:0]  command_head;
 
   // Line decisions
   wire        current_aborted;
@@ -472,6 +476,33 @@ module timing_generator (
           credits[g] <= credits[g] + 2'd1;
         else if (!credit_return[g] && request_go && pointer_select[g])
           credits[g] <= credits[g] - 2'd1;
+      end
+
+      // Keep the type of each outstanding command. Commands finish in order
+      // and at most two are outstanding, so a slot per credit is enough.
+      always @(posedge clk) begin
+        if (core_reset) begin
+          command_tail[g] <= 1'b0;
+          command_head[g] <= 1'b0;
+        end else begin
+          if (request_go && pointer_select[g])
+            command_tail[g] <= !command_tail[g];
+          if (credit_return[g])
+            command_head[g] <= !command_head[g];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (request_go && pointer_select[g])
+          command_seam[g][command_tail[g]] <= seam_go;
+      end
+
+      // Count the seams whose credit has returned
+      always @(posedge clk) begin
+        if (core_reset)
+          known_read_band[2*g +: 2] <= 2'd0;
+        else if (credit_return[g] && command_seam[g][command_head[g]])
+          known_read_band[2*g +: 2] <= known_read_band[2*g +: 2] + 2'd1;
       end
     end
   endgenerate
