@@ -4,7 +4,7 @@ SHELL := /bin/bash
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench sweep cases model signoff clean images
+.PHONY: all ci bench sweep cases model clean images
 
 all: ci
 
@@ -26,10 +26,6 @@ sweep:
 # Checks of every landing
 ci:
 	bash scripts/ci.sh
-
-# Whole sign-off of both levels
-signoff:
-	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*

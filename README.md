@@ -16,9 +16,12 @@ the clock tree, routing, GDS and the whole sign-off run are the next stage.
 
 ## Targets and results
 
-Figures come from commit 0f6abb0 unless a row names another. Layout figures
-are from placement with estimated wires and ideal clocks (runs 5 and 6 in
-`runs/runs.rst`), and rest on typical-only SRAM views, so they are estimates.
+Layout figures come from commit 0f6abb0 (runs 5 and 6 in `runs/runs.rst`),
+from placement with estimated wires and ideal clocks, and rest on typical-only
+SRAM views, so they are estimates. Commit f8ccf23 added the dispatcher's band
+hold, which leaves the stripe unchanged and brings the top to 23,228 cells
+after synthesis; its placement was not run again. Bench, mutant and coverage
+figures are from f8ccf23.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
@@ -28,7 +31,7 @@ are from placement with estimated wires and ideal clocks (runs 5 and 6 in
 | Throughput over FIFO depth | 8 to 24 words | 0 stall cycles at 8, 16 and 24 | `make sweep` |
 | Replay latency | at most 10 cycles | 8 cycles by design | replay chapter, cycle table |
 | Cells, stripe | about 20,000 (limit 40,000) | 10,488 after synthesis, 11,461 placed | run 5 |
-| Cells, top | about 15,000 (limit 30,000) | 23,044 after synthesis, 23,941 placed | run 6 |
+| Cells, top | about 15,000 (limit 30,000) | 23,228 after synthesis (f8ccf23), 23,941 placed (run 6) | run 6 |
 | Utilisation, stripe | 56% | 56.0% | `make check-placed` |
 | Utilisation, top free area | 56% | 20.0%, known miss (review finding R13) | `make check-placed` |
 | Aspect ratio | stripe 1.2:1, top 3:1 | 1.20:1, 3.00:1 | floorplan chapter |
@@ -38,7 +41,7 @@ are from placement with estimated wires and ideal clocks (runs 5 and 6 in
 | Static IR drop | 3% per rail (0.5% stripe, 2.5% top) | not run | |
 | Routing layers | stripe M1-M6, top to M7 | not routed | |
 | Hold, slew, DRC, LVS | sign-off | not run | |
-| Coverage | 90% lines and branches | 98.2% lines, 98.7% branches | `signoff --only coverage` |
+| Coverage | 90% lines and branches | 99.0% lines, 99.0% branches | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
 
 ## Tools
@@ -64,8 +67,10 @@ a fresh checkout makes it a plain folder.
 
 ## Status
 
-Closed: the specification, interface and review table; the Murphi models; the
-reference model and the self-checking bench (eight runs); the RTL of both
+Closed: the specification, interface and review table; the Murphi models,
+whose counterexample (a band number that wraps after dropped frames) is fixed
+in the RTL and is a bench case; the reference model and the self-checking
+bench (eight runs); the RTL of both
 levels at full size; constraints by mode; both levels synthesised, floorplanned
 and placed at 941.176 ps with scan chains and clock gates; `signoff run
 --early` passes on the placed stripe and on the top's netlist.
