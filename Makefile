@@ -4,7 +4,7 @@ SHELL := /bin/bash
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench sweep cases model clean images
+.PHONY: all ci bench sweep cases model clean images check-vt
 
 all: ci
 
@@ -29,6 +29,14 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Hold each placed level to the SLVT limit
+VT_LEVELS ?= stripe bridge
+
+check-vt:
+	status=0; for level in $(VT_LEVELS); do \
+	  CHECK_DB=$$level=build/$$level/placed.odb openroad -no_splash -exit scripts/check_vt.tcl || status=1; \
+	done; exit $$status
 
 # Layout pictures of the placed levels for runs/
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl

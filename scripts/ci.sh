@@ -36,6 +36,9 @@ make --no-print-directory stripe-views NUM_CORES="$jobs"
 step "stripe placement checks"
 check make --no-print-directory check-placed
 
+step "stripe threshold flavours"
+check make --no-print-directory check-vt VT_LEVELS=stripe
+
 step "early sign-off of stripe"
 check signoff run signoff/stripe.toml --early build/stripe/placed.odb -j "$jobs"
 

@@ -37,7 +37,7 @@ figures are from f8ccf23.
 | Aspect ratio | stripe 1.2:1, top 3:1 | 1.20:1, 3.00:1 | floorplan chapter |
 | Channels between stripes | at most 10 um | 9.77 um | floorplan chapter |
 | Scan chains | about 500 flops, one clock each | stripe 8 x 474 + 82, top 10 x 455 + 88 | `make check-placed` |
-| SLVT share | at most 28% a level | 0% (no SLVT cells are allowed) | flow settings |
+| SLVT share | at most 28% a level | 0% at both levels (no SLVT cell is allowed) | `make check-vt` |
 | Static IR drop | 3% per rail (0.5% stripe, 2.5% top) | not run | |
 | Routing layers | stripe M1-M6, top to M7 | not routed | |
 | Hold, slew, DRC, LVS | sign-off | not run | |
@@ -59,6 +59,7 @@ Verilator, Python 3, and for `make model` the Debian package `rumur`.
 | `make model` | The Murphi models of the band store (outside CI) |
 | `make stripe-place`, `make bridge-place` | A level through placement, under `build/` |
 | `make check-placed CHECK_LEVELS="stripe bridge"` | Floorplan and scan checks of the placed levels |
+| `make check-vt` | SLVT share of each placed level; `tests/faults/slvt_swap.tcl` writes a stripe with 39.6% SLVT, on which it fails |
 | `make cases` | Regenerates the bench's cases from the reference model |
 | `make images` | Writes the layout pictures in `runs/` |
 
