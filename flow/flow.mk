@@ -68,6 +68,17 @@ $(STRIPE_VIEW_FILES) &: $(STRIPE_RESULTS)/3_place.odb flow/scripts/views.tcl $(w
 
 FORCE:
 
+# Carry the placed stripe through the clock tree and routing to GDS
+# Kept apart from the placement configuration while the stage is brought up.
+STRIPE_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/stripe/route.mk WORK_HOME=build/stripe
+
+.PHONY: stripe-route stripe-final
+stripe-route:
+	$(STRIPE_ROUTE_FLOW) route
+
+stripe-final:
+	$(STRIPE_ROUTE_FLOW) finish
+
 # Top stages, on the stripe's views
 bridge-synth bridge-floorplan bridge-place: bridge-%: $(STRIPE_VIEW_FILES)
 	$(BRIDGE_FLOW) $*

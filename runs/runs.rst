@@ -4,9 +4,11 @@ Runs
 Every implementation run that decided something, newest last. Slack is the
 worst setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derate, 10%
 on the SRAMs and 28 ps of uncertainty, from the flow's own report after
-detailed placement with estimated wires and ideal clocks. These figures are
-estimates: the SRAMs have typical-only views and nothing is routed yet. Hold,
-overflow and DRC are not measured before the clock tree and routing.
+detailed placement with estimated wires and ideal clocks, or from the clock
+tree and global routing stages where the stage says so. These figures are
+estimates: the SRAMs have typical-only views and no level is routed in full
+yet. Hold, overflow and DRC are not measured before the clock tree and
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +84,27 @@ overflow and DRC are not measured before the clock tree and routing.
      - not run
      - 3,531
 
+   * - 7
+     - 0f6abb0
+     - stripe
+     - clock tree, own hooks
+     - -88.7
+     - -7,825
+     - +3.0 ps
+     - not run
+     - not run
+     - 2,245 and 2,426 hold buffers
+   * - 8
+     - 0f6abb0
+     - stripe
+     - global route; detailed route stopped in progress
+     - -47.7 (-93.7 on ``scan_en``)
+     - -1,002
+     - 0 ps, both corners
+     - 0
+     - 4,151 router violations after two iterations
+     - 2,245 and 2,859 hold buffers
+
 Records
 -------
 
@@ -89,6 +112,8 @@ Records
   the first slack.
 - :doc:`002_stock_clock_tree`: run 4, the hold repair that ran out of buffers.
 - :doc:`003_scan_chains`: runs 5 and 6, more chains, and the pick loop.
+- :doc:`004_stripe_clock_tree_and_route`: runs 7 and 8, the stripe's own
+  clock tree hooks and the first routing.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6.

@@ -10,8 +10,9 @@ export STRIPE_SDC = constraints/stripe/flow.sdc
 
 # Repair margins in ps
 # Sign-off extracts afresh and times each corner alone, so hold repair keeps
-# 5 ps in hand. Most of it goes to scan links between leaf clusters, which
-# lose about 15 ps to derates on the clock branches that they do not share.
+# 5 ps in hand. Most hold buffers go on scan links between leaf clusters,
+# which lose about 15 ps to derates on the clock branches that they do not
+# share.
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 

@@ -1,0 +1,3 @@
+# Stripe through the clock tree, routing and finishing
+include flow/stripe/config.mk
+include flow/stripe/backend.mk
