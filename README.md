@@ -78,7 +78,10 @@ and placed at 941.176 ps with scan chains and clock gates; `signoff run
 
 Open:
 - Clock trees, routing, GDS, the stripe's routed views and a whole sign-off
-  run at each level.
+  run at each level. The stripe's clock tree hooks exist (`make
+  stripe-route`): after global routing hold is met at both corners with no
+  overflow and setup reads -47.7 ps, but detailed routing has not converged
+  (run 8 in `runs/runs.rst`). The top has not started this stage.
 - IR drop, flat timing across the hierarchy, and the project's own checks of
   slew, skew and the IR sum.
 - Revision B (the functional ECO) and the hand-off.
