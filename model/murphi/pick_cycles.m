@@ -74,7 +74,7 @@ var
   parts_complete: avail_t;
 
 ------------------------------------------------------------------------
--- helpers
+-- common functions
 
 function Bank(address: address_t): bank_t;
 begin
