@@ -68,3 +68,44 @@ clusters, crowd detailed routing; the ``scan_en`` budget of the
 implementation constraints is tighter than either sign-off mode needs. Both
 are the next things to change, ahead of another detailed route, GDS, the
 routed views and the first whole sign-off run.
+
+Routed result on moved banks
+----------------------------
+
+A later pass (run 9) reached a routed stripe, but only with the banks moved by
+a script outside the repository, applied before global routing. As committed,
+detailed routing stops with DRT-0255 (no path to a pin) on every pin of banks
+6 to 8, and of banks 9 to 11 once those are moved. The cause is in the
+floorplan: every bank pin lies 6 nm off the M4 tracks, stacked banks abut so
+the top pin of a lower bank is too close to the bank above, and the pins of
+banks 0 to 2 lie under a VDD strap on M5. The moves that routed were: every
+bank down 0.042 um onto the tracks, 0.096 um between stacked banks, and the
+columns shifted by 0.27 to 0.49 um, with the grid rebuilt on the moved banks.
+They belong in ``flow/scripts/stripe_macros.tcl`` and are not there yet, so
+run 9 cannot be rebuilt from this commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off's own extraction
+     - Run 9
+   * - Setup, slow corner, ``func``
+     - +8.9 ps
+   * - Hold, fast corner
+     - -1.0 ps (one scan link)
+   * - Clock latency, register skew (slow)
+     - 299 ps, 36.2 ps
+   * - Clock-pin slew at typical (limit 60 ps)
+     - 35.9 ps
+   * - Router and DRC markers
+     - 0, 0
+   * - Detailed routing
+     - 39 to 40 minutes, 7 to 8 iterations
+
+Sign-off of run 9 gave SIGNOFF FAIL. Placement, macros, routing, drc, lvs and
+clocks passed. It failed on the one hold path; on 200 supply pins of the spare
+gates, which are ``dont_touch`` and so skipped by ``global_connect``; on six
+scan ports stitched straight to flip-flops without a port buffer; on the
+stripe's configuration, which lacks the ``fakeram7_128x64`` model that its
+bench needs and the ``[[crossing]]`` entries of the ring node; and on a
+database placed with eight chains against the nine-chain constraints.

@@ -223,7 +223,7 @@ report_worst_slack -min
 report_tns
 
 # Repair setup and hold against the tree
-repair_timing_helper
+repair_timing_helper -hold_margin $::env(STRIPE_CTS_HOLD_MARGIN)
 
 # Legalise the repair
 detailed_placement

@@ -9,11 +9,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export STRIPE_SDC = constraints/stripe/flow.sdc
 
 # Repair margins in ps
-# Sign-off extracts afresh and times each corner alone, so hold repair keeps
-# 5 ps in hand. Most hold buffers go on scan links between leaf clusters,
-# which lose about 15 ps to derates on the clock branches that they do not
-# share.
-export HOLD_SLACK_MARGIN = 5
+# Extraction after routing reads hold up to about 11 ps worse at the fast
+# corner than the global route estimate, so the repair at global route keeps
+# 10 ps in hand.
+# The tree step repairs to 5 ps, because most of its hold buffers go on scan
+# links between leaf clusters, and at 10 ps it runs into the resizer's buffer
+# limit.
+export HOLD_SLACK_MARGIN = 10
+export STRIPE_CTS_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Final report
