@@ -21,9 +21,13 @@ check() {
   fi
 }
 
-# Check the sources, the bench and the mutants
-step "bench and mutants of bridge"
-check signoff run signoff/bridge.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/bridge
+# Check the sources, the bench, coverage and the mutants
+step "bench, coverage and mutants of bridge"
+check signoff run signoff/bridge.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/bridge
+
+# Reset the top from unknown flip-flops
+step "four-state reset simulation"
+check make --no-print-directory xcheck
 
 step "lock and design of stripe"
 check signoff run signoff/stripe.toml --only lock,design -j "$jobs" --out build/ci/stripe

@@ -1304,7 +1304,7 @@ module bridge_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
-    scan_in = 40'd0;
+    scan_in = '0;
     panel_te = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data = 8'd0;

@@ -1,0 +1,44 @@
+// ASAP7 clock gate models
+
+// Latch the enable while the clock is low and gate the clock with it
+// Liberty describes these cells by a state table, which Yosys read_liberty
+// does not convert, so they are written here.
+`define ASAP7_ICG(name) \
+  module name (input CLK, input ENA, input SE, output GCLK); \
+    reg enable; \
+    always @(CLK or ENA or SE) if (!CLK) enable <= ENA | SE; \
+    assign GCLK = CLK & enable; \
+  endmodule
+
+`ASAP7_ICG(ICGx1_ASAP7_75t_R)
+`ASAP7_ICG(ICGx2_ASAP7_75t_R)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx3_ASAP7_75t_R)
+`ASAP7_ICG(ICGx4_ASAP7_75t_R)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx5_ASAP7_75t_R)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_R)
+`ASAP7_ICG(ICGx1_ASAP7_75t_L)
+`ASAP7_ICG(ICGx2_ASAP7_75t_L)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx3_ASAP7_75t_L)
+`ASAP7_ICG(ICGx4_ASAP7_75t_L)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx5_ASAP7_75t_L)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_L)
+`ASAP7_ICG(ICGx1_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx2_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx2p67DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx3_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx4_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx4DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx5_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx5p33DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx6p67DC_ASAP7_75t_SL)
+`ASAP7_ICG(ICGx8DC_ASAP7_75t_SL)
+
+`undef ASAP7_ICG
