@@ -4,11 +4,13 @@ SHELL := /bin/bash
 JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci bench sweep cases model clean images check-vt
+.PHONY: all ci signoff bench sweep cases model clean images check-vt
 
 all: ci
 
 include flow/flow.mk
+-include tb/tb.mk
+-include scripts/checks.mk
 -include model/murphi/model.mk
 
 # Regenerate the bench's cases from the reference model
@@ -26,6 +28,10 @@ sweep:
 # Checks of every landing
 ci:
 	bash scripts/ci.sh
+
+# Rebuild every level to GDS and sign each off, with the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*
