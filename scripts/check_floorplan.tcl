@@ -3,6 +3,7 @@
 namespace eval check {
   variable failures 0
   variable dbu 1000
+  variable stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
 }
 
 # Print one result and count a failure
@@ -19,6 +20,11 @@ proc check::result {level item passed text} {
 proc check::microns {value} {
   variable dbu
   return [expr {double($value) / $dbu}]
+}
+
+# Fill and decap cells count in no area
+proc check::spacer {master} {
+  return [expr {[$master getType] eq "CORE_SPACER"}]
 }
 
 # Read the flow settings of a level
@@ -198,7 +204,7 @@ proc check::halos {level block settings} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend macros $inst
-    } elseif {![string match TAPCELL* [[$inst getMaster] getName]]} {
+    } elseif {![string match TAPCELL* [[$inst getMaster] getName]] && ![spacer [$inst getMaster]]} {
       lappend cells $inst
     }
   }
@@ -316,6 +322,29 @@ proc check::pin_centre {inst name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Hold the SLVT share of the standard cells to 28%
+proc check::threshold {level block} {
+  set counts [dict create R 0 L 0 SL 0]
+  set total 0
+  set unknown {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      continue
+    }
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      lappend unknown [$master getName]
+      continue
+    }
+    dict incr counts $flavour
+    incr total
+  }
+  result $level "threshold flavours" [expr {[llength $unknown] == 0}] "[llength $unknown] cells of no known flavour [lrange [lsort -unique $unknown] 0 4]"
+  set share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 100.0}]
+  result $level "slvt share" [expr {$total > 0 && $share <= 28.0}] \
+    [format "%d of %d standard cells SLVT (%.1f%%), RVT %d, LVT %d, at most 28%%" [dict get $counts SL] $total $share [dict get $counts R] [dict get $counts L]]
+}
+
 proc check::stripe {block settings} {
   set level stripe
 
@@ -330,7 +359,9 @@ proc check::stripe {block settings} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {![spacer $master]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilisation [expr {100.0 * $area / $core_area}]
@@ -435,6 +466,10 @@ proc check::stripe {block settings} {
   result $level "spare place" [expr {$far == 0}] "$far spares over 25 um from the write queue's centre"
 
   scan $level $block $settings
+  variable stage
+  if {$stage eq "final"} {
+    threshold $level $block
+  }
 }
 
 proc check::bridge {block settings} {
@@ -508,18 +543,39 @@ proc check::bridge {block settings} {
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set stripe_area 0.0
+  set halo_area 0.0
+  set halo_x [dict get $settings MACRO_ROWS_HALO_X]
+  set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[spacer $master]} {
+      continue
+    }
     set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master getName] eq "stripe"} {
       set stripe_area [expr {$stripe_area + $size}]
+
+      # Add the halo, clipped to the core
+      set box [$inst getBBox]
+      set x0 [expr {max([microns [$box xMin]] - $halo_x, [microns [$core xMin]])}]
+      set y0 [expr {max([microns [$box yMin]] - $halo_y, [microns [$core yMin]])}]
+      set x1 [expr {min([microns [$box xMax]] + $halo_x, [microns [$core xMax]])}]
+      set y1 [expr {min([microns [$box yMax]] + $halo_y, [microns [$core yMax]])}]
+      set halo_area [expr {$halo_area + ($x1 - $x0) * ($y1 - $y0) - $size}]
     } else {
       set area [expr {$area + $size}]
     }
   }
   set utilisation [expr {100.0 * $area / ($core_area - $stripe_area)}]
-  puts "check_floorplan: bridge utilisation: [format %.1f $utilisation]% of the free area, target 56: known miss (see the floorplan chapter)"
+  variable stage
+  if {$stage eq "final"} {
+    set free_area [expr {$core_area - $stripe_area - $halo_area}]
+    puts [format "check_floorplan: bridge utilisation: %.1f%% of the free area of %.0f um2 (core less the stripes and their halos), %.1f%% without the halos, target 56: known miss (see the floorplan chapter)" \
+      [expr {100.0 * $area / $free_area}] $free_area $utilisation]
+  } else {
+    puts "check_floorplan: bridge utilisation: [format %.1f $utilisation]% of the free area, target 56: known miss (see the floorplan chapter)"
+  }
 
   # Check the port sides
   set off 0
@@ -559,19 +615,31 @@ proc check::bridge {block settings} {
   layers $level $block $settings M7 {M1 M2 M5 M6 M7 M8 M9}
 
   scan $level $block $settings
+  variable stage
+  if {$stage eq "final"} {
+    threshold $level $block
+  }
 }
 
 # Check each level
-# CHECK_LEVELS names the levels, and CHECK_DB may replace the database of one.
+# CHECK_LEVELS names the levels, CHECK_STAGE picks the placed or the final
+# databases, and CHECK_DB may replace the database of one level.
 set levels [expr {[info exists ::env(CHECK_LEVELS)] ? $::env(CHECK_LEVELS) : "stripe bridge"}]
+if {$check::stage ni {placed final}} {
+  puts "check_floorplan: unknown CHECK_STAGE $check::stage: FAIL"
+  exit 1
+}
 foreach level $levels {
   set path build/$level/results/asap7/$level/base/3_place.odb
+  if {$check::stage eq "final"} {
+    set path build/$level/final.odb
+  }
   if {[info exists ::env(CHECK_DB)]} {
     set path $::env(CHECK_DB)
   }
   puts "check_floorplan: $level: reading $path"
   if {![file exists $path]} {
-    check::result $level "database" 0 "no placed database at $path"
+    check::result $level "database" 0 "no $check::stage database at $path"
     continue
   }
   if {[catch {
