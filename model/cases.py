@@ -237,6 +237,16 @@ def narrow():
                    gap_chance=gap_chance)
         case.check_last('done')
 
+    # Stripe 0 waits behind a wide part of stripe 3 with its FIFO full and two requests queued.
+    # The request count is shared by all stripes, so a later part of stripe 1 with another width
+    # must leave the queued word counts alone.
+    episodes = ((160, 12, 3), (170, 8, 4), (180, 4, 5))
+    for first_line, groups, lines in episodes:
+        case.frame([Region(first_line, first_line, 720, 959),
+                    Region(first_line + 1, first_line + lines, 0, groups - 1),
+                    Region(first_line + lines + 1, first_line + lines + 1, 240, 244)])
+        case.check_last('done')
+
     # Stripe 1 fills its output FIFO while stripe 0 sends. Parts of 13 groups (26 pixel words)
     # start each fill at a different FIFO entry.
     case.frame([Region(140, 151, 180, 252)])

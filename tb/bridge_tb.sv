@@ -633,6 +633,27 @@ module bridge_tb;
     end
   endtask
 
+  // Check the stripe status counts
+  task automatic check_stripe_counts(input bit refusals);
+    logic [31:0] refused;
+    logic [31:0] held;
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(3'(hop), WRITE_REFUSED, refused);
+      ring_read(3'(hop), BAND_HOLD, held);
+      note($sformatf("hop %0d WRITE_REFUSED %0d BAND_HOLD %0d", hop, refused, held));
+
+      // These cases never write two bands ahead of the replay, so no write may wait for a seam
+      if (held != 0) begin
+        fail($sformatf("BAND_HOLD of hop %0d reads %0d without a held store", hop, held));
+      end
+
+      // A stripe written one word a cycle while it reads the same half must see its banks busy
+      if (refusals && refused == 0) begin
+        fail($sformatf("WRITE_REFUSED of hop %0d reads 0 after writes into the half being read", hop));
+      end
+    end
+  endtask
+
   // Runs
   task automatic run_workload();
     logic [31:0] stall;
@@ -653,6 +674,7 @@ module bridge_tb;
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     ring_read(3'd0, LINK_STALL, stall);
     $display("FIGURE link_stall_cycles %0d", stall);
+    check_stripe_counts(1'b0);
     check_counters(0, 0);
   endtask
 
@@ -666,6 +688,7 @@ module bridge_tb;
     wait_replay(frame_count, 20000);
     ring_read(3'd0, LINK_STALL, stall);
     note($sformatf("LINK_STALL %0d", stall));
+    check_stripe_counts(1'b1);
     check_counters(0, 0);
   endtask
 
@@ -702,6 +725,7 @@ module bridge_tb;
     note("second tearing pulse");
     te_pulse();
     wait_replay(frame_count, 20000);
+    check_stripe_counts(1'b0);
     check_counters(0, 1);
   endtask
 
