@@ -20,7 +20,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/bridge.py",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/stripe/config.mk", "sdc": ["constraints/stripe/flow.sdc"]},
   "goal": {"figure": "bench_link_stall_cycles", "claimed": null},

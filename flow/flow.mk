@@ -47,11 +47,15 @@ stripe-redo-floorplan stripe-redo-place: stripe-redo-%:
 	$(call keep_results,stripe)
 
 # Write the stripe's views for the top, one corner a session
-# The placed database is always handed to the stock flow, which rebuilds it
-# only when its inputs changed; the views follow only if it did.
+# They come from the routed database and its extraction once build/stripe/final.odb
+# exists, else from placement. The placed database is then always handed to the
+# stock flow, which rebuilds it only when its inputs changed; the views follow
+# only if it did.
+STRIPE_FINAL = build/stripe/final.odb
 STRIPE_VIEW_FILES = $(STRIPE_VIEWS)/stripe.lef $(STRIPE_VIEWS)/stripe_slow.lib \
   $(STRIPE_VIEWS)/stripe_typical.lib $(STRIPE_VIEWS)/stripe_fast.lib
-STRIPE_VIEW_RUN = $(STRIPE_FLOW) VIEW_SOURCE=$(STRIPE_RESULTS)/3_place.odb \
+STRIPE_VIEW_SOURCE = $(if $(wildcard $(STRIPE_FINAL)),$(STRIPE_FINAL),$(STRIPE_RESULTS)/3_place.odb)
+STRIPE_VIEW_RUN = $(STRIPE_FLOW) VIEW_SOURCE=$(STRIPE_VIEW_SOURCE) \
   VIEW_SDC=constraints/stripe/abstract.sdc VIEW_DIR=$(STRIPE_VIEWS) RUN_SCRIPT=flow/scripts/views.tcl
 
 stripe-views: $(STRIPE_VIEW_FILES)
@@ -60,24 +64,48 @@ $(STRIPE_RESULTS)/3_place.odb: FORCE
 	$(STRIPE_FLOW) place
 	$(call keep_results,stripe)
 
-$(STRIPE_VIEW_FILES) &: $(STRIPE_RESULTS)/3_place.odb flow/scripts/views.tcl $(wildcard constraints/stripe/*.sdc)
+$(STRIPE_VIEW_FILES) &: $(STRIPE_VIEW_SOURCE) flow/scripts/views.tcl $(wildcard constraints/stripe/*.sdc)
 	mkdir -p $(STRIPE_VIEWS)
 	$(STRIPE_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
 	$(STRIPE_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical run
 	$(STRIPE_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast run
+	if [ "$(STRIPE_VIEW_SOURCE)" = "$(STRIPE_FINAL)" ]; then \
+	  cp -p build/stripe/final.gds $(STRIPE_VIEWS)/stripe.gds && \
+	  cp -p build/stripe/final.v $(STRIPE_VIEWS)/stripe.v; fi
 
 FORCE:
 
 # Carry the placed stripe through the clock tree and routing to GDS
 # Kept apart from the placement configuration while the stage is brought up.
 STRIPE_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/stripe/route.mk WORK_HOME=build/stripe
+STRIPE_ECO_FLOW = $(STRIPE_ROUTE_FLOW) FLOW_VARIANT=eco
+STRIPE_ECO_RESULTS = build/stripe/results/asap7/stripe/eco
 
-.PHONY: stripe-route stripe-final
+.PHONY: stripe-grt stripe-route stripe-final stripe-eco
+
+# Stop at global routing, to judge overflow and slack before detailed routing
+stripe-grt:
+	$(STRIPE_ROUTE_FLOW) $(STRIPE_RESULTS)/5_1_grt.odb
+
 stripe-route:
 	$(STRIPE_ROUTE_FLOW) route
 
+# Finish, repair hold on the routed database, and keep the final files
 stripe-final:
 	$(STRIPE_ROUTE_FLOW) finish
+	$(MAKE) --no-print-directory stripe-eco
+
+# Repair hold on the routed and extracted stripe, then extract, report and stream again
+stripe-eco:
+	mkdir -p $(STRIPE_ECO_RESULTS)
+	$(STRIPE_ECO_FLOW) ECO_SOURCE=$(STRIPE_RESULTS) RUN_SCRIPT=flow/scripts/stripe_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	$(STRIPE_ECO_FLOW) do-6_report
+	cp -p $(STRIPE_ECO_RESULTS)/6_1_fill.sdc $(STRIPE_ECO_RESULTS)/6_final.sdc
+	$(STRIPE_ECO_FLOW) do-gds
+	for kind in odb gds v sdc spef; do \
+	  cp -p $(STRIPE_ECO_RESULTS)/6_final.$$kind build/stripe/final.$$kind || exit 1; \
+	done
 
 # Top stages, on the stripe's views
 bridge-synth bridge-floorplan bridge-place: bridge-%: $(STRIPE_VIEW_FILES)
@@ -97,3 +125,6 @@ CHECK_LEVELS ?= stripe
 
 check-placed:
 	CHECK_LEVELS='$(CHECK_LEVELS)' openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+# Top clock tree, routing and finishing
+-include flow/bridge/targets.mk

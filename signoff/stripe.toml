@@ -19,6 +19,15 @@ sdc = ["constraints/stripe/shift.sdc"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# Memories of the top, which the bridge bench around the stripe needs
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -42,3 +51,22 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Ring node crossings, as the replay chapter's section on the register ring
+# node describes the handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge"]
+reason = "the request and the acknowledge each pass a two-flop synchroniser into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.header", "u_ring_node.address", "u_ring_node.data"]
+to = ["access_write", "access_address", "access_write_data"]
+reason = "written a ring cycle before the request rises and held until the acknowledge returns, and loaded into the core only when the synchronised request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_hold"]
+to = ["u_ring_node.data"]
+reason = "captured with the rising acknowledge and held until the request falls, and loaded into the ring only on the synchronised acknowledge"

@@ -38,6 +38,40 @@ foreach macro $macros {
   }
 }
 
+# Tie the supplies of cells added by repair, and stop on any supply pin left on no net
+# global_connect skips dont_touch cells, which must be tied when they are made.
+global_connect
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_pins]} {
+  utl::error FLW 986 "[llength $open_pins] supply pins are on no net: [lrange $open_pins 0 4]"
+}
+
+# Stop on a scan port that meets a cell other than a buffer
+# A hardened block at the top has its own port buffers inside.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      lappend bare_ports [$bterm getName]
+      break
+    }
+  }
+}
+if {[llength $bare_ports]} {
+  utl::error FLW 987 "[llength $bare_ports] scan ports have no port buffer: [lrange $bare_ports 0 4]"
+}
+
 # Stop on an illegal cell or an unconnected supply
 check_placement -verbose
 check_power_grid -net VDD

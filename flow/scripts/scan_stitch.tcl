@@ -84,7 +84,26 @@ proc scan::follower {net} {
   return $found
 }
 
+# Add a port buffer beside a port, between two nets
+proc scan::add_buffer {bterm input output} {
+  variable block
+  set master [[ord::get_db] findMaster $::scan::buffer_master]
+  set name "port_buffer_[string map {\[ _ \] {}} [$bterm getName]]"
+  set inst [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  utl::info FLW 930 "Added port buffer $name on [$bterm getName]"
+  return $inst
+}
+
 # Return the net after an input port and its port buffer
+# A port without a buffer gets one, so that no port meets a flip-flop directly.
 proc scan::input_net {port} {
   variable block
   set bterm [$block findBTerm $port]
@@ -107,10 +126,18 @@ proc scan::input_net {port} {
       }
     }
   }
-  return $net
+
+  # Move the loads behind a new buffer
+  set buffered [odb::dbNet_create $block "${port}_buffered"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  add_buffer $bterm $net $buffered
+  return $buffered
 }
 
-# Drive an output port from a chain, in place of its tie cell
+# Drive an output port from a chain through a port buffer, in place of its tie cell
 proc scan::drive_output {port chain_net} {
   variable block
   set bterm [$block findBTerm $port]
@@ -118,6 +145,7 @@ proc scan::drive_output {port chain_net} {
     utl::error FLW 932 "No port $port"
   }
   set attach $bterm
+  set port_buffer ""
   set net [$bterm getNet]
   while {$net ne "NULL"} {
     set source [driver $net]
@@ -126,6 +154,9 @@ proc scan::drive_output {port chain_net} {
     }
     set inst [$source getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {$port_buffer eq ""} {
+        set port_buffer $inst
+      }
       set attach [single_input $inst]
       set net [$attach getNet]
       continue
@@ -137,17 +168,32 @@ proc scan::drive_output {port chain_net} {
   }
 
   $attach disconnect
-  $attach connect $chain_net
 
   # Remove the tie cell once nothing else reads it
-  if {$net eq "NULL"} {
-    return
-  }
-  if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+  if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
     odb::dbNet_destroy $net
   }
+
+  # Keep the buffer that drives the port, or add one
+  if {$port_buffer ne ""} {
+    $attach connect $chain_net
+    return
+  }
+  set port_net [$block findNet $port]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $port]
+  } else {
+    set port_net [odb::dbNet_create $block "${port}_port"]
+  }
+  $bterm connect $port_net
+  add_buffer $bterm $chain_net $port_net
 }
+
+# Buffer the scan enable port
+# Port buffers are BUFx2 at the RVT threshold, the top's boundary drive.
+set scan::buffer_master BUFx2_ASAP7_75t_R
+scan::input_net scan_en
 
 # Read the chains of each clock
 set chains_of {}

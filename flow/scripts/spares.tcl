@@ -39,6 +39,11 @@ set spares {
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set clock_net [[$block findBTerm clk] getNet]
+set power_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
+if {$power_net eq "NULL" || $ground_net eq "NULL"} {
+  utl::error FLW 944 "No VDD or VSS net for the spares"
+}
 
 # Create each spare with its own tie cell, in a block of columns around the middle
 # The spread keeps free sites between them in the rows beside the pick.
@@ -91,6 +96,21 @@ foreach {master_name number} $spares {
       }
     }
 
+    # Tie the supplies of the spare and its tie cell
+    # global_connect skips dont_touch cells, so the spare gates get theirs here.
+    foreach inst [list $spare $tie] {
+      foreach iterm [$inst getITerms] {
+        switch [$iterm getSigType] {
+          POWER {
+            $iterm connect $power_net
+          }
+          GROUND {
+            $iterm connect $ground_net
+          }
+        }
+      }
+    }
+
     # Keep the gates out of repair
     # The flip-flops stay free, since a dont_touch flip-flop stops the tree builder.
     if {!$is_flop} {
@@ -99,4 +119,20 @@ foreach {master_name number} $spares {
   }
 }
 global_connect
+
+# Check that no spare supply pin is left open
+set open_pins 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_pins
+    }
+  }
+}
+if {$open_pins} {
+  utl::error FLW 945 "$open_pins supply pins of spare cells are on no net"
+}
 utl::info FLW 943 "Placed $gates spare gates and $flops spare flip-flops near ([ord::dbu_to_microns $centre_x], [ord::dbu_to_microns $centre_y])"

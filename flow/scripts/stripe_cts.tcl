@@ -222,8 +222,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Free the hold buffer cells
+# An HB cell gives several times the delay of a BUFx2 for its area, so the
+# scan links between leaf clusters need far fewer cells. They stay barred in
+# synthesis and placement with the other weak cells.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 # Repair setup and hold against the tree
-repair_timing_helper -hold_margin $::env(STRIPE_CTS_HOLD_MARGIN)
+# The resizer stops at a fifth of the cell count in new buffers, which the
+# hold repair of about 2,100 endpoints reached once, so the bound is raised.
+repair_timing_helper -hold_margin $::env(STRIPE_CTS_HOLD_MARGIN) -max_buffer_percent 35
 
 # Legalise the repair
 detailed_placement

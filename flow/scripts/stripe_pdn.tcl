@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name stripe -voltage_domains CORE -pins M6
 add_pdn_stripe -grid stripe -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid stripe -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid stripe -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+lassign $::env(STRIPE_M5_STRAPS) width spacing pitch offset
+add_pdn_stripe -grid stripe -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid stripe -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid stripe -layers {M1 M2}
 add_pdn_connect -grid stripe -layers {M2 M5}

@@ -8,12 +8,16 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEW_SOURCE)
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Take parasitics from the extraction once routed, else from placement
+# A routed stripe has its tree, so the port budgets count from the registers'
+# mean clock arrival, as in sign-off.
 set parasitics [file rootname $::env(VIEW_SOURCE)].spef
-if {[file exists $parasitics]} {
+set routed [file exists $parasitics]
+set ::clock_tree_built $routed
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$routed} {
   read_spef $parasitics
   set_propagated_clock [all_clocks]
 } else {
