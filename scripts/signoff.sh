@@ -39,6 +39,7 @@ build make --no-print-directory stripe-views NUM_CORES="$cores"
 
 # Build the top on the stripe's routed views
 step "bridge to GDS"
+build make --no-print-directory bridge-place NUM_CORES="$cores"
 build make --no-print-directory bridge-final NUM_CORES="$cores"
 
 # Run the sign-off of each level, the partition first

@@ -57,7 +57,9 @@ export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 # Placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = flow/scripts/bridge_place_prepare.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = flow/scripts/bridge_place_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
 export SCAN_CHAINS = clk 36 37 38 39 40 41 42 43 44 45 ring_clk 46
 # Chains of about 500 flip-flops, taken as at most 550

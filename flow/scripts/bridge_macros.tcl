@@ -48,6 +48,14 @@ set strip_top $y
 # east into it. The two descriptor lists follow, facing each other across the
 # parser's logic.
 set site_width 0.054
+
+# Put the memories' pins on the M4 tracks
+# Their pins lie 0.012 um above a multiple of the 0.048 um M4 pitch, as the
+# tracks do, so the memories' origins sit on a multiple of the pitch. From the
+# core's edge the pins fell between two tracks, and detailed routing lost a
+# pin (DRT-0206).
+set track_pitch 0.048
+set bottom [expr {ceil($core_bottom / $track_pitch - 1e-6) * $track_pitch}]
 set memories {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -69,11 +77,11 @@ foreach entry $memories {
   }
   set x [expr {round($x / $site_width) * $site_width}]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  if {$core_bottom + $height > $strip_top} {
+  if {$bottom + $height > $strip_top} {
     utl::error FLW 964 "$name does not fit under the stripes"
   }
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation -exact
-  utl::info FLW 965 "$master_name $name at ([format %.3f $x], [format %.3f $core_bottom]) $orientation"
+  place_macro -macro_name $name -location [list $x $bottom] -orientation $orientation -exact
+  utl::info FLW 965 "$master_name $name at ([format %.3f $x], [format %.3f $bottom]) $orientation"
 }
 if {[llength $memories] != 3} {
   utl::error FLW 966 "Expected 3 memories, found [llength $memories]"

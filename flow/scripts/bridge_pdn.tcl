@@ -21,12 +21,13 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 3
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 12.0 -offset 3.0
 
 # Connect the layers
-# Vias above M6 get the cut pitches that the rule deck's via spacing needs;
-# pdngen's own arrays are too dense there.
+# Vias above M6 get the cut pitches that the rule deck's via spacing needs,
+# because pdngen's own arrays are too dense there. V6 cuts stand 0.34 um apart
+# along the M6 strap and 0.08 um across it.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -34,7 +35,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 set halo $::env(MACRO_ROWS_HALO_X)
 define_pdn_grid -name stripes -voltage_domains CORE -macro -cells stripe \
   -orient {R0} -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid stripes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid stripes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Reach the memories' M4 supply pins from the M5 straps above them
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_128x64} \

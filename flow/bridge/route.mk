@@ -1,0 +1,3 @@
+# Bridge through the clock tree, routing and finishing
+include flow/bridge/config.mk
+include flow/bridge/backend.mk

@@ -1,0 +1,33 @@
+# Bridge targets from the placed top
+
+BRIDGE_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/bridge/route.mk WORK_HOME=build/bridge
+BRIDGE_ECO_FLOW = $(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco
+BRIDGE_ECO_RESULTS = build/bridge/results/asap7/bridge/eco
+
+.PHONY: bridge-route bridge-final bridge-eco
+
+# Take the placed top through the clock tree and global routing
+# Each step runs from the saved database of the step before, since the stock
+# flow's file targets would go back to synthesis after a change to a constraint.
+BRIDGE_ROUTE_STEPS = do-cts do-grt
+BRIDGE_FINISH_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+bridge-route:
+	$(BRIDGE_ROUTE_FLOW) $(BRIDGE_ROUTE_STEPS)
+
+# Route the placed top in detail, finish it, repair hold and keep the final files
+bridge-final: bridge-route
+	$(BRIDGE_ROUTE_FLOW) $(BRIDGE_FINISH_STEPS)
+	$(MAKE) --no-print-directory bridge-eco
+
+# Repair hold on the routed and extracted top, then extract, report and stream again
+bridge-eco:
+	mkdir -p $(BRIDGE_ECO_RESULTS)
+	$(BRIDGE_ECO_FLOW) ECO_SOURCE=$(BRIDGE_RESULTS) RUN_SCRIPT=flow/scripts/bridge_eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	$(BRIDGE_ECO_FLOW) do-6_report
+	cp -p $(BRIDGE_ECO_RESULTS)/6_1_fill.sdc $(BRIDGE_ECO_RESULTS)/6_final.sdc
+	$(BRIDGE_ECO_FLOW) do-gds
+	for suffix in odb gds v sdc spef; do \
+	  cp -p $(BRIDGE_ECO_RESULTS)/6_final.$$suffix build/bridge/final.$$suffix || exit 1; \
+	done

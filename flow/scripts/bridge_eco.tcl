@@ -1,0 +1,113 @@
+# Bridge hold repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set source_dir $::env(ECO_SOURCE)
+
+# Load the routed top with its extraction at each corner
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_final.odb
+set ::clock_tree_built 1
+source $::env(BRIDGE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $source_dir/6_final.spef
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Report the routed timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set block [ord::get_db_block]
+set status_of {}
+set master_of {}
+foreach inst [$block getInsts] {
+  dict set status_of [$inst getName] [$inst getPlacementStatus]
+  dict set master_of [$inst getName] [[$inst getMaster] getName]
+}
+
+# Free the filler sites and open the global route for changes
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+# Repair hold at both corners
+# Setup keeps its own margin, so no repair may trade it away.
+repair_timing -hold -hold_margin $::env(BRIDGE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Find the new cells and every net whose pins changed
+set touched {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $master_of $name] && [dict get $master_of $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {![dict exists $master_of $name]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 921 "Hold repair added $added cells and touched [dict size $touched] nets"
+
+# Place the new cells around the routed ones
+# Every cell that was there before is locked, so only new cells move and no
+# untouched wire loses its pins.
+foreach inst [$block getInsts] {
+  if {[dict exists $status_of [$inst getName]] && ![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status_of $name]} {
+    $inst setPlacementStatus [dict get $status_of $name]
+  }
+}
+
+# Reroute the touched nets
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+# Leave what congestion remains to the detailed router
+# A fresh session's incremental route counts every routed net against the
+# guides and stopped with GRT-0116 on a 59-cell repair.
+global_route -end_incremental -allow_congestion
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 922 "Nets are left unrouted after the hold repair"
+}
+
+# Stop on any router violation
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/6_0_eco_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+if {$violations} {
+  utl::error FLW 923 "$violations router violations remain after the hold repair"
+}
+
+# Fill the rows again and write the database for the final report
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_1_fill.odb"
