@@ -74,8 +74,9 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The limit is split 0.5% in the stripe and 2.5% in the top, with bumps
        50 um apart and fed as points along the M9 straps under each pad.
-     - IR analysis at both levels and the sum of the two, at the routed
-       stage (not run yet, so this finding is still open)
+     - Sign-off's IR analysis of each routed level (runs 11 and 12) and
+       ``make ir-sum``. Both levels miss their shares (0.61% and 10.4%), so
+       this finding is still open
    * - R9
      - At an output FIFO depth of 8 to 10 the revision B rule can never act.
      - serious

@@ -80,7 +80,7 @@ band.
      - Pins face
    * - 0
      - 0, 1, 2
-     - 1.080
+     - 1.566
      - ``R180``
      - east
    * - 1
@@ -90,19 +90,28 @@ band.
      - west
    * - 2
      - 6, 7, 8
-     - 65.340
+     - 65.070
      - ``R180``
      - east
    * - 3
      - 9, 10, 11
-     - 110.646
+     - 110.376
      - ``MX``
      - west
 
-The columns leave a channel of about 28.6 um inside each half and stand back
-to back at the middle, 2.2 um apart (twice the halo). The banks of a column
-abut, from y = 27.09 um up to the core's north edge at 153.09 um. The south
-band under all four columns is 26.0 um high. The channels carry each half's
+The columns leave a channel of about 28 um inside each half and stand back
+to back at the middle, 1.9 um apart. The banks of a column stand 0.096 um
+apart, from y = 26.856 um up to 153.048 um, and the south band under all four
+columns is about 25.8 um high.
+
+The exact positions come from the routing grid, not from the outline alone.
+``flow/scripts/stripe_macros.tcl`` reads the M4 track grid, the bank pins,
+the M4 spacing of the banks' supply rails and the M5 strap positions from the
+database. It puts every bank pin centre on an M4 track, leaves the wide-metal
+spacing of M4 between stacked banks (the VSS rail of a bank ends flush with
+its edge), and moves each column by whole sites to keep the M5 tracks and
+straps off its pins. Without these moves detailed routing stopped with
+DRT-0255 on the bank pins (run records 004 and 005). The channels carry each half's
 read data south and the write data and addresses north, and hold the buffers
 for hold repair at the bank pins.
 
@@ -464,28 +473,27 @@ so it reaches nothing else and no chain ends on it. The order is written to
      - Clock
      - Flip-flops a chain (placed run)
    * - stripe
-     - 0 to 6
+     - 0 to 7
      - ``clk``
-     - 541 to 542
+     - 473 to 474
    * - stripe
-     - 7
+     - 8
      - ``ring_clk``
      - 82
    * - bridge
-     - 32 to 38
+     - 36 to 45
      - ``clk``
-     - 649 to 650
+     - 454 to 455
    * - bridge
-     - 39
+     - 46
      - ``ring_clk``
      - 88
 
-Chains are to hold about 500 flip-flops, which the flow and the check take as
-at most 550 (``SCAN_CHAIN_LIMIT``). With ``OUT_FIFO_DEPTH`` at 24 the stripe's
-seven ``clk`` chains come to 542. The top's seven ``clk`` chains hold about
-650 flip-flops each, over the limit. Meeting it needs two or three more
-chains, and so more scan ports than the Interface chapter gives. The check
-reports the miss until then.
+Chains hold about 500 flip-flops, which the flow and the check take as at most
+550 (``SCAN_CHAIN_LIMIT``). The top carries each stripe's nine chains to its
+own ports (``scan_in`` and ``scan_out`` bits 9s to 9s+8 for stripe s), so
+the top has 47 chains. ``make scan-check`` traces and shifts every chain of
+the final netlists (Verification chapter).
 
 Building
 --------

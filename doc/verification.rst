@@ -1,0 +1,141 @@
+Verification
+============
+
+The design is verified at three places. The self-checking testbench runs the
+RTL against the reference model's expected pixel words and counters. Short
+simulations of the project's own check the scan chains and the reset state of
+the netlists. The ``signoff`` command judges each level, and a few scripts of
+the project's own cover the targets that it does not measure. This chapter
+says what each check judges and how you run it.
+
+Testbench
+---------
+
+``tb/bridge_tb.sv`` drives the top's link, tearing and ring ports from the
+files in ``tests/cases/``, which the reference model writes. It compares every
+pixel word on the bus and every counter read over the ring with the model, and
+ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - A full-width 16-line update at one link word a cycle. Prints
+       ``FIGURE link_stall_cycles N`` and gives the activity for power.
+   * - ``narrow``
+     - A region one stripe wide, a narrow region after a wide one, a seam
+       between them, and stripe 0 with two requests queued behind stripe 3.
+       Every stripe's ``WRITE_REFUSED`` must count, and ``BAND_HOLD`` must
+       read 0, as in ``workload`` and ``panel60``
+   * - ``panel60``
+     - The 60 Hz line time, the tearing window and two frames back to back
+   * - ``errors``
+     - Corrected and uncorrectable blocks, descriptor errors, cut blocks, an
+       overrun, dropped frames, and a good frame after a bad last block
+   * - ``ring``
+     - The registers of every node: reset values, reads, writes, and
+       writes to read-only registers
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, and a frame and a ring access in the
+       first cycle after it
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone during ring traffic
+   * - ``resets_min``
+     - Both resets at their minimum length, alone and together, with the core
+       reset swept over every ring cycle of a register write
+
+``make bench`` runs all eight on the RTL (about 4 s). ``make sweep`` repeats
+the workload at ``OUT_FIFO_DEPTH`` 8, 16 and 24. Coverage over all runs and
+the mutant runs are made by ``signoff`` (groups ``coverage`` and ``mutants``),
+and both run in CI.
+
+Reset state
+-----------
+
+``make xcheck`` runs the top in Icarus with four-state values. Every flip-flop
+starts unknown. Both resets are held low for 80 ns, which is eight
+``ring_clk`` cycles and the minimum length that the Interface chapter gives.
+From the release on, every sample of the control outputs must be 0 or 1, and
+the data outputs must be known whenever their valid is 1. The run covers 20
+idle ring cycles, ring reads of the top's and stripe 0's ``ID`` registers
+(checked against their values), 96 link words of the ``narrow`` case, 300 idle
+cycles and one more ring read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs judged
+   * - ``bridge``
+     - ``pix_valid`` and ``ring_out_valid``, and ``pix_line``, ``pix_col``,
+       ``pix_data`` and ``ring_out_data`` while valid
+   * - each ``stripe``
+     - ``wr_credit``, ``part_done``, ``rq_credit``, ``out_valid`` and
+       ``ring_out_valid``
+
+``make xcheck`` runs on the RTL and is part of CI. ``make xcheck-gates`` runs
+the same testbench on the top's final netlist with four stripe netlists, and
+judges the top's ports only. On the netlists the stripes' ``wr_credit``,
+``part_done`` and ``rq_credit`` become unknown about 99 ns after reset,
+because the write queue's age bits have no reset and the gates behind them do
+not mask an unknown value. Runs from all-zero, all-one and random flip-flop
+states gave the same values on those ports, which points to simulation
+pessimism, but that is not a proof.
+
+Scan chains
+-----------
+
+``make scan-check`` traces every chain of a netlist from its ``scan_out`` back
+to its ``scan_in`` (``scripts/scan_trace.tcl``) and counts its scan flip-flops
+and inversions. It fails on a missing port, a chain that starts at the wrong
+input, a loop, an open or undriven net, an unexpected cell on the chain, or a
+scan flip-flop on no chain. Icarus then shifts a pattern through every chain
+with ``scan_en`` at 1 and both clocks running: each chain is flushed with
+zeros, then gets a 1 and a random pattern of its own. The length, the
+inversion and every later bit at ``scan_out`` must match the trace. The stripe
+is run alone, and the top with four stripe netlists, whose chains it carries
+to its own ports. The simulation has no delays, so it checks connection, order
+and inversion, not shift timing, which sign-off's ``shift`` mode covers.
+
+Own checks of the finished levels
+---------------------------------
+
+``make own-checks`` runs the four checks below on the final databases, the
+final netlists and the parasitics that sign-off extracts. Each prints one
+line a figure and ends with PASS or FAIL. ``make signoff`` runs them after the
+two sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it judges
+     - Limit
+   * - ``flat-timing``
+     - Setup and hold of the top with its four stripes linked as netlists,
+       each stripe with its own parasitics, at the slow and fast corners in
+       both modes. Sign-off times each level alone.
+     - No negative slack, no unconstrained endpoint
+   * - ``clock-report``
+     - Insertion delay and skew of each clock at register and SRAM clock
+       pins, at each corner and mode
+     - 35 ps of skew a clock and level (derived below)
+   * - ``ir-sum``
+     - The stripe's and the top's static drop, added rail by rail
+     - 3% of the supply
+   * - ``check-final``
+     - Utilisation of each level, aspect ratios, channels between stripes,
+       pin edges and the SLVT share
+     - 56%, 1.2:1 and 3:1, 10 um, the edges of the Interface chapter, 28%
+
+The skew budget is what the timing plan leaves a flip-flop path at the slow
+corner. Of the 941 ps period, 690 ps go to logic, about 100 ps to
+clock-to-output, about 50 ps to setup, 28 ps to uncertainty and 5% of 790 ps
+to derate, which leaves about 34 ps. The constraints set no limit on slew in
+the clock paths, so no clock slew script is needed. Sign-off itself holds the
+slew at register clock pins to 60 ps at the typical corner.
+
+Each own check has a bad input in ``tests/faults/`` on which it must fail.
+The README there gives the commands.

@@ -9,81 +9,99 @@ partition `stripe`. Lines are replayed in scan order, behind the panel's
 tearing pulse, on a 96-bit bus of four pixels a word. The specification is in
 `doc/` (start with `doc/specification.rst` and `doc/interface.rst`).
 
-![Placed top, four stripes and the south strip](runs/bridge_placed.png)
+![Routed stripe partition: twelve banks in four columns, logic in the channels and the south band](runs/stripe_routed.png)
 
-The design is **not signed off**. Both levels are placed at the real clock;
-the clock tree, routing, GDS and the whole sign-off run are the next stage.
+The design is **not signed off**. Both levels are routed to GDS and each has a
+whole `signoff` run (runs 11 and 12 in `runs/runs.rst`); the misses stand in
+`signoff/pending` with their figures. The RTL is frozen at commit f8ccf23
+(see Status).
 
 ## Targets and results
 
-Layout figures come from commit 0f6abb0 (runs 5 and 6 in `runs/runs.rst`),
-from placement with estimated wires and ideal clocks, and rest on typical-only
-SRAM views, so they are estimates. Commit f8ccf23 added the dispatcher's band
-hold, which leaves the stripe unchanged and brings the top to 23,228 cells
-after synthesis; its placement was not run again. Bench, mutant and coverage
-figures are from f8ccf23.
+Stripe figures come from sign-off run 11 (the stripe routed and hold-repaired
+with the flow of commit eb9ca41), top figures from run 12 (the top routed with
+the same commit on run 11's views, before the top's hold ECO). SRAM timing
+rests on typical-only views with a 10% derate, so paths through them are
+estimates.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock | 941.176 ps | stripe +10.9 ps in `func` (-11.9 ps on shift-mode `scan_en` paths), top +0.1 ps, at placement | runs 5, 6 |
-| Pick loop | closes in one cycle | +40.7 ps at the bank pins, at placement | run 5, `scripts/report_pick.tcl` |
+| Core clock, stripe | 941.176 ps, both modes | setup +9.5 ps (`func`, SS), hold +3.9 ps (FF) | sign-off, run 11 |
+| Core clock, top | 941.176 ps, both modes | setup -36.5 ps (`func`, SS), hold -9.1 ps (FF) before its hold ECO, miss | sign-off, run 12 |
+| Pick loop | closes in one cycle | closed in the routed stripe (setup met at SS) | run 11 |
 | Link throughput | no stall, full-width 16-line update | `link_stall_cycles` 0 | bench `workload` |
 | Throughput over FIFO depth | 8 to 24 words | 0 stall cycles at 8, 16 and 24 | `make sweep` |
 | Replay latency | at most 10 cycles | 8 cycles by design | replay chapter, cycle table |
-| Cells, stripe | about 20,000 (limit 40,000) | 10,488 after synthesis, 11,461 placed | run 5 |
-| Cells, top | about 15,000 (limit 30,000) | 23,228 after synthesis (f8ccf23), 23,941 placed (run 6) | run 6 |
-| Utilisation, stripe | 56% | 56.0% | `make check-placed` |
-| Utilisation, top free area | 56% | 20.0%, known miss (review finding R13) | `make check-placed` |
-| Aspect ratio | stripe 1.2:1, top 3:1 | 1.20:1, 3.00:1 | floorplan chapter |
-| Channels between stripes | at most 10 um | 9.77 um | floorplan chapter |
-| Scan chains | about 500 flops, one clock each | stripe 8 x 474 + 82, top 10 x 455 + 88 | `make check-placed` |
-| SLVT share | at most 28% a level | 0% at both levels (no SLVT cell is allowed) | `make check-vt` |
-| Static IR drop | 3% per rail (0.5% stripe, 2.5% top) | not run | |
-| Routing layers | stripe M1-M6, top to M7 | not routed | |
-| Hold, slew, DRC, LVS | sign-off | not run | |
+| Cells, stripe | about 20,000 | 10,477 after synthesis, 15,072 routed | run 11 |
+| Cells, top | about 15,000 | 23,228 after synthesis, 26,825 routed | run 12 |
+| Utilisation, stripe | 56% | 58.7% routed (56.0% placed) | sign-off, run 11 |
+| Utilisation, top free area | 56% | 24.1% routed, known miss (review finding R13) | `make check-final` |
+| Aspect ratio | stripe 1.2:1, top 3:1 | 1.20:1, 3.00:1 | `make check-final` |
+| Channels between stripes | at most 10 um | 9.77 um | `make check-final` |
+| Scan chains | about 500 flops, one clock each | stripe 8 x 473-474 and 82, top 10 x 454-455 and 88 | `make scan-check` |
+| SLVT share | at most 28% a level | 0% at both levels | `make check-final` |
+| Static IR drop, stripe | 0.5% of the 3% | 0.61% (VSS), 0.59% (VDD), miss | sign-off, run 11; `runs/007_stripe_ir_drop.rst` |
+| Static IR drop, top | 2.5% of the 3% | 10.4% (VSS), 3.4% (VDD), miss | sign-off, run 12 |
+| Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required, 0 DRC markers in the stripe | sign-off |
+| Clock skew | 35 ps (timing plan) | stripe 52.5 ps at SS (its setup and hold pass); top with its stripes 155.5 ps; misses | `make clock-report` |
 | Coverage | 90% lines and branches | 99.0% lines, 99.0% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| Mutants | 85% of 30, 70% of 20 | top draw 29 of 30, 19 of 20; stripe draw 28 of 30, 15 of 20 | sign-off |
 
 ## Tools
 
 You need the installed `signoff` command (the project's sign-off), Yosys,
 OpenROAD with OpenROAD-flow-scripts at `$FLOW_HOME` and its ASAP7 platform,
-Verilator, Python 3, and for `make model` the Debian package `rumur`.
+Verilator, Icarus Verilog, KLayout, Python 3, and for `make model` the Debian
+package `rumur`.
 
 ## Commands
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench and mutants; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
-| `make sweep` | The workload at `OUT_FIFO_DEPTH` 8, 16 and 24 |
-| `make model` | The Murphi models of the band store (outside CI) |
+| `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
+| `make signoff` | Rebuilds both levels to GDS, runs `signoff` on the stripe and then the top, and the own checks below (several hours) |
+| `make stripe-final`, `make bridge-final` | A level from placement to its routed, hold-repaired database and GDS (`build/LEVEL/final.*`) |
+| `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
 | `make stripe-place`, `make bridge-place` | A level through placement, under `build/` |
-| `make check-placed CHECK_LEVELS="stripe bridge"` | Floorplan and scan checks of the placed levels |
-| `make check-vt` | SLVT share of each placed level; `tests/faults/slvt_swap.tcl` writes a stripe with 39.6% SLVT, on which it fails |
+| `make own-checks` | Flat timing, clock report, IR sum and the outline check of the final levels (`flat-timing`, `clock-report`, `ir-sum`, `check-final`) |
+| `make scan-check` | Traces every scan chain of both final netlists and shifts a pattern through each |
+| `make xcheck`, `make xcheck-gates` | The four-state reset simulation on the RTL, and on the final netlists |
+| `make check-placed`, `make check-vt` | Floorplan, scan and SLVT checks of the placed levels |
+| `make bench`, `make sweep` | The bench's eight runs, and the workload at `OUT_FIFO_DEPTH` 8, 16 and 24 |
+| `make model` | The Murphi models of the band store (outside CI) |
 | `make cases` | Regenerates the bench's cases from the reference model |
 | `make images` | Writes the layout pictures in `runs/` |
 
-`build/` is a link to a folder under `/var/cache` on the development machine;
-a fresh checkout makes it a plain folder.
+Each own check has a bad input in `tests/faults/`, on which it fails; the
+README there gives the commands. `build/` is a link to a folder under
+`/var/cache` on the development machine; a fresh checkout makes it a plain
+folder.
 
 ## Status
 
-Closed: the specification, interface and review table; the Murphi models,
-whose counterexample (a band number that wraps after dropped frames) is fixed
-in the RTL and is a bench case; the reference model and the self-checking
-bench (eight runs); the RTL of both
-levels at full size; constraints by mode; both levels synthesised, floorplanned
-and placed at 941.176 ps with scan chains and clock gates; `signoff run
---early` passes on the placed stripe and on the top's netlist.
+The RTL is frozen at commit f8ccf23, the last commit that changed `rtl/`.
+Later RTL changes need a reason from a report, a review or a failing test,
+and the pick loop's closure restructuring must match this RTL cycle for cycle
+over the whole bench.
 
-Open:
-- Clock trees, routing, GDS, the stripe's routed views and a whole sign-off
-  run at each level. The stripe's clock tree hooks exist (`make
-  stripe-route`): after global routing hold is met at both corners with no
-  overflow and setup reads -47.7 ps, but detailed routing has not converged
-  (run 8 in `runs/runs.rst`). The top has not started this stage.
-- IR drop, flat timing across the hierarchy, and the project's own checks of
-  slew, skew and the IR sum.
+Closed: the specification, interface and review table; the Murphi models; the
+reference model and the self-checking bench; the RTL of both levels; full
+scan and clock gating; both levels through clock tree, routing, hold repair
+on the routed database and GDS; a whole sign-off run of each level in both
+modes; the scan shift and four-state reset simulations; flat timing, clock,
+IR-sum and outline checks; coverage in CI.
+
+Open (each in `signoff/pending` with its figure):
+- The stripe's static drop is 0.61% against its 0.5% share. The cause is
+  rail ends beside the bank halos; an M5 strap pitch of 2.7 um read 0.29% on
+  the same layout and is the next change (`runs/007_stripe_ir_drop.rst`).
+- The top misses setup by 36.5 ps on six pixel-bus registers and hold by
+  9.1 ps on 66 endpoints (its hold ECO had not finished), the slew limit on
+  97 pins, port skew on three registers and the clock slew limit on 27 clock
+  pins. Its VSS drop of 10.4% is not diagnosed yet.
+- Clock skew is 52.5 ps in the stripe and 155.5 ps across the top with its
+  stripes, against the 35 ps that the timing plan leaves; the stripe's setup
+  and hold pass at sign-off with it.
 - Revision B (the functional ECO) and the hand-off.
-- Mutant survivors 25 and 106 change nothing at the ports, and 98 rests on a
-  read schedule that the interface leaves open.
+- Mutant survivors 25 and 106 of the top's draw change nothing at the ports,
+  and 98 rests on a read schedule that the interface leaves open.
