@@ -5,10 +5,10 @@ Every implementation run that decided something, newest last. Slack is the
 worst setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derate, 10%
 on the SRAMs and 28 ps of uncertainty, from the flow's own report after
 detailed placement with estimated wires and ideal clocks, or from the clock
-tree and global routing stages where the stage says so. These figures are
-estimates: the SRAMs have typical-only views and no level is routed in full
-yet. Hold, overflow and DRC are not measured before the clock tree and
-routing.
+tree and global routing stages where the stage says so, or from sign-off's
+own extraction where marked. Paths through the SRAMs are estimates, since
+their views are typical only. Hold, overflow and DRC are not measured before
+the clock tree and routing.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,46 @@ routing.
      - 0
      - 4,151 router violations after two iterations
      - 2,245 and 2,859 hold buffers
+   * - 9
+     - 3797808, banks moved by hand
+     - stripe
+     - GDS and sign-off
+     - +8.9 (sign-off)
+     - 0
+     - -1.0 ps (one scan link)
+     - 0
+     - 0
+     - not recorded
+   * - 10
+     - hooks of 54e533b in development, run 9's views
+     - bridge
+     - global route
+     - -11.1
+     - not recorded
+     - -0.35 ps
+     - 0
+     - not run
+     - 29,709 cells after the tree
+   * - 11
+     - eb9ca41
+     - stripe
+     - GDS, hold ECO and sign-off
+     - +9.5 (sign-off)
+     - 0
+     - +3.9 ps (fast)
+     - 0
+     - 0
+     - 2,757 (15,072 cells)
+   * - 12
+     - eb9ca41, run 11's views
+     - bridge
+     - GDS and sign-off, before its hold ECO
+     - -36.5 (sign-off)
+     - -80.5
+     - -9.1 ps (fast, 66 endpoints)
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 4,047 (26,825 cells)
 
 Records
 -------
@@ -112,8 +152,15 @@ Records
   the first slack.
 - :doc:`002_stock_clock_tree`: run 4, the hold repair that ran out of buffers.
 - :doc:`003_scan_chains`: runs 5 and 6, more chains, and the pick loop.
-- :doc:`004_stripe_clock_tree_and_route`: runs 7 and 8, the stripe's own
-  clock tree hooks and the first routing.
+- :doc:`004_stripe_clock_tree_and_route`: runs 7 to 9, the stripe's own
+  clock tree hooks, the first routing and the bank moves.
+- :doc:`005_stripe_routed`: run 11, the stripe routed to GDS with the bank
+  placement in the flow, its hold ECO and its sign-off.
+- :doc:`006_bridge_routed`: runs 10 and 12, the top's clock tree, routing
+  and sign-off.
+- :doc:`007_stripe_ir_drop`: the stripe's static drop and the grid that
+  halves it.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
-written by ``make images`` from the databases of runs 5 and 6.
+written by ``make images`` from the databases of runs 5 and 6, and
+``stripe_routed.png`` from the final database of run 11.

@@ -20,14 +20,15 @@ whole `signoff` run (runs 11 and 12 in `runs/runs.rst`); the misses stand in
 
 Stripe figures come from sign-off run 11 (the stripe routed and hold-repaired
 with the flow of commit eb9ca41), top figures from run 12 (the top routed with
-the same commit on run 11's views, before the top's hold ECO). SRAM timing
+the same commit on run 11's views; its hold ECO stopped with DRT-1231, so the
+routed database before it was signed off). SRAM timing
 rests on typical-only views with a 10% derate, so paths through them are
 estimates.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, stripe | 941.176 ps, both modes | setup +9.5 ps (`func`, SS), hold +3.9 ps (FF) | sign-off, run 11 |
-| Core clock, top | 941.176 ps, both modes | setup -36.5 ps (`func`, SS), hold -9.1 ps (FF) before its hold ECO, miss | sign-off, run 12 |
+| Core clock, top | 941.176 ps, both modes | setup -36.5 ps (`func`, SS), hold -9.1 ps (FF), miss | sign-off, run 12 |
 | Pick loop | closes in one cycle | closed in the routed stripe (setup met at SS) | run 11 |
 | Link throughput | no stall, full-width 16-line update | `link_stall_cycles` 0 | bench `workload` |
 | Throughput over FIFO depth | 8 to 24 words | 0 stall cycles at 8, 16 and 24 | `make sweep` |
@@ -91,14 +92,21 @@ on the routed database and GDS; a whole sign-off run of each level in both
 modes; the scan shift and four-state reset simulations; flat timing, clock,
 IR-sum and outline checks; coverage in CI.
 
+Sign-off verdicts: the stripe fails on `ir` alone (run 11); the top fails on
+`ir`, `slack`, `clocks`, `electrical`, `levels` and `record` (run 12), with
+DRC, LVS, routing, grid, crossings and equivalence passing.
+
 Open (each in `signoff/pending` with its figure):
 - The stripe's static drop is 0.61% against its 0.5% share. The cause is
   rail ends beside the bank halos; an M5 strap pitch of 2.7 um read 0.29% on
   the same layout and is the next change (`runs/007_stripe_ir_drop.rst`).
 - The top misses setup by 36.5 ps on six pixel-bus registers and hold by
-  9.1 ps on 66 endpoints (its hold ECO had not finished), the slew limit on
+  9.1 ps on 66 endpoints (its hold ECO stopped with DRT-1231), the slew limit on
   97 pins, port skew on three registers and the clock slew limit on 27 clock
   pins. Its VSS drop of 10.4% is not diagnosed yet.
+- `make bridge-final`, and so `make signoff`, stops in the top's hold ECO
+  with DRT-1231; the stripe's ECO, which reroutes every net, is the fix to
+  carry over.
 - Clock skew is 52.5 ps in the stripe and 155.5 ps across the top with its
   stripes, against the 35 ps that the timing plan leaves; the stripe's setup
   and hold pass at sign-off with it.
