@@ -145,6 +145,14 @@ the clock tree and routing.
      - 0 (sign-off ``drc`` passes)
      - 4,047 (26,825 cells)
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f8ccf23, the last commit that changed ``rtl/``.
+Runs 9 to 12 were made on it. Later RTL changes need a reason from a report,
+a review or a failing test, and the pick loop's closure restructuring must
+match this RTL cycle for cycle over the whole bench.
+
 Records
 -------
 
