@@ -42,8 +42,8 @@ estimates.
 | Scan chains | about 500 flops, one clock each | stripe 8 x 473-474 and 82, top 10 x 454-455 and 88 | `make scan-check` |
 | SLVT share | at most 28% a level | 0% at both levels | `make check-final` |
 | Static IR drop, stripe | 0.5% of the 3% | 0.61% (VSS), 0.59% (VDD), miss | sign-off, run 11; `runs/007_stripe_ir_drop.rst` |
-| Static IR drop, top | 2.5% of the 3% | 10.4% (VSS), 3.4% (VDD), miss | sign-off, run 12 |
-| Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required, 0 DRC markers in the stripe | sign-off |
+| Static IR drop, top | 2.5% of the 3% | 10.4% (VSS), 3.4% (VDD), miss; sum of both levels 11.0% and 3.9% | sign-off, run 12; `make ir-sum` |
+| Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required; DRC and LVS pass at both levels | sign-off, runs 11 and 12 |
 | Clock skew | 35 ps (timing plan) | stripe 52.5 ps at SS (its setup and hold pass); top with its stripes 155.5 ps; misses | `make clock-report` |
 | Coverage | 90% lines and branches | 99.0% lines, 99.0% branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 of 30, 19 of 20; stripe draw 28 of 30, 15 of 20 | sign-off |
