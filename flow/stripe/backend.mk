@@ -9,13 +9,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export STRIPE_SDC = constraints/stripe/flow.sdc
 
 # Repair margins in ps
-# Extraction after routing reads hold up to about 11 ps worse at the fast
-# corner than the global route estimate, so the repair at global route keeps
-# 10 ps in hand, and the hold repair on the routed database takes the rest.
+# Extraction after routing read hold up to about 17 ps worse at the fast
+# corner than the global route estimate. The repair at global route asks for
+# 20 ps, which the resizer met only to about 10 ps, and the hold repair on the
+# routed database takes the rest.
 # The tree step repairs to 5 ps, because most of its hold buffers go on scan
 # links between leaf clusters, and at 10 ps it runs into the resizer's buffer
 # limit.
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export STRIPE_CTS_HOLD_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 

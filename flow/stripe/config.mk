@@ -40,8 +40,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = flow/scripts/stripe_pins.tcl
 export PDN_TCL = flow/scripts/stripe_pdn.tcl
 # M5 straps as width, spacing, pitch and offset in um
-# The bank placement reads them too, to keep the straps off the bank pins.
-export STRIPE_M5_STRAPS = 0.12 0.072 5.4 0.3
+# At a 5.4 um pitch the strap nearest each bank's halo fell inside it, and the
+# rows there were fed along up to 5.3 um of M1 and M2 rail (0.61% of static
+# drop against 0.5%). The 2.7 um pitch halves that run. The bank placement
+# reads the straps too, to keep them off the bank pins.
+export STRIPE_M5_STRAPS = 0.12 0.072 2.7 0.3
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 
 # Placement
