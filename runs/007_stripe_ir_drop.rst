@@ -43,8 +43,55 @@ straps. Halving the strap pitch halves the longest rail run and brings both
 rails under half of the stripe's share, banks included (about 1.5 mV).
 
 The fix is an M5 pitch of 2.7 um in the stripe's grid (``STRIPE_M5_STRAPS``
-in ``flow/stripe/config.mk``). It is not in the landed flow yet: the bank
-placement reads the strap positions to keep the straps clear of the bank
-pins, so the change needs a full run from the floorplan through detailed
-routing, which was not made in this pass. Run 11's figures stand, and the
-stripe's drop is listed as pending with 0.61%.
+in ``flow/stripe/config.mk``). Since the bank placement reads the strap
+positions to keep the straps clear of the bank pins, the change needs a full
+run from the floorplan.
+
+Run 13
+------
+
+Run 13 repeated the stripe from the floorplan with the 2.7 um pitch and 20 ps
+asked of the hold repair at global routing (commit 749db20). Extraction after
+routing had read hold up to 17 ps worse than the global route estimate in run
+11, and the repair there met only about half of what it was asked. The banks
+came out at the same places. Global routing had no overflow, with setup at
+-1.5 ps on two endpoints and hold met. Detailed routing ended with 0
+violations. After extraction, hold read -7.5 ps on 40 endpoints. The ECO added
+37 hold buffers and rerouted every net from the kept guides, again with 0
+violations.
+
+``signoff run signoff/stripe.toml --record`` then passed every check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PASS stripe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11
+     - Run 13
+   * - Setup, slow corner, ``func``
+     - +9.5 ps
+     - +14.7 ps
+   * - Hold, fast corner
+     - +3.9 ps
+     - +0.8 ps
+   * - Static drop, worst rail
+     - 0.61%
+     - 0.34% (2.35 mV)
+   * - Cells and cell area, routed
+     - 15,072, 2,757 um2
+     - 16,438, 2,853 um2
+   * - Utilisation of the core
+     - 58.7%
+     - 59.2%
+   * - Wire length
+     - 169,684 um
+     - 173,264 um
+
+Hold at the fast corner is 0.8 ps. The ECO asks for 5 ps, but it reads the new
+buffers' wires from estimates, and flat timing at the top reads hold inside a
+block a few ps worse than the block alone (see ``make flat-timing``).

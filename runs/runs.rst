@@ -144,6 +144,16 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc`` passes)
      - 4,047 (26,825 cells)
+   * - 13
+     - 749db20
+     - stripe
+     - GDS, hold ECO and sign-off (SIGNOFF PASS)
+     - +14.7 (sign-off)
+     - 0
+     - +0.8 ps (fast)
+     - 0
+     - 0
+     - 2,853 (16,438 cells)
 
 RTL freeze
 ----------
@@ -166,9 +176,9 @@ Records
   placement in the flow, its hold ECO and its sign-off.
 - :doc:`006_bridge_routed`: runs 10 and 12, the top's clock tree, routing
   and sign-off.
-- :doc:`007_stripe_ir_drop`: the stripe's static drop and the grid that
-  halves it.
+- :doc:`007_stripe_ir_drop`: the stripe's static drop, the grid that
+  halves it, and run 13, which passes the stripe's sign-off.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
-``stripe_routed.png`` from the final database of run 11.
+``stripe_routed.png`` from the final database of run 13.
