@@ -49,7 +49,10 @@ export CORE_AREA = 1.08 1.08 558.63 185.49
 export MACRO_PLACEMENT_TCL = flow/scripts/bridge_macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# Rows stop 1.62 um below the stripes. At 1.08 the last row's VSS rail lay on
+# the edge of the stripes' grid halo, where the M5 straps end, and was fed
+# along 128 um of M1 from the channels (72.6 mV of drop under stripe 2).
+export MACRO_ROWS_HALO_Y = 1.62
 export POST_MACRO_PLACE_TCL = flow/scripts/bridge_pins.tcl
 export PDN_TCL = flow/scripts/bridge_pdn.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
