@@ -31,3 +31,16 @@ bridge-eco:
 	for suffix in odb gds v sdc spef; do \
 	  cp -p $(BRIDGE_ECO_RESULTS)/6_final.$$suffix build/bridge/final.$$suffix || exit 1; \
 	done
+
+# Write the bump feed points into the top's sign-off configuration
+# Everything from [power] to the end of signoff/bridge.toml is generated here
+# from the floorplan's grid.
+.PHONY: bridge-bumps
+bridge-bumps:
+	BUMP_DB=build/bridge/floorplan.odb openroad -exit -no_splash flow/scripts/bridge_bumps.tcl \
+	  > build/bridge/bumps.log
+	awk '/^\[power\]$$/ {exit} {print}' signoff/bridge.toml > build/bridge/bridge.toml
+	echo '[power]' >> build/bridge/bridge.toml
+	grep -v -e '^\[INFO' -e '^\[WARNING' build/bridge/bumps.log >> build/bridge/bridge.toml
+	signoff validate build/bridge/bridge.toml
+	cp build/bridge/bridge.toml signoff/bridge.toml
