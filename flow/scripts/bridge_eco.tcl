@@ -1,4 +1,4 @@
-# Bridge hold repair on the routed database
+# Bridge repair on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE)
@@ -33,11 +33,16 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
-# Repair hold at both corners
-# Setup keeps its own margin, so no repair may trade it away.
+# Repair slew, capacitance and fanout
+repair_design -slew_margin $::env(BRIDGE_ECO_SLEW_MARGIN) -cap_margin $::env(BRIDGE_ECO_SLEW_MARGIN)
+
+# Repair setup, then hold at both corners
+# The hold repair may not trade away the setup slack just won.
+repair_timing -setup -setup_margin $::env(BRIDGE_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(BRIDGE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
 # Find the new cells and every net whose pins changed
 set touched {}
@@ -57,13 +62,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 921 "Hold repair added $added cells and touched [dict size $touched] nets"
+utl::info FLW 921 "Repair added $added cells and touched [dict size $touched] nets"
 
-# Place the new cells around the routed ones
-# Every cell that was there before is locked, so only new cells move and no
-# untouched wire loses its pins.
+# Place the new and resized cells around the others
+# Every cell that keeps its master is locked, so no untouched wire loses its pins.
 foreach inst [$block getInsts] {
-  if {[dict exists $status_of [$inst getName]] && ![$inst isFixed]} {
+  set name [$inst getName]
+  if {[dict exists $master_of $name] && [dict get $master_of $name] eq [[$inst getMaster] getName]
+      && ![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -76,21 +82,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Reroute the touched nets
-foreach net [dict values $touched] {
+# Route every signal net again along its guides
+# Rerouting only the touched nets stopped with DRT-1231 (a pin without access
+# point) on nets that no new cell was near. A detailed route of the whole top
+# from the kept guides starts from clean access points.
+# Leave what congestion remains to the detailed router: a fresh session's
+# incremental route counts every routed net against the guides, and stopped
+# with GRT-0116 on a 59-cell repair.
+global_route -end_incremental -allow_congestion
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-# Leave what congestion remains to the detailed router
-# A fresh session's incremental route counts every routed net against the
-# guides and stopped with GRT-0116 on a 59-cell repair.
-global_route -end_incremental -allow_congestion
+utl::info FLW 925 "Rerouting $rerouted nets"
 set_thread_count $::env(NUM_CORES)
+file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
 if {![design_is_routed]} {
-  utl::error FLW 922 "Nets are left unrouted after the hold repair"
+  utl::error FLW 922 "Nets are left unrouted after the repair"
 }
 
 # Stop on any router violation
@@ -101,7 +117,7 @@ if {[file exists $::env(REPORTS_DIR)/6_0_eco_drc.rpt]} {
   close $report
 }
 if {$violations} {
-  utl::error FLW 923 "$violations router violations remain after the hold repair"
+  utl::error FLW 923 "$violations router violations remain after the repair"
 }
 
 # Fill the rows again and write the database for the final report
