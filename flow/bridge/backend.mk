@@ -9,6 +9,21 @@ export POST_CTS_TCL = flow/scripts/bridge_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRIDGE_SDC = constraints/bridge/flow.sdc
 
+# Tree builder settings
+# The tree is built without the builder's long-wire repair, which left a far
+# register behind an extra buffer. The tree step splits wide nets itself and
+# repairs long wires after that.
+export CTS_ARGS = -sink_clustering_enable
+
+# Leaf splitting and branch balance
+# A clock net whose slew at the slow corner passes 50 ps, against the 60 ps
+# held at TT, is split into groups whose loads lie within 25 um of each other.
+# Branches of port registers are brought within 20 ps of the mean arrival,
+# against the window of 5% of the period.
+export BRIDGE_CLOCK_SLEW = 50
+export BRIDGE_CLOCK_GROUP_GAP = 25
+export BRIDGE_BRANCH_SKEW = 20
+
 # Repair margins in ps
 # The tree step repairs hold to 10 ps. At 20 ps its repair gave up on one
 # scan link and undid every buffer (RSZ-0064).
@@ -31,7 +46,13 @@ export ADDITIONAL_GDS = $(STRIPE_GDS)
 export PRE_FINAL_REPORT_TCL = flow/scripts/bridge_final_prepare.tcl
 export POST_FINAL_REPORT_TCL = flow/scripts/bridge_final.tcl
 
-# Hold repair on the routed database, in ps
-# Flat timing reads hold inside a stripe a few ps worse than its view, and
-# the top's own paths keep the same 5 ps in hand.
-export BRIDGE_ECO_HOLD_MARGIN = 5
+# Repair on the routed database
+# Setup and hold margins are in ps, the slew and capacitance margin in percent.
+# In run 12, routing cost up to 35 ps of setup on the pixel bus against the
+# global route estimate, and left 97 pins over the slew limit at SS.
+# Flat timing reads hold across a stripe's edge a few ps worse than its view
+# (1.8 ps short at FF from stripe 3's part_done with run 12's top), so hold is
+# repaired to 10 ps.
+export BRIDGE_ECO_SLEW_MARGIN = 10
+export BRIDGE_ECO_SETUP_MARGIN = 10
+export BRIDGE_ECO_HOLD_MARGIN = 10

@@ -114,6 +114,425 @@ proc bridge_stripe_insertion {file} {
   return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
+# Return the clock-network loads of a net, leaving out dummy loads
+# The tree builder's dummy loads have no output net.
+proc bridge_clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]] && [bridge_output_net $inst] eq "NULL"} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# Return loads in groups whose members are chained within a distance in DBU
+proc bridge_groups {loads gap} {
+  set points {}
+  foreach iterm $loads {
+    lappend points [bridge_point $iterm]
+  }
+  set count [llength $loads]
+  set group_of [lrepeat $count -1]
+  set groups {}
+  for {set first 0} {$first < $count} {incr first} {
+    if {[lindex $group_of $first] >= 0} {
+      continue
+    }
+    set index [llength $groups]
+    lset group_of $first $index
+    set members [list $first]
+    set pending [list $first]
+    while {[llength $pending]} {
+      set pending [lassign $pending current]
+      lassign [lindex $points $current] x y
+      for {set other 0} {$other < $count} {incr other} {
+        if {[lindex $group_of $other] >= 0} {
+          continue
+        }
+        lassign [lindex $points $other] other_x other_y
+        if {abs($other_x - $x) + abs($other_y - $y) <= $gap} {
+          lset group_of $other $index
+          lappend members $other
+          lappend pending $other
+        }
+      }
+    }
+    lappend groups [lmap member $members {lindex $loads $member}]
+  }
+  return $groups
+}
+
+# Return the centre of a group of pins in DBU
+proc bridge_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [bridge_point $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Return the source of a clock net, its clock gate or port, with the number
+# of buffers and of inverters on the way
+proc bridge_clock_source {net} {
+  set stages 0
+  set inverters 0
+  while 1 {
+    set driver [bridge_driver $net]
+    if {$driver eq ""} {
+      return [list [$net getName] $stages $inverters]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return [list [$inst getName] $stages $inverters]
+    }
+    incr stages
+    if {![string match BUF* $master]} {
+      incr inverters
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return [list [$inst getName] $stages $inverters]
+    }
+    set net $next
+  }
+}
+
+# Split clock nets whose loads stand in separate groups
+# The tree builder's sink clustering joins groups of registers far apart into
+# one leaf, whatever cluster size and diameter it is given: in run 12 a leaf
+# of the south strip spanned 140 um, and its far registers saw 149 ps of clock
+# slew at TT. Where a net's slew at the slow corner is over the limit, its
+# driver moves to the centre of its largest group, and each other group joins
+# the nearest net with the same clock gate or port and the same number of
+# stages. A group with no such net near it gets a copy of the driver at its
+# own centre, fed from the driver's input, so it keeps its number of stages.
+set group_gap [ord::microns_to_dbu $::env(BRIDGE_CLOCK_GROUP_GAP)]
+set slew_limit $::env(BRIDGE_CLOCK_SLEW)
+set split_count 0
+set split_copies {}
+set split_nets {}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [bridge_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {![regexp {^(BUF|INV|CKINV)} [[$driver_inst getMaster] getName]]} {
+    continue
+  }
+  set loads [bridge_clock_loads $net]
+  set sequential 0
+  foreach iterm $loads {
+    if {[regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr sequential
+    }
+  }
+  if {$sequential == 0} {
+    continue
+  }
+  set slew 0.0
+  foreach iterm $loads {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$slew <= $slew_limit} {
+    lappend leaves [list $net [bridge_clock_source $net] [bridge_point $driver]]
+    continue
+  }
+  set groups [bridge_groups $loads $group_gap]
+  if {[llength $groups] > 1} {
+    lappend split_nets [list $net $driver_inst $groups $slew]
+  } else {
+    utl::warn FLW 965 [format "Clock net %s reaches %.1f ps of slew in one group of %d loads" \
+      [$net getName] $slew [llength $loads]]
+  }
+}
+
+foreach entry $split_nets {
+  lassign $entry net driver_inst groups slew
+  set groups [lsort -command {apply {{first second} {expr {[llength $second] - [llength $first]}}}} $groups]
+  set input_net ""
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input_net [$iterm getNet]
+      set input_name [[$iterm getMTerm] getName]
+    }
+  }
+  if {$input_net eq ""} {
+    utl::error FLW 960 "Clock driver [$driver_inst getName] has no input net"
+  }
+  set master [$driver_inst getMaster]
+
+  # Move the driver and the dummy loads to the largest group
+  lassign [bridge_centre [lindex $groups 0]] x y
+  $driver_inst setLocation $x $y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkload* [$inst getName]]} {
+      $inst setLocation $x $y
+    }
+  }
+
+  # Hang each other group on the nearest net of its level, or on a copy of the driver
+  set source [bridge_clock_source $net]
+  set moved 0
+  foreach group [lrange $groups 1 end] {
+    lassign [bridge_centre $group] x y
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_source leaf_point
+      if {$leaf_source ne $source} {
+        continue
+      }
+      lassign $leaf_point leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf_net
+        set best $distance
+      }
+    }
+    if {$nearest ne "" && $best <= 2 * $group_gap} {
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $nearest
+      }
+      incr moved
+      continue
+    }
+    incr split_count
+    set copy [odb::dbInst_create $block $master clkbuf_split_$split_count]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clknet_split_$split_count]
+    $output setSigType CLOCK
+    [$copy findITerm $input_name] connect $input_net
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $output
+      }
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend split_copies $copy
+  }
+  utl::info FLW 961 [format "Split clock net %s (%.1f ps) into %d groups of %s loads, %d moved to other nets" \
+    [$net getName] $slew [llength $groups] [join [lmap group $groups {llength $group}] ", "] $moved]
+}
+estimate_parasitics -placement
+utl::info FLW 962 "Added $split_count clock drivers to split wide clock nets"
+
+# Buffer the long wires that the copies left on their input nets
+# The tree is built without this repair, which had put a buffer ahead of each
+# far register and left it 70 ps late.
+repair_clock_nets
+estimate_parasitics -placement
+
+# Find the registers on port paths
+# The scan enable is held by case analysis in both sign-off modes, so it
+# starts no path.
+set port_cells {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] in {clk ring_clk scan_en}} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [get_fanout -from $port -flat -endpoints_only -trace_arcs all]
+  } else {
+    set pins [get_fanin -to $port -flat -startpoints_only -trace_arcs all]
+  }
+  foreach pin $pins {
+    if {![get_property $pin is_port]} {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+
+# Return the register clock pins behind a clock gate or buffer
+proc bridge_branch_registers {driver} {
+  set pins {}
+  set pending [list [bridge_output_net $driver]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [bridge_clock_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend pins $iterm
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set output [bridge_output_net $inst]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Bring the branches of port registers to the registers' mean arrival
+# The tree builder balances gated branches against the register tree only
+# coarsely: in run 12 the gate of the timing generator's line registers came
+# 69 ps after the mean at SS, and the last flip-flop of a scan chain missed
+# the port window. Each clock gate or split copy that clocks a port register
+# is moved up its clock path one stage at a time when late, and gets delay
+# buffers ahead of it when early, while that brings its registers closer to
+# the mean at both corners.
+set branch_window $::env(BRIDGE_BRANCH_SKEW)
+set all_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend all_pins $pin
+  }
+}
+set branches [dict create]
+set branch_drivers $split_copies
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branch_drivers $inst
+  }
+}
+foreach inst $branch_drivers {
+  set registers [bridge_branch_registers $inst]
+  if {![llength $registers]} {
+    continue
+  }
+  set first [[lindex $registers 0] getInst]
+  set clocks [get_property [get_pins [$first getName]/CLK] clocks]
+  if {$clocks eq ""} {
+    utl::error FLW 966 "[$first getName] behind [$inst getName] has no clock"
+  }
+  if {[get_name $clocks] ne "clk"} {
+    continue
+  }
+  set names [lmap iterm $registers {string map {\\ {}} [[$iterm getInst] getName]}]
+  set on_ports [llength [lmap name $names {if {[dict exists $port_cells $name]} {set name} else continue}]]
+  if {!$on_ports} {
+    continue
+  }
+  set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set ancestors [list [$clock_pin getNet]]
+  while 1 {
+    set driver [bridge_driver [lindex $ancestors end]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    lappend ancestors [$input getNet]
+  }
+  set pins [lmap iterm $registers {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  dict set branches [$inst getName] [dict create inst $inst clock_pin $clock_pin pins $pins ancestors $ancestors \
+    position 0 best {} chain {} done 0 ports $on_ports]
+}
+
+# Hang a branch's clock pin at a position on its path
+# Zero is the tree's own net, a negative position the net that many buffers
+# further up, and a positive one a chain of that many delay buffers.
+proc bridge_branch_tap {name branch position} {
+  set clock_pin [dict get $branch clock_pin]
+  set feed [lindex [dict get $branch ancestors] 0]
+  if {$position > 0} {
+    set point [bridge_point $clock_pin]
+    return [bridge_drive clkbuf_branch_$name $feed [list $clock_pin] $point $point $position \
+      BUFx4_ASAP7_75t_R [dict get $branch chain]]
+  }
+  $clock_pin disconnect
+  foreach inst [dict get $branch chain] {
+    set net [bridge_output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $clock_pin connect [lindex [dict get $branch ancestors] [expr {-$position}]]
+  return {}
+}
+
+# Step every branch while its registers come closer to the mean
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set mean [bridge_arrival $all_pins]
+  set changed 0
+  dict for {name branch} $branches {
+    if {[dict get $branch done]} {
+      continue
+    }
+    set latency [bridge_arrival [dict get $branch pins]]
+    set error 0
+    set late 0
+    foreach side {late early} {
+      set offset [expr {[dict get $latency $side] - [dict get $mean $side]}]
+      set error [expr {max($error, abs($offset))}]
+      set late [expr {$late + $offset}]
+    }
+    set position [dict get $branch position]
+    if {$round == 0} {
+      utl::info FLW 963 [format "Branch %s (%d registers, %d on ports) %.1f ps from the mean" \
+        $name [llength [dict get $branch pins]] [dict get $branch ports] $error]
+    }
+
+    # Go back to the best position once a step made it worse
+    set best [dict get $branch best]
+    if {$best ne "" && $error >= [lindex $best 1]} {
+      set position [lindex $best 0]
+      dict set branch done 1
+    } elseif {$error <= $branch_window} {
+      dict set branch done 1
+    } else {
+      dict set branch best [list $position $error]
+      set position [expr {$late > 0 ? $position - 1 : $position + 1}]
+      if {$position < 1 - [llength [dict get $branch ancestors]] || $position > 8} {
+        set position [dict get $branch position]
+        dict set branch done 1
+      }
+    }
+    if {$position != [dict get $branch position]} {
+      dict set branch chain [bridge_branch_tap $name $branch $position]
+      dict set branch position $position
+      set changed 1
+    }
+    dict set branches $name $branch
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+# Report every branch against the mean
+estimate_parasitics -placement
+set mean [bridge_arrival $all_pins]
+dict for {name branch} $branches {
+  set latency [bridge_arrival [dict get $branch pins]]
+  utl::info FLW 964 [format "Branch %s at position %d, %.1f ps late and %.1f ps early against the mean" \
+    $name [dict get $branch position] [expr {[dict get $latency late] - [dict get $mean late]}] \
+    [expr {[dict get $latency early] - [dict get $mean early]}]]
+}
+
 # Find the clock port, the stripes and the registers
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
