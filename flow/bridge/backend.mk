@@ -48,11 +48,13 @@ export POST_FINAL_REPORT_TCL = flow/scripts/bridge_final.tcl
 
 # Repair on the routed database
 # Setup and hold margins are in ps, the slew and capacitance margin in percent.
-# In run 12, routing cost up to 35 ps of setup on the pixel bus against the
-# global route estimate, and left 97 pins over the slew limit at SS.
+# The repair sees no wire on the nets that it changes. On run 12's routed top,
+# margins of 10 ps and 10% read +10.4 ps of setup in the ECO, but -9.9 ps and 9
+# pins up to 19% over the slew limit in sign-off's extraction afterwards, so
+# the margins are 30 ps and 25%.
 # Flat timing reads hold across a stripe's edge a few ps worse than its view
 # (1.8 ps short at FF from stripe 3's part_done with run 12's top), so hold is
 # repaired to 10 ps.
-export BRIDGE_ECO_SLEW_MARGIN = 10
-export BRIDGE_ECO_SETUP_MARGIN = 10
+export BRIDGE_ECO_SLEW_MARGIN = 25
+export BRIDGE_ECO_SETUP_MARGIN = 30
 export BRIDGE_ECO_HOLD_MARGIN = 10
