@@ -178,14 +178,16 @@ Power grid
    * - M5
      - vertical straps over the whole core, banks included
      - 0.12
-     - 5.4
+     - 2.7
    * - M6
      - horizontal straps, the stripe's supply pins
      - 0.288
      - 5.4
 
 Each bank's supply pins are horizontal M4 bars across the macro. A macro grid
-puts M4 to M5 vias where the M5 straps cross them. The stripe uses no layer
+puts M4 to M5 vias where the M5 straps cross them. At a 5.4 um strap pitch the
+rows beside the bank halos were fed along up to 5.3 um of rail and dropped
+0.61% (run record 007), so the straps stand 2.7 um apart. The stripe uses no layer
 above M6, for signals or supply.
 
 Spares
@@ -326,8 +328,11 @@ Power grid
 The top adds M7 straps and an M8 and M9 mesh over the whole die to the grid of
 the stripe's kind in the strip and the channels. The M7 straps cross every
 stripe's M6 pins, and a macro grid puts vias at each crossing. The M9 straps
-are the top's supply pins. Those of each net stand 12 um apart, so a 16 um
-bump pad always covers one of them.
+are the top's supply pins. Those of each net stand 6 um apart, so a 16 um bump
+pad covers two or three of them. Each stripe draws about 107 mA through its
+pins, and the M7 to M9 pitches are set by that current (run record 008).
+The rows of the strip stop 1.62 um below the stripes, so that the last rail
+is one that the M5 straps reach.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +347,7 @@ bump pad always covers one of them.
      -
    * - M5
      - 0.12
-     - 5.4
+     - 2.7
      - M2 to M5
    * - M6
      - 0.288
@@ -350,15 +355,15 @@ bump pad always covers one of them.
      - M5 to M6
    * - M7
      - 0.544
-     - 10.8
-     - cut pitch 0.078 (V6 spacing)
+     - 5.4
+     - cut pitch 0.34 by 0.08 (V6 spacing)
    * - M8
      - 1.6
-     - 12.0
+     - 6.0
      - cut pitch 0.078 (V7 spacing)
    * - M9
      - 1.6
-     - 12.0
+     - 6.0
      - cut pitch 0.114
 
 The memories' M4 supply pins are reached from the M5 straps by a macro grid,
