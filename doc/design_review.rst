@@ -74,9 +74,10 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The limit is split 0.5% in the stripe and 2.5% in the top, with bumps
        50 um apart and fed as points along the M9 straps under each pad.
-     - Sign-off's IR analysis of each routed level (runs 11 and 12) and
-       ``make ir-sum``. Both levels miss their shares (0.61% and 10.4%), so
-       this finding is still open
+     - Sign-off's IR analysis of each routed level (runs 13 and 15) and
+       ``make ir-sum``. The stripe reads 0.34% and the top 2.33%, 2.64% in
+       all, with M7 to M9 straps doubled over the stripes and two or three
+       straps of each rail under every pad (run records 007 and 008)
    * - R9
      - At an output FIFO depth of 8 to 10 the revision B rule can never act.
      - serious

@@ -154,6 +154,26 @@ the clock tree and routing.
      - 0
      - 0
      - 2,853 (16,438 cells)
+   * - 14
+     - 8944b64, run 13's views
+     - bridge
+     - detailed route, stopped for the grid of run 15
+     - -0.2 (global route)
+     - -0.2
+     - -4.5 ps (global route)
+     - 0
+     - not run
+     - not recorded
+   * - 15
+     - 2943b19, run 13's views
+     - bridge
+     - GDS, routed repair and sign-off (SIGNOFF OPEN, slack)
+     - -41.7 (sign-off)
+     - -44.3
+     - -20.1 ps (fast, 16 endpoints)
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 4,197 (28,545 cells)
 
 RTL freeze
 ----------
@@ -178,7 +198,10 @@ Records
   and sign-off.
 - :doc:`007_stripe_ir_drop`: the stripe's static drop, the grid that
   halves it, and run 13, which passes the stripe's sign-off.
+- :doc:`008_bridge_closure`: runs 14 and 15, the top's grid, clock tree
+  and routed repair.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
-``stripe_routed.png`` from the final database of run 13.
+``stripe_routed.png`` and ``bridge_routed.png`` from the final databases of
+runs 13 and 15.
