@@ -175,3 +175,21 @@ passes on all 47 top chains and ``make xcheck-gates`` on the netlists. Clock
 skew over the top's and the stripes' flip-flops grew from 155.5 ps to 197.9 ps
 at SS (``make clock-report``), since the branch balance moves only the port
 registers' branches.
+
+A second pass
+-------------
+
+Run 16 tried a second ECO pass on run 15's final database, with the script
+changed to route again only the nets of the changed cells and of every cell
+within 2 um of one, and to keep the clock wires. Its repair added 162 cells
+and read +30.0 ps of setup and +10.0 ps of hold by its own estimate, but the
+nets near them came to 12,428, about half of the top's, and detailed routing
+stopped in its third iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_parser.stage2_width\[15\]$_SDFFCE_PN0P_/SI does not have access point
+
+This is the fault that made both ECOs route every net again. The change is
+not in the flow. A pass that routes every signal net again but keeps the clock
+wires is the next one to try.

@@ -174,6 +174,16 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc`` passes)
      - 4,197 (28,545 cells)
+   * - 16
+     - 2943b19 and a second ECO pass not in the flow, on run 15
+     - bridge
+     - ECO detailed route, stopped with DRT-1231
+     - +30.0 (ECO estimate)
+     - 0
+     - +10.0 ps (ECO estimate)
+     - 0
+     - stopped at 1,168 router violations
+     - 162 cells added
 
 RTL freeze
 ----------
@@ -198,7 +208,7 @@ Records
   and sign-off.
 - :doc:`007_stripe_ir_drop`: the stripe's static drop, the grid that
   halves it, and run 13, which passes the stripe's sign-off.
-- :doc:`008_bridge_closure`: runs 14 and 15, the top's grid, clock tree
+- :doc:`008_bridge_closure`: runs 14 to 16, the top's grid, clock tree
   and routed repair.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
