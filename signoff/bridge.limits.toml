@@ -71,3 +71,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_link_stall_cycles"
 max = 0
+
+# Outline at RTL freeze: four stripes in a row, channels of at most 10 um, 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 104430

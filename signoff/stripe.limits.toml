@@ -38,3 +38,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 56% of the core at the placed cell area, 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 19810
