@@ -206,11 +206,14 @@ Sizing
 ------
 
 ``OUT_FIFO_DEPTH`` can be set from 8 to 24 pixel words without a stall on the
-link. It must stay within 11 to 24 for revision B: below about eight words plus
-the words in flight the FIFO never holds eight words while a read is issued,
-and the new rule could never act. Within that range the depth moves the
-stripe's size the most (about 1,400 cells for each eight words), and it is
-set to 24, which comes nearest the estimate of 20,000 cells a stripe.
+link. It must stay within 11 to 24 for revision B. Sixteen refusals need reads
+of one bank in 16 cycles running, which keep a word in each of the read, data
+and pack stages. A read is issued only while these words and the FIFO leave
+room, so at the end of such a run the FIFO can hold eight words only at a depth
+of 11 or more. Below that the new rule could never act. Within that range the
+depth moves the stripe's size the most (about 1,400 cells for each eight
+words), and it is set to 24, which comes nearest the estimate of 20,000 cells a
+stripe.
 
 .. list-table::
    :header-rows: 1
@@ -238,21 +241,92 @@ Revision B
 
 Revision B adds one rule to the write pick: a write that has waited 16 cycles
 takes its bank ahead of the read while its stripe's output FIFO holds at least
-eight words.
+eight words. Revision A stays in ``rtl/``. Revision B is the patch
+``eco/revb.patch``, which ``make revb-rtl`` applies to a copy in
+``build/revb/rtl``, and it changes no port of ``stripe`` or ``bridge``.
 
-A write has waited when the oldest queued entry has been refused, because a
-read of its own bank was issued, in 16 cycles since it became the oldest
-entry. Cycles in which it is held by the band hold, or is not the oldest, do
-not count, and the rule never lets a write past the band hold. The count
-needs five flops (0 to 16, cleared when the oldest entry retires) and one for
-the registered FIFO level compare, six in all. An exact wait for each of eight
-entries would need about 40 flops and would not fit the change's budget of
-250 cells.
+A write has waited one cycle for each cycle in which it is the oldest queued
+entry and is refused because a read of its own bank was issued, which are the
+cycles that ``WRITE_REFUSED`` counts. Cycles in which it is held by the band
+hold, or is not the oldest, do not count, and the rule never lets a write past
+the band hold. An exact wait for each of eight entries would need about 40
+flops and would not fit the change's budget of 250 cells.
 
-Reads take consecutive words, so a bank is read once in four cycles and never
-in two cycles running. The oldest entry, refused in one cycle, is therefore
-written in the next, and the count never passes 1 under either panel's timing
-or any other traffic that this specification allows. The rule can never act
-with this bank map. Revision B is then checked by its equivalence to the
-changed RTL and by a proof of the rule's properties alone, and is listed as
-such.
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Function
+   * - ``u_write_queue.wait_count``
+     - 5
+     - Waited cycles of the oldest entry, 0 to 16. Counts up in each refused
+       cycle and stays at 16. Holds its value in a band hold cycle. Cleared in
+       every other cycle, in which the oldest entry retires or the queue is
+       empty, after a takeover and by the core reset.
+   * - ``u_output_fifo.level_high`` (``fifo_level_high`` in the netlist)
+     - 1
+     - The output FIFO held at least eight words in the previous cycle.
+       Cleared by the core reset.
+
+In a cycle in which ``wait_count`` is 16 and ``level_high`` is set, the
+sequencer issues no read. This is the takeover. No bank is read in the next
+cycle, so the oldest write, which has passed the band hold, is written then,
+and ``wait_count`` is 0 again. The takeover costs the output one cycle of
+reads, which the eight words in the FIFO cover. A seam at the head of the
+sequencer is carried out as usual. With the FIFO level high, a write is
+therefore written two cycles after its 16th refusal at the latest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Oldest write refused 16 times, FIFO level high
+   * - r
+     - 16th refusal, ``wait_count`` 16 from the next cycle
+   * - r + 1
+     - Takeover, no read issued. The bank can still be busy with the read
+       issued in cycle r.
+   * - r + 2
+     - No bank read, the write is issued and retires, ``wait_count`` 0
+   * - r + 3
+     - ``wr_credit`` high
+
+Longest wait
+^^^^^^^^^^^^
+
+A word at address a of a half is in bank a modulo 6. Every part starts at a
+multiple of three words and holds three words for each group, and its request
+reads each group as two banks in one cycle and the third bank in a later one.
+The two banks of the first read are 0 and 1 modulo 3, and the bank of the
+second is 2 modulo 3. The reads of a stripe therefore alternate between the two
+kinds, whatever cycles without a read fall between them and wherever the next
+request starts, and two reads issued in consecutive cycles never share a bank.
+A seam takes one cycle without a read, and the reads then move to the other
+half. A bank is therefore never read in two cycles running.
+
+The oldest write, refused in one cycle, finds its bank free in the next. It
+still passes the band hold, because the seam that ends its band waits until
+the band's parts are complete, and this write belongs to one of them. It is
+written in that cycle, so ``wait_count`` never passes 1 and the takeover never
+happens.
+
+The panel's timing decides when a frame starts and how fast the merge grants
+words, so it only adds or removes cycles without a read. The derivation uses
+neither the line time nor the blanking. The longest wait is therefore one
+cycle with the current panel, and with the second supplier's shorter blanking
+alike. A write can stay longer in the queue behind the band hold or behind
+older entries, but those cycles do not count.
+
+In the bridge, revision B therefore behaves cycle for cycle as revision A, and
+no bench run of the bridge can show a takeover. A stripe driven alone can wait
+longer, with requests that the generator never sends, whose address or length
+is not a multiple of three. Two-word requests at one address, one a cycle, read
+the same two banks in every cycle, and a write to either bank is then refused
+in every cycle until the takeover. The rule is therefore checked on the stripe
+alone, with such requests or by proofs of its properties, and the changed
+layout by its equivalence to the changed RTL.
+
+Synthesized by ``make revb-synth`` with the stripe's flow of commit 2d8e27d
+(``OUT_FIFO_DEPTH`` 24), revision B has 10,499 cells against the 10,489 of
+revision A, with six more flip-flops and no more clock gates.

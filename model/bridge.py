@@ -448,3 +448,134 @@ class Receiver:
             self._end_frame('done')
             return False
         return True
+
+
+# Stripe write pick and reads, cycle by cycle
+BANKS = 6
+QUEUE_ENTRIES = 8
+REQUEST_SLOTS = 2
+WAIT_LIMIT = 16
+LEVEL_LIMIT = 8
+REVISIONS = ('A', 'B')
+
+
+class StripePick:
+    """Write queue pick, replay sequencer and output FIFO level of one stripe.
+
+    Cycle 0 of a write, request or grant is the cycle in which it sits in the
+    stripe's input register. Revision B adds the takeover: once the oldest
+    write has been refused WAIT_LIMIT times and the FIFO held LEVEL_LIMIT words
+    in the previous cycle, the sequencer issues no read for a cycle. Data and
+    rows are left out.
+    """
+
+    def __init__(self, revision='A', depth=24):
+        if revision not in REVISIONS:
+            raise ValueError('revision %r is not one of %r' % (revision, REVISIONS))
+        self.revision = revision
+        self.depth = depth
+        self.queue = []
+        self.read_band = 0
+        self.requests = []
+        self.cursor = None
+        self.room = depth
+        self.busy = set()
+        self.data_valid = False
+        self.pack_valid = False
+        self.level = 0
+        self.granted = 0
+        self.wait_count = 0
+        self.level_high = False
+
+    @staticmethod
+    def bank(band, address):
+        return (band & 1) * BANKS + address % BANKS
+
+    def band_ok(self, band):
+        return (band - self.read_band) % BANDS <= 1
+
+    def cycle(self, write=None, request=None, grant=0):
+        """Advance one cycle.
+
+        write is (band, address, skip) and request is (address, words) or
+        'seam', each in the input register in this cycle. Returns what the
+        cycle did.
+        """
+        # Pick the oldest eligible entry
+        picked = None
+        for index, (band, bank, skip) in enumerate(self.queue):
+            if skip or (self.band_ok(band) and bank not in self.busy):
+                picked = index
+                break
+        refused = band_hold = False
+        if self.queue:
+            band, bank, skip = self.queue[0]
+            if not skip:
+                band_hold = not self.band_ok(band)
+                refused = not band_hold and bank in self.busy
+        written = None
+        if picked is not None:
+            band, bank, skip = self.queue.pop(picked)
+            if not skip:
+                written = bank
+
+        # Start a request or seam when the cursor is free
+        takeover = self.revision == 'B' and self.wait_count >= WAIT_LIMIT and self.level_high
+        source = self.cursor
+        seam = False
+        from_queue = False
+        if source is None:
+            head = self.requests[0] if self.requests else request
+            from_queue = bool(self.requests)
+            if head == 'seam':
+                seam = True
+            elif head is not None:
+                source = dict(pair=True, address=head[0], words=head[1])
+        issue = source is not None and self.room > 0 and not takeover
+        consumed = seam or (issue and self.cursor is None)
+        reads = set()
+        if issue:
+            advance = 2 if source['pair'] else 1
+            for offset in range(advance):
+                reads.add(self.bank(self.read_band, source['address'] + offset))
+            left = source['words'] - advance
+            self.cursor = dict(pair=not source['pair'], address=source['address'] + advance,
+                               words=left) if left > 0 else None
+        if consumed and from_queue:
+            self.requests.pop(0)
+        if request is not None and not (consumed and not from_queue):
+            self.requests.append(request)
+        assert len(self.requests) <= REQUEST_SLOTS, 'request queue overflow'
+        if seam:
+            self.read_band = (self.read_band + 1) % BANDS
+
+        # Send one pixel word a cycle while granted
+        send = self.granted > 0 and (self.level > 0 or self.pack_valid)
+        bypass = send and self.level == 0
+        pop = send and self.level > 0
+        push = self.pack_valid and not bypass
+
+        # Count refusals of the oldest write and register the level compare
+        if takeover:
+            self.wait_count = 0
+        elif refused:
+            self.wait_count = min(self.wait_count + 1, WAIT_LIMIT)
+        elif not band_hold:
+            self.wait_count = 0
+        self.level_high = self.level >= LEVEL_LIMIT
+
+        # Load the registers of the next cycle
+        self.room += (1 if send else 0) - (1 if issue else 0)
+        self.level += (1 if push else 0) - (1 if pop else 0)
+        assert 0 <= self.level <= self.depth, 'output FIFO level out of range'
+        self.pack_valid = self.data_valid
+        self.data_valid = bool(self.busy)
+        self.granted += grant - (1 if send else 0)
+        result = dict(busy=self.busy, written=written, refused=refused, band_hold=band_hold,
+                      takeover=takeover, reads=reads, sent=send)
+        self.busy = reads
+        if write is not None:
+            band, address, skip = write
+            assert len(self.queue) < QUEUE_ENTRIES, 'write queue overflow'
+            self.queue.append((band, self.bank(band, address), skip))
+        return result

@@ -254,6 +254,77 @@ def test_bands():
     report('band packing')
 
 
+def pick_traffic(model, rng, cycles):
+    """Random writes, whole-group requests, seams and grants within the credits."""
+    waits = []
+    trace = []
+    for _ in range(cycles):
+        write = request = None
+        if len(model.queue) < 6 and rng.random() < 0.7:
+            band = (model.read_band + rng.randrange(2)) % bridge.BANDS
+            write = (band, rng.randrange(1200), rng.random() < 0.05)
+        if len(model.requests) < bridge.REQUEST_SLOTS and rng.random() < 0.5:
+            if rng.random() < 0.03:
+                request = 'seam'
+            else:
+                request = (3 * rng.randrange(400), 3 * rng.randrange(1, 5))
+        grant = 1 if rng.random() < 0.5 else 0
+        waits.append(model.wait_count)
+        result = model.cycle(write, request, grant)
+        trace.append((sorted(result['busy']), result['written'], sorted(result['reads'])))
+    return max(waits), trace
+
+
+def test_pick():
+    # Run whole-group parts, which never let a write wait two cycles
+    for seed in range(4):
+        runs = {}
+        for revision in bridge.REVISIONS:
+            model = bridge.StripePick(revision)
+            runs[revision] = pick_traffic(model, random.Random(seed), 4000)
+            check(runs[revision][0] <= 1,
+                  'revision %s waited %d cycles' % (revision, runs[revision][0]))
+        check(runs['A'][1] == runs['B'][1], 'revisions differ on whole groups, seed %d' % seed)
+
+    # Read the banks of one write every cycle until it takes them
+    for revision in bridge.REVISIONS:
+        model = bridge.StripePick(revision)
+        written = None
+        busy = []
+        for cycle in range(60):
+            write = (0, 0, False) if cycle == 3 else None
+            request = (0, 2) if len(model.requests) < bridge.REQUEST_SLOTS else None
+            result = model.cycle(write, request)
+            busy.append(result['busy'])
+            if result['written'] is not None:
+                written = cycle
+        if revision == 'B':
+            check(written == 21, 'revision B wrote in cycle %r, not 21' % written)
+            check(all(0 in banks for banks in busy[4:20]), 'revision B refusals in cycles 4 to 19')
+            check(busy[21] == set() and busy[22] == {0, 1}, 'revision B holds the reads one cycle')
+        else:
+            check(written is not None and written > 21, 'revision A wrote in cycle %r' % written)
+    try:
+        bridge.StripePick('C')
+        check(False, 'revision C accepted')
+    except ValueError:
+        pass
+
+    # Find the smallest output FIFO that lets the rule act
+    for depth, expected in ((10, False), (11, True)):
+        taken = False
+        for seed in range(8):
+            model = bridge.StripePick('B', depth)
+            traffic = random.Random(seed)
+            for _ in range(3000):
+                write = (0, traffic.choice((0, 1)), False) if len(model.queue) < 6 else None
+                request = (0, 2) if len(model.requests) < bridge.REQUEST_SLOTS else None
+                grant = 1 if traffic.random() < 0.9 else 0
+                taken |= model.cycle(write, request, grant)['takeover']
+        check(taken == expected, 'takeover at depth %d: %r' % (depth, taken))
+    report('write pick and revision B takeover')
+
+
 def main():
     rng = random.Random(2024)
     test_field()
@@ -261,6 +332,7 @@ def main():
     test_scrambler(rng)
     test_frames(rng)
     test_bands()
+    test_pick()
     if failures:
         print('MODEL SELFTEST FAIL (%d checks)' % len(failures))
         sys.exit(1)
