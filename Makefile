@@ -12,6 +12,10 @@ include flow/flow.mk
 -include tb/tb.mk
 -include scripts/checks.mk
 -include model/murphi/model.mk
+-include flow/handoff.mk
+-include eco/revb.mk
+-include tb/lockstep.mk
+-include tb/revb/revb.mk
 
 # Regenerate the bench's cases from the reference model
 cases:

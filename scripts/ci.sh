@@ -29,6 +29,13 @@ check signoff run signoff/bridge.toml --only lock,design,bench,coverage,mutants 
 step "four-state reset simulation"
 check make --no-print-directory xcheck
 
+# Match the pick against the frozen RTL, and check revision B
+step "lockstep run against the RTL of the freeze"
+check make --no-print-directory lockstep
+
+step "revision B: bench runs and proofs"
+check make --no-print-directory revb-check
+
 step "lock and design of stripe"
 check signoff run signoff/stripe.toml --only lock,design -j "$jobs" --out build/ci/stripe
 
