@@ -1,0 +1,474 @@
+Integration
+===========
+
+You integrate ``bridge`` as one hard block of 559.71 x 186.57 um. It holds
+four placed copies of the partition ``stripe`` (128.466 x 154.17 um each) in
+a row along its north edge, and its own logic and three memories in a strip
+along the south edge. It runs from one supply pair and two clocks. Both
+levels are delivered in two revisions, which differ only inside the stripe
+(see Revisions below).
+
+The figures here come from the final databases of run 13 (the stripe) and run
+15 (the top), as listed in the run records. The stripe of run 13 passes its
+sign-off. The top of run 15 is open on timing alone. Its setup misses by 41.7
+ps on two endpoints at SS and its hold by 20.1 ps on 16 endpoints at FF, and
+every other sign-off check passes. The views that you receive are written from
+those databases as they stand.
+
+Pins and budgets
+----------------
+
+Every top port is a pin on the die edge. Every input meets a register or a
+synchroniser inside, and every output is driven from a register. Each budget
+is the time that the outside of the block may use, counted from the mean clock
+arrival at the top's registers. That arrival lies 478.9 ps after the edge at
+the ``clk`` pin at SS and 277.7 ps after it at FF (sign-off of run 15). A link
+input must therefore arrive no later than 478.9 + 375 = 853.9 ps after the
+``clk`` edge at the pin at SS, and must not change before 277.7 ps after it at
+FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Clock
+     - Outside, max
+     - Outside, min
+     - Drive or load
+   * - ``link_valid``, ``link_start``, ``link_data[63:0]``
+     - west, M4
+     - ``clk``
+     - 375 ps (input)
+     - 0
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``pix_valid``, ``pix_line[10:0]``, ``pix_col[10:0]``, ``pix_data[95:0]``
+     - east, M4
+     - ``clk``
+     - 470 ps (output)
+     - 0
+     - 10 fF
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - south, M5
+     - ``ring_clk``
+     - 4.5 ns (input)
+     - 0
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - south, M5
+     - ``ring_clk``
+     - 4.5 ns (output)
+     - 0
+     - 5 fF
+   * - ``rst_n``, ``ring_rst_n``
+     - south, M5
+     - asynchronous
+     - one ``clk`` period of wire
+     - no hold check
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``panel_te``
+     - east, M4
+     - asynchronous
+     - one ``clk`` period of wire
+     - no hold check
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``scan_in[46:0]``, ``scan_out[46:0]``
+     - south, M5
+     - the chain's clock
+     - half the period
+     - 0
+     - ``BUFx2_ASAP7_75t_R``, 5 fF
+   * - ``scan_en``
+     - south, M5
+     - ``clk``
+     - a tenth of the period
+     - 0
+     - ``BUFx2_ASAP7_75t_R``
+
+The place of each pin group along its edge is given in the Floorplan chapter
+(Top, Pins). ``scan_en`` gets only a tenth of the period outside because it
+then crosses the top to every stripe. The budgets are those of the top's
+sign-off constraints, which the hand-off writes out for each mode.
+
+The stripe's ports are all on its south edge, on M5, and face the top's
+taps. Each side of that boundary takes half of the period. You need these
+only if you place the stripe yourself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stripe ports
+     - Clock
+     - Outside, max
+     - Outside, min
+   * - writes, requests, grants, ``rst_n``, ``ring_rst_core``, ``scan_en``
+     - ``clk``
+     - 470.6 ps (input)
+     - 0
+   * - ``wr_credit``, ``part_done``, ``rq_credit``, ``out_valid``, ``out_data``
+     - ``clk``
+     - 470.6 ps (output)
+     - 0
+   * - ring bytes, ``ring_rst_n``, ``core_rst_ring``
+     - ``ring_clk``
+     - 5 ns
+     - 0
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - half the period
+     - 0
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - half the period
+     - 0
+
+Clocks
+------
+
+The two clocks are asynchronous to each other. Every crossing between them
+inside the block passes a two-flop synchroniser or is held stable by a
+handshake, so you need no relation between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - 941.176 ps (1.0625 GHz)
+     - 10 ns
+     - 28 ps, 8 ps
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 28 ps, 8 ps
+
+Each clock pin of the top drives its own tree, which reaches the stripes'
+clock pins and the top's own registers. The insertion delays below are from
+``make clock-report`` on the final netlists of runs 13 and 15 with sign-off's
+extraction. They count from the top's clock pin to every flip-flop of the
+top and the four stripes, with the 5% derates and the driving cell of the
+functional constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, earliest to latest flip-flop
+     - FF, earliest to latest flip-flop
+     - Skew at SS
+   * - ``clk``
+     - 426.0 to 623.9 ps
+     - 236.4 to 366.0 ps
+     - 197.9 ps
+   * - ``ring_clk``
+     - 458.4 to 604.0 ps
+     - 271.4 to 380.9 ps
+     - 145.6 ps
+
+The skew passes the port checks of both sign-off runs, but it is far over
+the 35 ps that the timing plan leaves a flip-flop path, and the README lists
+it as open.
+
+The timing views carry the insertion as the clock pins' ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs, measured without derates or driving cells.
+Your timer adds its own. The rising-edge values are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``stripe`` (run 13)
+     - ``clk``
+     - 232.8 to 309.3 ps
+     - 169.2 to 235.1 ps
+     - 132.9 to 191.8 ps
+   * - ``stripe`` (run 13)
+     - ``ring_clk``
+     - 155.9 to 177.3 ps
+     - 112.4 to 126.4 ps
+     - 87.2 to 97.6 ps
+   * - ``bridge`` (run 15)
+     - ``clk``
+     - 348.6 to 563.3 ps
+     - 255.9 to 423.4 ps
+     - 201.6 to 341.0 ps
+   * - ``bridge`` (run 15)
+     - ``ring_clk``
+     - 413.4 to 570.7 ps
+     - 311.7 to 444.4 ps
+     - 250.7 to 367.5 ps
+
+Resets
+------
+
+Both reset pins are active low and may change asynchronously to both clocks.
+Each is synchronised inside into both clocks, and every flip-flop of a domain
+leaves reset four cycles of its own clock after the pin is sampled high. The
+minimum lengths cover the ring's handshake, and the Interface chapter (Resets)
+derives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - First transfer after the release
+   * - ``rst_n``
+     - 8 ``ring_clk`` cycles (80 ns) and 16 ``clk`` cycles
+     - the link word in the fifth ``clk`` cycle after ``rst_n`` is sampled high
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles (80 ns)
+     - a packet from the fifth ring cycle after ``ring_rst_n`` is sampled high
+
+Hold ``ring_in_valid`` low while ``ring_rst_n`` is low and until the end of
+the ring reset. ``pix_valid`` and ``ring_out_valid`` are 0 during their
+resets. ``panel_te`` is asynchronous and must stay high for at least three
+``clk`` cycles.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps of the top's mesh, 1.6 um wide and 6 um apart for each net, across
+the whole die (92 ``VDD`` and 93 ``VSS`` straps in the LEF view). The top's
+sign-off feeds each rail from 16 um bumps every 50 um along four rows about
+46 um apart, the rails alternating every 25 um, and the drop below was
+measured with that feed. The stripe's own supply pins are its M6 straps,
+which the top's M7 straps cross.
+
+The static drop of 3% a rail is shared between the levels. Each SRAM is
+taken at 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VSS``
+     - ``VDD``
+     - Source
+   * - ``stripe``
+     - 0.5%
+     - 0.34%
+     - 0.30%
+     - sign-off, run 13
+   * - ``bridge``
+     - 2.5%
+     - 2.21%
+     - 2.33%
+     - sign-off, run 15
+   * - both, added
+     - 3%
+     - 2.55%
+     - 2.64%
+     - ``make ir-sum``, runs 13 and 15
+
+Sign-off of run 15 reads 333.2 mW for the whole block on the bench's workload
+at TT, each stripe counted with the 74.9 mW of its own run 13. The memories'
+power is only the 3 mW a macro that the requirements assume, so both power
+and drop are estimates.
+
+Register ring
+-------------
+
+A host reaches every register through the ring, which enters at
+``ring_in_*`` and leaves at ``ring_out_*``. Nodes are addressed by their hop
+count in byte 0 of a packet, so the four stripes need no strap. The packet
+format and the registers are given in the Interface chapter (Register ring).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hop``
+     - Node
+     - ``ID`` at address 0x00
+   * - 0
+     - the top
+     - 0x4252_4431
+   * - 1 to 4
+     - stripes 0 to 3, west to east
+     - 0x5354_5250
+   * - 5 to 7
+     - none, and the packet returns with ``hop`` reduced by 5 and neither
+       flag set
+     -
+
+Send one packet at a time and wait until it returns before you send the next.
+A served packet leaves its node about nine ring cycles after its last byte
+arrived there (Replay path chapter, Register ring node).
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (an ``SDFH`` cell, with ``QN`` only),
+so each flip-flop inverts the pattern and a chain with an odd count inverts
+it overall. Each chain stays within one clock. The top carries the nine
+chains of each stripe to its own ports. In shift mode, hold ``scan_en`` at 1
+and run both clocks at 10 ns. Hold ``scan_en`` at 0 in functional mode. The
+lengths below are from ``make scan-check`` on the final netlists of runs 13
+and 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (``scan_in``, ``scan_out`` bit)
+     - Clock
+     - Flip-flops
+     - Inverts
+   * - 9s, for stripe s = 0 to 3
+     - ``clk``
+     - 473
+     - yes
+   * - 9s+1 to 9s+7
+     - ``clk``
+     - 474
+     - no
+   * - 9s+8
+     - ``ring_clk``
+     - 82
+     - no
+   * - 36, 39, 42
+     - ``clk``
+     - 457
+     - yes
+   * - 37, 38, 40, 41, 43, 44, 45
+     - ``clk``
+     - 458
+     - no
+   * - 46
+     - ``ring_clk``
+     - 88
+     - no
+
+The 47 chains hold 20,157 flip-flops. The longest takes 474 shift cycles,
+4.74 us at 10 ns.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions and both levels into
+``build/handoff/REVISION/LEVEL/``, with ``reva`` and ``revb`` for the
+revisions and ``stripe`` and ``bridge`` for the levels. ``make handoff-reva``
+and ``make handoff-revb`` write one revision. None of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - Database
+     - ``LEVEL.odb``
+     - the level's final database
+   * - Netlist
+     - ``LEVEL.v``
+     - the level's final netlist, physical cells left out
+   * - Layout
+     - ``LEVEL.gds``
+     - the level's final GDS
+   * - Abstract
+     - ``LEVEL.lef``
+     - the stripe's view that the top was built on, or the top's own
+       (``write_abstract_lef``)
+   * - Timing, one a corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - the stripe's views that the top was built on, or the top's own
+       (``write_timing_model``, one corner a session)
+   * - Parasitics, one a corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - extraction of the final database, one corner a session
+   * - Constraints, one a mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the mode's sign-off constraints, read on the final database and
+       written out whole
+
+Each corner's SPEF is extracted afresh with the platform's RC rules. Those
+rules hold a single process corner, so the three files carry the same
+parasitics. For revision A each is the same as the flow's own extraction of
+the final database, apart from its header, and sign-off also times every
+corner on one extraction. The corners differ in the cell libraries alone.
+
+The constraints of each mode are written by ``write_sdc`` after the mode's
+files have been read on the routed level at the slow corner. The port budgets
+then name their reference register (``-reference_pin``), the one nearest the
+mean clock arrival at SS, and the file needs nothing else of the repository.
+Sign-off picks that register again at each corner. At FF the ``func`` file's
+``clk`` register of run 15 lies 3.0 ps after the mean arrival, so its budgets
+are that much off there. The top's timing view is written from its clock and port
+constraints, without driving cells or derates, as the stripe's are (Floorplan
+chapter, Timing budgets).
+
+The SRAMs have LEF and Liberty views only, so their cells are empty in both
+GDS files. The top's GDS holds the stripe's layout in each of its four
+instances.
+
+After the views, the hand-off checks that every one of them is there, is not
+empty and is of its kind (a ``MACRO``, ``cell``, ``module`` or ``*DESIGN`` of
+its level, a GDSII or database header, a ``create_clock``), and writes
+``build/handoff/REVISION/manifest.txt`` with the size and SHA-256 of each
+file. It removes the manifest and fails when a view fails. ``make
+handoff-check`` runs the same check on what stands in ``HANDOFF_DIR``
+(``build/handoff`` by default) for the revisions in ``HANDOFF_REVISIONS``.
+
+.. code-block:: sh
+
+   make -j 2 handoff-reva
+   make handoff-check HANDOFF_REVISIONS=reva
+
+Revision A took 1 min 56 s and 1 min 58 s in two runs with two jobs, on the
+final databases of runs 13 and 15. The hand-off never rebuilds revision A,
+which must exist from ``make signoff``, and a missing file of it stops the
+hand-off. Revision B's files are built by ``make stripe-revb-final`` and
+``make bridge-revb-final`` when they are missing.
+
+Revisions
+---------
+
+Revision A is built from the RTL frozen at commit f8ccf23. Revision B adds one
+rule to the stripe's write pick (Specification, Revision B). A write that has
+waited 16 cycles takes its bank ahead of the read while the stripe's output
+FIFO holds at least eight words. Its count needs six flip-flops.
+
+By that section, the rule can never act with this bank map, so at the ports
+both revisions behave the same under any traffic that the Interface chapter
+allows. The ports, registers, resets and budgets above hold for both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Stripe database, netlist, GDS, SPEF
+     - run 13
+     - functional ECO on run 13's routed database, at most 250 cells added
+       or moved
+   * - Stripe outline, pins, macros, clock tree
+     - run 13
+     - unchanged
+   * - Stripe LEF
+     - run 13
+     - revision B's stripe view, with the same outline and pins
+   * - Stripe Liberty
+     - run 13
+     - revision B's stripe views
+   * - Stripe scan chains
+     - as in Scan above
+     - the new flip-flops join existing chains, so the chains that take them
+       are longer, and an odd number added to a chain turns its inversion
+   * - Top database, netlist, GDS
+     - run 15
+     - the same frozen top, with revision B's stripe views and layout
+   * - Top LEF and Liberty
+     - run 15
+     - rewritten from the top with revision B's stripe views
+
+Take the chain lengths and every figure of revision B from its own runs, once
+it is built.
