@@ -29,19 +29,26 @@ proc need_file {path} {
   return $path
 }
 
+# Time the stripe alone, the top flat with its stripes (bridge), or the top
+# alone on the stripe's Liberty views (views)
 set level [setting TIMING_LEVEL]
 set corner [setting TIMING_CORNER]
 set mode [setting TIMING_MODE]
-set sdc [need_file [setting TIMING_SDC constraints/$level/$mode.sdc]]
-set out [setting CHECK_OUT]
-file mkdir $out
 set stem "$level $mode $corner"
-if {$level ni {stripe bridge}} {
+if {$level ni {stripe bridge views}} {
   stop "unknown level $level"
 }
-set stripe_netlist [need_file [setting STRIPE_NETLIST]]
-set stripe_spef [need_file [setting STRIPE_SPEF]]
-if {$level eq "bridge"} {
+set design [expr {$level eq "stripe" ? "stripe" : "bridge"}]
+set sdc [need_file [setting TIMING_SDC constraints/$design/$mode.sdc]]
+set out [setting CHECK_OUT]
+file mkdir $out
+if {$level eq "views"} {
+  set stripe_view [need_file [setting STRIPE_VIEWS build/stripe/views]/stripe_$corner.lib]
+} else {
+  set stripe_netlist [need_file [setting STRIPE_NETLIST]]
+  set stripe_spef [need_file [setting STRIPE_SPEF]]
+}
+if {$design eq "bridge"} {
   set bridge_netlist [need_file [setting BRIDGE_NETLIST]]
   set bridge_spef [need_file [setting BRIDGE_SPEF]]
 }
@@ -64,28 +71,37 @@ foreach memory {fakeram_256x64 fakeregfile_64x64 fakeram7_128x64} {
   read_liberty [need_file $library_dir/$memory.lib]
 }
 
+# Read the stripe's view of the corner in place of its netlist
+if {$level eq "views"} {
+  puts "$check_name: $stem: reading $stripe_view"
+  read_liberty $stripe_view
+}
+
 # Link the netlists
 # The top links the stripe as a module, so its four copies are timed flat.
-puts "$check_name: $stem: reading $stripe_netlist"
-read_verilog $stripe_netlist
-if {$level eq "bridge"} {
+if {$level ne "views"} {
+  puts "$check_name: $stem: reading $stripe_netlist"
+  read_verilog $stripe_netlist
+}
+if {$design eq "bridge"} {
   puts "$check_name: $stem: reading $bridge_netlist"
   read_verilog $bridge_netlist
 }
-if {![link_design $level]} {
-  stop "$level does not link"
+if {![link_design $design]} {
+  stop "$design does not link"
 }
 
-# Check that the top holds four stripe modules
+# Check that the top holds four stripes, as modules or as views
 set stripes {}
-if {$level eq "bridge"} {
+if {$design eq "bridge"} {
+  set hierarchical [expr {$level eq "bridge"}]
   foreach instance [get_cells -quiet u_stripe*] {
-    if {[get_property $instance ref_name] eq "stripe" && [get_property $instance is_hierarchical]} {
+    if {[get_property $instance ref_name] eq "stripe" && [get_property $instance is_hierarchical] == $hierarchical} {
       lappend stripes [get_full_name $instance]
     }
   }
   if {[lsort $stripes] ne {u_stripe0 u_stripe1 u_stripe2 u_stripe3}} {
-    stop "the top links [llength $stripes] stripe modules ($stripes), not u_stripe0 to u_stripe3"
+    stop "the top links [llength $stripes] stripes ($stripes), not u_stripe0 to u_stripe3"
   }
 }
 
@@ -116,6 +132,8 @@ if {$level eq "bridge"} {
   foreach instance $stripes {
     read_spef -path $instance $stripe_spef
   }
+} elseif {$level eq "views"} {
+  read_spef $bridge_spef
 } else {
   read_spef $stripe_spef
 }

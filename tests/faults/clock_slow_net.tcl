@@ -1,9 +1,9 @@
 # Bad input for clock-report
 # Writes copies of the stripe's parasitics in which one leaf net of the clock
 # tree has 500 times its resistance, so the flip-flops on it arrive late.
-# FAULT_PARASITICS names the source folder.
+# FAULT_PARASITICS names the source folder and FAULT_OUT the target.
 set source [expr {[info exists ::env(FAULT_PARASITICS)] ? $::env(FAULT_PARASITICS) : "build/signoff/stripe/parasitics"}]
-set target build/faults/stripe_parasitics
+set target [expr {[info exists ::env(FAULT_OUT)] ? $::env(FAULT_OUT) : "build/faults/stripe_parasitics"}]
 file mkdir $target
 
 foreach corner {SS FF} {
