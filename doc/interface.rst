@@ -607,3 +607,13 @@ band. A seam command makes the next band the read band, after the reads of the
 earlier requests have been issued. A part is complete when its last word (or
 skip) has been received and every word received before it has been written, so
 parts complete in the order received.
+
+A request is read in address order, one pixel word a cycle while the output
+FIFO has room for it. Its first read takes the word at ``rq_addr`` and the
+next one, and later reads take one and two words in turn. A read holds the
+banks of its words (see Band store) in that cycle only, so it holds at most
+two banks, both in the half of the read band. The oldest queued write that
+passes the band hold but whose bank is read in that cycle is refused, and the
+cycle counts in ``WRITE_REFUSED``. A write to the other half is never refused,
+and ``WRITE_REFUSED`` grows by at most one for each pixel word that the stripe
+reads.

@@ -28,7 +28,9 @@ ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
      - A region one stripe wide, a narrow region after a wide one, a seam
        between them, and stripe 0 with two requests queued behind stripe 3.
        Every stripe's ``WRITE_REFUSED`` must count, and ``BAND_HOLD`` must
-       read 0, as in ``workload`` and ``panel60``
+       read 0, as in ``workload`` and ``panel60``. In all three runs no
+       stripe's ``WRITE_REFUSED`` may exceed the pixel words that it
+       replayed, which the read schedule of the Interface chapter implies
    * - ``panel60``
      - The 60 Hz line time, the tearing window and two frames back to back
    * - ``errors``
@@ -36,7 +38,12 @@ ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
        overrun, dropped frames, and a good frame after a bad last block
    * - ``ring``
      - The registers of every node: reset values, reads, writes, and
-       writes to read-only registers
+       writes to read-only registers. Each stripe is held in turn for a band
+       seam with its queue full. Stripe 0 is then held once more with the
+       next frame's writes of the band after right behind, so that its
+       queue fills to eight, drains as they arrive and fills again. Its
+       ``WRITE_REFUSED`` must stay 0, since it writes only the half that it
+       does not read
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, and a frame and a ring access in the
        first cycle after it
@@ -76,13 +83,17 @@ cycles and one more ring read.
        ``ring_out_valid``
 
 ``make xcheck`` runs on the RTL and is part of CI. ``make xcheck-gates`` runs
-the same testbench on the top's final netlist with four stripe netlists, and
-judges the top's ports only. On the netlists the stripes' ``wr_credit``,
-``part_done`` and ``rq_credit`` become unknown about 99 ns after reset,
-because the write queue's age bits have no reset and the gates behind them do
-not mask an unknown value. Runs from all-zero, all-one and random flip-flop
-states gave the same values on those ports, which points to simulation
-pessimism, but that is not a proof.
+the same testbench on the top's final netlist with four stripe netlists and
+judges the same outputs. On the final netlists of runs 13 and 15 no output is
+unknown in any of the 27,251 samples. An earlier placed top netlist of the
+development flow made the stripes' ``wr_valid``, and from it ``wr_credit``,
+``part_done`` and ``rq_credit``, unknown from about 17 ns after the reset. Traced
+back cycle by cycle, the unknown started at the descrambler's ``out_bad``
+flip-flop (``clear_bad``), which has no reset and is loaded only with a link
+word, and passed the parser's state register, its stage valids and the
+dispatcher's send register, because that netlist's gates for "hold the state
+while no word is taken" did not mask it. The final netlists mask it, so the
+check needs no initialisation of that flip-flop.
 
 Scan chains
 -----------
@@ -98,6 +109,48 @@ inversion and every later bit at ``scan_out`` must match the trace. The stripe
 is run alone, and the top with four stripe netlists, whose chains it carries
 to its own ports. The simulation has no delays, so it checks connection, order
 and inversion, not shift timing, which sign-off's ``shift`` mode covers.
+
+Mutants that no port shows
+--------------------------
+
+``signoff`` leaves a mutant standing when the bench does not catch it. Two of
+the top's draw change no port, and ``make equivalence`` proves it with SBY
+(k-induction, so the results hold for every cycle from a reset). The FIFO
+proof takes the stripe's inputs as the top drives them: read requests of
+whole groups, as the Interface chapter states, and grants of whole parts,
+which are an even number of pixel words. The second is a property of the
+top's merge that the proof does not cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof
+     - Result
+   * - 106, ``u_stripe1.u_output_fifo``, entry 9 loaded with the packer word
+       whenever it is the write pointer
+     - ``tb/equivalence/output_fifo_entry.sv``: the sequencer and the FIFO
+       against the same FIFO with the mutant, for requests of whole groups
+       and even grants. A full FIFO that sends nothing has its head at an
+       even entry, so entry 9 is never live when the mutant writes it.
+     - ``word_sent``, ``out_valid`` and ``out_data`` while valid are equal,
+       proved in about 2 minutes
+   * - 25, the codeword buffer's write clock inverted
+     - ``tb/equivalence/codeword_buffer.sv``: the decoder never writes and
+       reads one buffer word in the same cycle.
+     - Proved in a few seconds. The mutant only moves each write to the
+       falling edge inside its own cycle, because address, data and enable
+       come from ``clk`` registers, so the read data can differ only on such
+       a clash. That step is argued here, not proved.
+
+The proofs were seen to fail on mutants that do change the ports
+(``make equivalence-fault``, see ``tests/faults``).
+
+``make queue-depth`` prints when each stripe's write queue reaches seven and
+eight entries in a bench run (``QUEUE_TEST``, ``ring`` by default). Only the
+band hold fills a queue that far. Bank refusals never queue more than three
+writes, because three queued words of one part use three banks and a read
+holds at most two.
 
 Own checks of the finished levels
 ---------------------------------

@@ -437,6 +437,25 @@ def ring():
         bands = [band for _, band, _ in frame.bands]
         assert bands == [(read_band + 1) % bridge.BANDS] * 2 + [(read_band + 2) % bridge.BANDS]
         read_band = bands[-1]
+
+    # Stripe 0 held with the next frame right behind. Two full stripe 0 lines, the first with five
+    # groups of stripe 1 so that the frame ends at the end of a block, fill the next band. Three
+    # groups of stripe 0 overflow into the band after it, which stripe 0 holds in its queue until
+    # the frame starts. The next frame's stripe 0 line, one band further on, follows at once.
+    regions = [Region(103, 103, 0, 244), Region(104, 104, 0, 239), Region(105, 105, 0, 2)]
+    first = case.encode(regions)
+    assert 3 + len(regions) + bridge.payload_words(regions) == len(first) * bridge.DATA_WORDS
+    second = case.encode([Region(110, 110, 0, 239)])
+    case.begin()
+    case.send(first + second[:1])
+    frame = case.receiver.frames[-2]
+    assert frame.status == 'done'
+    band = frame.bands[0][1]
+    assert band == (read_band + 1) % bridge.BANDS
+    assert [(placed - band) % bridge.BANDS for _, placed, _ in frame.bands] == [0, 0, 1]
+    case.begin()
+    case.send(second[1:])
+    assert (case.check_last('done').bands[0][1] - band) % bridge.BANDS == 2
     return case
 
 

@@ -36,6 +36,13 @@ check make --no-print-directory lockstep
 step "revision B: bench runs and proofs"
 check make --no-print-directory revb-check
 
+# Prove the two top mutants that the bench cannot see, and fill a write queue
+step "equivalence proofs of the output FIFO entry and the codeword buffer"
+check make --no-print-directory equivalence
+
+step "write queue filled to seven and eight entries"
+check make --no-print-directory queue-depth
+
 step "lock and design of stripe"
 check signoff run signoff/stripe.toml --only lock,design -j "$jobs" --out build/ci/stripe
 

@@ -45,9 +45,7 @@ case $view in
       [ -s "$netlist" ] || fail "no netlist $netlist"
     done
     sources=(tb/cells/asap7_icg.v "$models" "$@")
-    # Judge only the top's ports here. Data flip-flops without reset reach the
-    # stripes' credit and part ports as unknowns through gate-level pessimism.
-    options=(+top_ports)
+    options=()
     ;;
   *)
     usage

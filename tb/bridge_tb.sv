@@ -100,6 +100,7 @@ module bridge_tb;
   int score_position;
   int score_open;
   int score_words;
+  int stripe_words [0:3];
   longint last_pix_cycle;
   bit pix_quiet;
   bit tear_check;
@@ -316,6 +317,7 @@ module bridge_tb;
     score_frame = frame;
     score_position = position + 1;
     score_words++;
+    stripe_words[int'(col) / 480]++;
   endtask
 
   always @(negedge clk) begin
@@ -545,6 +547,9 @@ module bridge_tb;
     repeat (4) @(negedge ring_clk);
     checking = 1'b1;
     ring_check = 1'b1;
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      stripe_words[stripe] = 0;
+    end
     note("out of reset");
   endtask
 
@@ -650,6 +655,12 @@ module bridge_tb;
       // A stripe written one word a cycle while it reads the same half must see its banks busy
       if (refusals && refused == 0) begin
         fail($sformatf("WRITE_REFUSED of hop %0d reads 0 after writes into the half being read", hop));
+      end
+
+      // A write is refused only in a cycle that reads its bank, and every read gives one pixel word
+      if (refused > 32'(stripe_words[hop - 1])) begin
+        fail($sformatf("WRITE_REFUSED of hop %0d reads %0d after %0d pixel words of the stripe", hop,
+                       refused, stripe_words[hop - 1]));
       end
     end
   endtask
@@ -1019,7 +1030,34 @@ module bridge_tb;
       send_segment(2 * stripe + 1);
       wait_replay(segment_frames_end(2 * stripe + 1), 20000);
     end
-    check_counters(0, segment_count - 1);
+    check_counters(0, 7);
+
+    // Stripe 0 holds eight writes for its seam while the next frame's writes of the band after
+    // wait right behind them. They reach the queue as it drains and fill it again.
+    note("stripe 0 held with the next frame behind");
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_write(3'(hop), WRITE_REFUSED, 32'd0);
+      ring_write(3'(hop), BAND_HOLD, 32'd0);
+    end
+    ring_write(3'd0, TE_WINDOW, 32'd0);
+    te_pulse();
+    send_segment(8);
+    repeat (300) @(negedge clk);
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(3'(hop), BAND_HOLD, value);
+      if ((hop == 1) != (value != 0)) begin
+        fail($sformatf("BAND_HOLD of hop %0d reads %0d with stripe 0 held", hop, value));
+      end
+    end
+    ring_write(3'd0, TE_WINDOW, ALL_ONES);
+    te_pulse();
+    wait_replay(segment_frames_end(8), 20000);
+    send_segment(9);
+    wait_replay(frame_count, 20000);
+
+    // Stripe 0 writes here only the half that it does not read, or writes that wait for a seam
+    check_read(3'd1, WRITE_REFUSED, 32'd0, "WRITE_REFUSED of a stripe that never writes the half it reads");
+    check_counters(0, 9);
   endtask
 
   // Drive the rest of the interrupted stream through a core reset, then the next segment in the first cycle after it

@@ -10,7 +10,7 @@ CELL_MODELS = $(VERIF_DIR)/cells/asap7_cells.v
 export VERIF_DIR
 
 .PHONY: cell-models scan-check scan-check-stripe scan-check-bridge xcheck xcheck-gates
-.PHONY: scan-fault xcheck-fault
+.PHONY: scan-fault xcheck-fault equivalence equivalence-fault
 
 # Cell models from the Liberty files
 cell-models: $(CELL_MODELS)
@@ -41,6 +41,15 @@ xcheck:
 xcheck-gates: $(CELL_MODELS)
 	bash scripts/xcheck.sh gates $(BRIDGE_NETLIST) $(STRIPE_NETLIST)
 
+# Prove that mutants 25 and 106 of the top's draw change no port
+EQUIVALENCE_DIR ?= $(VERIF_DIR)/equivalence
+
+equivalence:
+	status=0; \
+	bash tb/equivalence/prove.sh output_fifo $(EQUIVALENCE_DIR)/output_fifo || status=1; \
+	bash tb/equivalence/prove.sh buffer $(EQUIVALENCE_DIR)/buffer || status=1; \
+	exit $$status
+
 # Show each check failing on its deliberate bad input
 # Each target passes only when the check fails for the planted fault.
 FAULT_DIR ?= build/faults
@@ -57,3 +66,26 @@ xcheck-fault:
 	bash tests/faults/xcheck_valid_reset.sh $(FAULT_DIR)/xcheck_rtl
 	! XCHECK_OUT=$(FAULT_DIR)/xcheck bash scripts/xcheck.sh rtl $(FAULT_DIR)/xcheck_rtl
 	grep -q 'wr_credit unknown' $(FAULT_DIR)/xcheck/sim.log
+
+equivalence-fault:
+	! bash tests/faults/fifo_entry_eight.sh $(FAULT_DIR)/equivalence_fifo
+	grep -q 'DONE (FAIL' $(FAULT_DIR)/equivalence_fifo/trace.log
+	bash tests/faults/buffer_write_ahead.sh $(FAULT_DIR)/buffer_rtl
+	! PROVE_RTL=$(FAULT_DIR)/buffer_rtl bash tb/equivalence/prove.sh buffer $(FAULT_DIR)/equivalence_buffer
+	grep -q 'DONE (FAIL' $(FAULT_DIR)/equivalence_buffer/trace.log
+
+# Write queue depth of every stripe over one bench run
+QUEUE_TEST ?= ring
+QUEUE_DIR = $(VERIF_DIR)/queue_depth
+
+.PHONY: queue-depth
+
+queue-depth:
+	mkdir -p $(QUEUE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -j 2 --top-module queue_depth --Mdir $(QUEUE_DIR)/obj -o queue_depth \
+	  models/*.v rtl/common/*.v rtl/stripe/*.v rtl/top/*.v tb/bridge_tb.sv tb/queue_depth.sv \
+	  >$(QUEUE_DIR)/build.log 2>&1 || { tail -20 $(QUEUE_DIR)/build.log; exit 1; }
+	$(QUEUE_DIR)/obj/queue_depth +test=$(QUEUE_TEST) | tee $(QUEUE_DIR)/$(QUEUE_TEST).log | grep -E 'QUEUE|BENCH'
+	grep -q '^BENCH PASS' $(QUEUE_DIR)/$(QUEUE_TEST).log
+	grep -q '^QUEUE stripe 0 reaches 8 entries' $(QUEUE_DIR)/$(QUEUE_TEST).log

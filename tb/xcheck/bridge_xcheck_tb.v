@@ -71,8 +71,6 @@ module bridge_xcheck_tb;
   localparam SIGNALS = 26;
   reg [8*24-1:0] signal_name [0:SIGNALS-1];
   integer signal_unknowns [0:SIGNALS-1];
-  reg     signal_stripe [0:SIGNALS-1];
-  reg     judge_stripes = 1'b1;
   integer signal;
 
   initial begin
@@ -82,17 +80,15 @@ module bridge_xcheck_tb;
     end
   end
 
-  task check_bits(input integer index, input stripe_port, input [8*24-1:0] name,
-                  input [127:0] value, input integer width);
+  task check_bits(input integer index, input [8*24-1:0] name, input [127:0] value,
+                  input integer width);
     reg [127:0] mask;
     begin
       mask = (128'd1 << width) - 128'd1;
       signal_name[index] = name;
-      signal_stripe[index] = stripe_port;
       samples = samples + 1;
       if (^(value & mask) === 1'bx) begin
-        if (judge_stripes || !stripe_port)
-          unknowns = unknowns + 1;
+        unknowns = unknowns + 1;
         if (signal_unknowns[index] == 0)
           $display("xcheck: %0.1f ns: %0s is unknown", $realtime, name);
         signal_unknowns[index] = signal_unknowns[index] + 1;
@@ -102,40 +98,40 @@ module bridge_xcheck_tb;
 
   always @(negedge clk) begin
     if (checking) begin
-      check_bits(0, 0, "pix_valid", pix_valid, 1);
+      check_bits(0, "pix_valid", pix_valid, 1);
       if (pix_valid === 1'b1) begin
-        check_bits(1, 0, "pix_line", pix_line, 11);
-        check_bits(2, 0, "pix_col", pix_col, 11);
-        check_bits(3, 0, "pix_data", pix_data, 96);
+        check_bits(1, "pix_line", pix_line, 11);
+        check_bits(2, "pix_col", pix_col, 11);
+        check_bits(3, "pix_data", pix_data, 96);
       end
-      check_bits(4, 1, "u_stripe0.wr_credit", dut.u_stripe0.wr_credit, 1);
-      check_bits(5, 1, "u_stripe1.wr_credit", dut.u_stripe1.wr_credit, 1);
-      check_bits(6, 1, "u_stripe2.wr_credit", dut.u_stripe2.wr_credit, 1);
-      check_bits(7, 1, "u_stripe3.wr_credit", dut.u_stripe3.wr_credit, 1);
-      check_bits(8, 1, "u_stripe0.part_done", dut.u_stripe0.part_done, 12);
-      check_bits(9, 1, "u_stripe1.part_done", dut.u_stripe1.part_done, 12);
-      check_bits(10, 1, "u_stripe2.part_done", dut.u_stripe2.part_done, 12);
-      check_bits(11, 1, "u_stripe3.part_done", dut.u_stripe3.part_done, 12);
-      check_bits(12, 1, "u_stripe0.rq_credit", dut.u_stripe0.rq_credit, 1);
-      check_bits(13, 1, "u_stripe1.rq_credit", dut.u_stripe1.rq_credit, 1);
-      check_bits(14, 1, "u_stripe2.rq_credit", dut.u_stripe2.rq_credit, 1);
-      check_bits(15, 1, "u_stripe3.rq_credit", dut.u_stripe3.rq_credit, 1);
-      check_bits(16, 1, "u_stripe0.out_valid", dut.u_stripe0.out_valid, 1);
-      check_bits(17, 1, "u_stripe1.out_valid", dut.u_stripe1.out_valid, 1);
-      check_bits(18, 1, "u_stripe2.out_valid", dut.u_stripe2.out_valid, 1);
-      check_bits(19, 1, "u_stripe3.out_valid", dut.u_stripe3.out_valid, 1);
+      check_bits(4, "u_stripe0.wr_credit", dut.u_stripe0.wr_credit, 1);
+      check_bits(5, "u_stripe1.wr_credit", dut.u_stripe1.wr_credit, 1);
+      check_bits(6, "u_stripe2.wr_credit", dut.u_stripe2.wr_credit, 1);
+      check_bits(7, "u_stripe3.wr_credit", dut.u_stripe3.wr_credit, 1);
+      check_bits(8, "u_stripe0.part_done", dut.u_stripe0.part_done, 12);
+      check_bits(9, "u_stripe1.part_done", dut.u_stripe1.part_done, 12);
+      check_bits(10, "u_stripe2.part_done", dut.u_stripe2.part_done, 12);
+      check_bits(11, "u_stripe3.part_done", dut.u_stripe3.part_done, 12);
+      check_bits(12, "u_stripe0.rq_credit", dut.u_stripe0.rq_credit, 1);
+      check_bits(13, "u_stripe1.rq_credit", dut.u_stripe1.rq_credit, 1);
+      check_bits(14, "u_stripe2.rq_credit", dut.u_stripe2.rq_credit, 1);
+      check_bits(15, "u_stripe3.rq_credit", dut.u_stripe3.rq_credit, 1);
+      check_bits(16, "u_stripe0.out_valid", dut.u_stripe0.out_valid, 1);
+      check_bits(17, "u_stripe1.out_valid", dut.u_stripe1.out_valid, 1);
+      check_bits(18, "u_stripe2.out_valid", dut.u_stripe2.out_valid, 1);
+      check_bits(19, "u_stripe3.out_valid", dut.u_stripe3.out_valid, 1);
     end
   end
 
   always @(negedge ring_clk) begin
     if (checking) begin
-      check_bits(20, 0, "ring_out_valid", ring_out_valid, 1);
+      check_bits(20, "ring_out_valid", ring_out_valid, 1);
       if (ring_out_valid === 1'b1)
-        check_bits(21, 0, "ring_out_data", ring_out_data, 8);
-      check_bits(22, 1, "u_stripe0.ring_out_valid", dut.u_stripe0.ring_out_valid, 1);
-      check_bits(23, 1, "u_stripe1.ring_out_valid", dut.u_stripe1.ring_out_valid, 1);
-      check_bits(24, 1, "u_stripe2.ring_out_valid", dut.u_stripe2.ring_out_valid, 1);
-      check_bits(25, 1, "u_stripe3.ring_out_valid", dut.u_stripe3.ring_out_valid, 1);
+        check_bits(21, "ring_out_data", ring_out_data, 8);
+      check_bits(22, "u_stripe0.ring_out_valid", dut.u_stripe0.ring_out_valid, 1);
+      check_bits(23, "u_stripe1.ring_out_valid", dut.u_stripe1.ring_out_valid, 1);
+      check_bits(24, "u_stripe2.ring_out_valid", dut.u_stripe2.ring_out_valid, 1);
+      check_bits(25, "u_stripe3.ring_out_valid", dut.u_stripe3.ring_out_valid, 1);
     end
   end
 
@@ -192,11 +188,6 @@ module bridge_xcheck_tb;
   integer word;
 
   initial begin
-    // Leave the stripes' ports to the report in a gate-level run
-    if ($test$plusargs("top_ports")) begin
-      judge_stripes = 1'b0;
-      $display("xcheck: judging the top's ports only");
-    end
     $display("xcheck: flip-flops start unknown, both resets low for %0.1f ns", RESET_NS);
 
     // Read the start of the link stream
@@ -250,11 +241,8 @@ module bridge_xcheck_tb;
 
     // Report each output that was ever unknown
     for (signal = 0; signal < SIGNALS; signal = signal + 1) begin
-      if (signal_unknowns[signal] > 0 && (judge_stripes || !signal_stripe[signal]))
+      if (signal_unknowns[signal] > 0)
         $display("xcheck: %0s unknown in %0d samples", signal_name[signal],
-                 signal_unknowns[signal]);
-      else if (signal_unknowns[signal] > 0)
-        $display("xcheck: %0s unknown in %0d samples, not judged", signal_name[signal],
                  signal_unknowns[signal]);
     end
     $display("xcheck: %0d samples of %0d outputs, %0d judged unknown", samples, SIGNALS, unknowns);
