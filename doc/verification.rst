@@ -152,6 +152,122 @@ band hold fills a queue that far. Bank refusals never queue more than three
 writes, because three queued words of one part use three banks and a read
 holds at most two.
 
+Stripe mutants that survive
+---------------------------
+
+Seven mutants of the stripe's draw survive the bench (mutant check with the bench
+of commit 637416f: 28 of 30 and 15 of 20, above the 85% and 70% that sign-off
+asks). Each was read against the RTL, and none is shown to be harmless by a
+proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the bench does not show it
+   * - 97, 100
+     - They change queue slots 6 and 7. The next frame's first word reaches
+       the stripe one or two cycles after those slots are written, and a held
+       band always starts at address 0, so the earlier words are in the same
+       row.
+   * - 1
+     - It needs slot 5 refilled while slot 7 is still queued, which takes five
+       refusals in a row. A read refuses a write at most twice in a row.
+   * - 26, 94
+     - They upset ``part_done`` for one or two cycles. The timing generator
+       checks it again before it requests a part, so a wrong request never
+       follows.
+   * - 104
+     - A ring access done twice changes a counter by one at cycle level, which
+       no check at the specification's level can see.
+   * - 93
+     - The register address is stable long before the access starts, so no
+       legal traffic shows it.
+
+Lockstep run against the frozen RTL
+-----------------------------------
+
+``make lockstep`` runs every bench run of ``design.json`` with two copies of
+the top side by side: the RTL in ``rtl/`` (or ``LOCKSTEP_RTL``) and the RTL of
+commit f8ccf23, extracted with ``git archive`` and renamed to ``ref_*``. Both
+copies take the same inputs. In every core cycle the check compares the top's
+outputs and, for each stripe, its outputs, the write queue's ``pick`` and the
+write and read pins that the bank array receives (enables, rows and write
+data). The first difference stops the run with its cycle and signal. Both
+copies start from zeros, so that registers without reset agree before their
+first load and every signal is compared in every cycle, valid or not.
+
+The run takes about one minute (build 15 s, eight runs 40 s). The signals
+compared are listed in ``tb/lockstep/lockstep_check.sv``. A restructured pick
+that renames or moves them must update that list.
+
+Revision B
+----------
+
+``make revb-check`` runs the bench on revision B and the proofs of its rule
+(about 80 s). It needs the patched copy that ``make revb-rtl`` writes.
+
+The bench runs every run of ``design.json`` on revision B with a monitor bound
+into each write queue, which fails a run when the wait count passes 1. It then
+runs a directed stripe bench. No traffic that the interface allows can make a
+write wait 16 cycles: a request reads consecutive words, so a bank is read
+again only after four cycles within a request, and the timing generator
+requests the parts of a band in the order in which they are stored, so each
+request continues where the last one ended. The directed bench therefore reads
+one bank in every cycle with two-word requests, which the interface does not
+allow, while one write of that bank waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result (make revb-check)
+   * - Eight bench runs
+     - all pass; longest wait 1 (``narrow``, ``errors``, ``core_reset``,
+       ``resets_min``), no takeover
+   * - Directed, FIFO at 12 words
+     - 16 refusals, one takeover that holds the reads for one cycle, the
+       write issued in the next cycle, every pixel word correct
+   * - Directed, FIFO at 7 words
+     - the count stays at 16, no takeover, the write issued after 24 refused
+       cycles once the reads end
+
+The proofs run on the stripe with free inputs (SBY, k-induction with Yices).
+The banks, the ring node and the status registers are replaced by free
+outputs, because the pick and the sequencer read no state of theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Property
+     - Assumptions
+   * - ``count``
+     - The count equals the refusals of the oldest write since it became the
+       oldest, saturated at 16 and cleared when it retires. It reads 0 in the
+       cycle after a takeover, in which that write retires.
+     - A seam only after its band's writes have retired
+   * - ``takeover``
+     - A takeover only at a count of 16 with at least eight FIFO words in the
+       cycle before. Reads are held only by a takeover.
+     - none
+   * - ``band_hold``
+     - Every bank write is of an entry that passes the band hold.
+     - none
+   * - ``overwrite``
+     - A word written to a bank is not written again until it has been read
+       or its band has been left.
+     - One write a word in each band, no write more than two bands ahead or
+       of a band already left, a seam only after its band's writes
+   * - ``port_bound``
+     - With requests of a multiple of three words the count never passes 2.
+     - That request size, a seam only after its band's writes
+
+All five are proved by k-induction at depth 6. Two cover tasks reach a
+takeover, a write issued after it, a count of 16 held at 7 FIFO words, and a
+count of 2 with legal request sizes. The top's bound of 1 rests on the order
+of its requests and is measured by the bench, not proved.
+
 Own checks of the finished levels
 ---------------------------------
 
