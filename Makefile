@@ -14,6 +14,7 @@ include flow/flow.mk
 -include model/murphi/model.mk
 -include flow/handoff.mk
 -include eco/revb.mk
+-include flow/stripe/revb.mk
 -include tb/lockstep.mk
 -include tb/revb/revb.mk
 
