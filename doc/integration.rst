@@ -448,8 +448,8 @@ allows. The ports, registers, resets and budgets above hold for both.
      - Revision B
    * - Stripe database, netlist, GDS, SPEF
      - run 13
-     - functional ECO on run 13's routed database, at most 250 cells added
-       or moved
+     - run 20, a functional ECO on run 13's routed database with 61 cells
+       added and none moved
    * - Stripe outline, pins, macros, clock tree
      - run 13
      - unchanged
@@ -461,8 +461,8 @@ allows. The ports, registers, resets and budgets above hold for both.
      - revision B's stripe views
    * - Stripe scan chains
      - as in Scan above
-     - the new flip-flops join existing chains, so the chains that take them
-       are longer, and an odd number added to a chain turns its inversion
+     - the six new flip-flops join chains 1 and 2 (479 and 475 flip-flops),
+       and an odd number added to a chain turns its inversion
    * - Top database, netlist, GDS
      - run 15
      - the same frozen top, with revision B's stripe views and layout

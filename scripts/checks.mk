@@ -112,7 +112,7 @@ check-final:
 # Run every own check and fail if any fails
 own-checks:
 	@status=0; failed=""; \
-	for target in check-final ir-sum clock-report flat-timing; do \
+	for target in check-final ir-sum flat-timing cg-enables report-pick clock-report; do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { status=1; failed="$$failed $$target"; }; \
 	done; \

@@ -49,6 +49,18 @@ check stripe signoff run signoff/stripe.toml -j "$jobs" --out build/signoff/stri
 step "sign-off of bridge"
 check bridge signoff run signoff/bridge.toml -j "$jobs" --out build/signoff/bridge
 
+# Patch revision B into the routed stripe and merge it into the top's GDS
+step "revision B"
+build make --no-print-directory stripe-revb-final NUM_CORES="$cores"
+build make --no-print-directory stripe-revb-views NUM_CORES="$cores"
+build make --no-print-directory bridge-revb-final NUM_CORES="$cores"
+
+step "sign-off of stripe, revision B"
+check stripe_revb signoff run signoff/stripe_revb.toml -j "$jobs" --out build/signoff/stripe_revb
+
+step "sign-off of bridge, revision B"
+check bridge_revb signoff run signoff/bridge_revb.toml -j "$jobs" --out build/signoff/bridge_revb
+
 # Run the project's own checks of the finished levels
 step "scan shift through every chain"
 check scan-check make --no-print-directory scan-check
@@ -57,8 +69,11 @@ step "four-state reset simulation, RTL and netlists"
 check xcheck make --no-print-directory xcheck
 check xcheck-gates make --no-print-directory xcheck-gates
 
-step "own checks: flat timing, clock tree, IR sum, outline"
+step "own checks: outline, IR sum, flat timing, clock gates, pick loop, clock tree"
 check own-checks make --no-print-directory own-checks
+
+step "hand-off views of both revisions"
+check handoff make --no-print-directory handoff
 
 echo
 echo "signoff: $passed passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"

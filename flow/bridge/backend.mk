@@ -58,3 +58,13 @@ export POST_FINAL_REPORT_TCL = flow/scripts/bridge_final.tcl
 export BRIDGE_ECO_SLEW_MARGIN = 25
 export BRIDGE_ECO_SETUP_MARGIN = 30
 export BRIDGE_ECO_HOLD_MARGIN = 10
+
+# Second repair, on sign-off's extraction of the first one's result
+# Only the nets of changed cells are routed again, and the clock wires are
+# kept, so the margins cover only the new wires' estimate.
+export BRIDGE_ECO2_SLEW_MARGIN = 25
+export BRIDGE_ECO2_SETUP_MARGIN = 20
+export BRIDGE_ECO2_HOLD_MARGIN = 10
+# Clock nets held as fixed special wires while the signal nets are routed
+# again (1), or left to the router (0)
+export BRIDGE_ECO2_HOLD_CLOCKS ?= 0

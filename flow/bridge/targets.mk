@@ -4,7 +4,7 @@ BRIDGE_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/bridge/route.mk WORK_HOME=build/b
 BRIDGE_ECO_FLOW = $(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco
 BRIDGE_ECO_RESULTS = build/bridge/results/asap7/bridge/eco
 
-.PHONY: bridge-route bridge-final bridge-eco
+.PHONY: bridge-route bridge-final bridge-eco bridge-eco-parasitics bridge-eco2
 
 # Take the placed top through the clock tree and global routing
 # Each step runs from the saved database of the step before, since the stock
@@ -19,6 +19,8 @@ bridge-route:
 bridge-final: bridge-route
 	$(BRIDGE_ROUTE_FLOW) $(BRIDGE_FINISH_STEPS)
 	$(MAKE) --no-print-directory bridge-eco
+	$(MAKE) --no-print-directory bridge-eco-parasitics
+	$(MAKE) --no-print-directory bridge-eco2
 
 # Repair hold on the routed and extracted top, then extract, report and stream again
 bridge-eco:
@@ -30,6 +32,35 @@ bridge-eco:
 	$(BRIDGE_ECO_FLOW) do-gds
 	for suffix in odb gds v sdc spef; do \
 	  cp -p $(BRIDGE_ECO_RESULTS)/6_final.$$suffix build/bridge/final.$$suffix || exit 1; \
+	done
+
+# Extract the repaired top as sign-off does
+# The second repair reads sign-off's own parasitics of the first one's result.
+BRIDGE_ECO2_RESULTS = build/bridge/results/asap7/bridge/eco2
+BRIDGE_ECO_PARASITICS = build/bridge/eco_parasitics
+
+bridge-eco-parasitics:
+	sed -e 's|^odb = .*|odb = "$(BRIDGE_ECO_RESULTS)/6_final.odb"|' \
+	  -e 's|^gds = .*|gds = "$(BRIDGE_ECO_RESULTS)/6_final.gds"|' signoff/bridge.toml \
+	  > build/bridge/eco_parasitics.toml
+	signoff run build/bridge/eco_parasitics.toml --only parasitics --out $(BRIDGE_ECO_PARASITICS)
+	test -s $(BRIDGE_ECO_PARASITICS)/parasitics/SS.spef
+	test -s $(BRIDGE_ECO_PARASITICS)/parasitics/FF.spef
+
+# Repair what the first repair left, rerouting only the changed nets
+# The clock nets keep their wires, so the arrivals that the repair timed stay.
+bridge-eco2:
+	mkdir -p $(BRIDGE_ECO2_RESULTS)
+	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \
+	  ECO_SPEF_DIR=$(BRIDGE_ECO_PARASITICS)/parasitics \
+	  RUN_SCRIPT=flow/scripts/bridge_eco_incremental.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \
+	  RUN_SCRIPT=flow/scripts/bridge_eco_release.tcl RUN_LOG_NAME_STEM=6_0_release run
+	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 do-6_report
+	cp -p $(BRIDGE_ECO2_RESULTS)/6_1_fill.sdc $(BRIDGE_ECO2_RESULTS)/6_final.sdc
+	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 do-gds
+	for suffix in odb gds v sdc spef; do \
+	  cp -p $(BRIDGE_ECO2_RESULTS)/6_final.$$suffix build/bridge/final.$$suffix || exit 1; \
 	done
 
 # Write the bump feed points into the top's sign-off configuration
@@ -44,3 +75,22 @@ bridge-bumps:
 	grep -v -e '^\[INFO' -e '^\[WARNING' build/bridge/bumps.log >> build/bridge/bridge.toml
 	signoff validate build/bridge/bridge.toml
 	cp build/bridge/bridge.toml signoff/bridge.toml
+
+# Revision B's top: the final top around revision B's stripe
+# Only the stripe's layout changes, so the top's database is copied and its
+# GDS merged again with revision B's stripe.
+BRIDGE_REVB_RESULTS = build/bridge/results/asap7/bridge/revb
+BRIDGE_REVB_SOURCE ?= $(BRIDGE_ECO2_RESULTS)
+STRIPE_REVB_GDS = build/stripe_revb/final.gds
+
+.PHONY: bridge-revb-final
+bridge-revb-final:
+	test -s $(STRIPE_REVB_GDS)
+	mkdir -p $(BRIDGE_REVB_RESULTS) build/bridge/logs/asap7/bridge/revb build/bridge_revb
+	for suffix in odb def v sdc spef; do \
+	  cp -p $(BRIDGE_REVB_SOURCE)/6_final.$$suffix $(BRIDGE_REVB_RESULTS)/6_final.$$suffix || exit 1; \
+	done
+	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=revb STRIPE_GDS=$(STRIPE_REVB_GDS) do-gds
+	for suffix in odb gds v sdc spef; do \
+	  cp -p $(BRIDGE_REVB_RESULTS)/6_final.$$suffix build/bridge_revb/final.$$suffix || exit 1; \
+	done
