@@ -60,8 +60,8 @@ export BRIDGE_ECO_SETUP_MARGIN = 30
 export BRIDGE_ECO_HOLD_MARGIN = 10
 
 # Second repair, on sign-off's extraction of the first one's result
-# Only the nets of changed cells are routed again, and the clock wires are
-# kept, so the margins cover only the new wires' estimate.
+# The repair sees every unchanged wire as sign-off does, so the margins cover
+# only the new wires' estimate and the signal nets' new route.
 export BRIDGE_ECO2_SLEW_MARGIN = 25
 export BRIDGE_ECO2_SETUP_MARGIN = 20
 export BRIDGE_ECO2_HOLD_MARGIN = 10
