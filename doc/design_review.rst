@@ -90,13 +90,16 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - "Waited" counts the cycles in which the oldest entry is refused by a
        read of its own bank, with six flops.
      - Revision B variant of the pick cycle model (model-checking chapter);
-       revision B's own proofs are not built yet
+       ``make revb-check``, whose ``count`` proof shows the count on the
+       changed RTL
    * - R11
      - Revision B's rule may never fire with this bank map.
      - minor
      - The specification shows that the count never passes 1, so revision B
        is checked by its proofs alone, listed as such.
-     - Cycle model of the pick in the model-checking chapter
+     - Cycle model of the pick in the model-checking chapter; the bench on
+       revision B (longest wait 1) and the ``port_bound`` proof of
+       ``make revb-check``
    * - R12
      - The top outline's free area and utilisation were misstated.
      - minor
@@ -131,8 +134,8 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - Only refusals by a read of the same bank count, and the rule never
        bypasses the band hold.
      - Revision B variant of the pick cycle model, which takes the bank at
-       the first refusal and never passes the band hold; revision B's own
-       proofs are not built yet
+       the first refusal and never passes the band hold; ``make revb-check``,
+       whose ``band_hold`` and ``overwrite`` proofs show it on the changed RTL
    * - S4
      - After a bad last block or a core reset the descrambler's wrong history
        destroys the marker, and a good frame is lost.

@@ -184,6 +184,46 @@ the clock tree and routing.
      - 0
      - stopped at 1,168 router violations
      - 162 cells added
+   * - 17
+     - b20cd18's patch (``010_stripe_scan_order.patch``, leaf delays included)
+     - stripe
+     - detailed route, routed repair stopped
+     - -13.8 (flow extraction)
+     - not recorded
+     - -9.3 ps (fast, flow extraction)
+     - 0
+     - 0
+     - 2,593 (13,099 cells at global route)
+   * - 18
+     - b20cd18's patch (``010_stripe_scan_order.patch``)
+     - stripe
+     - GDS and sign-off of the routed database (SIGNOFF FAIL, slack and one slew)
+     - -22.2 (sign-off, 32 endpoints)
+     - -231
+     - +3.6 ps (fast)
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 2,566 (13,254 cells, 57.7%)
+   * - 19
+     - 4e4c5f8 (``make bridge-eco2``), on run 15
+     - bridge
+     - second routed repair; sign-off's timing groups only (slack fails on one hold path)
+     - +19.2 (sign-off)
+     - 0
+     - -3.8 ps (SS, 1 endpoint); FF passes
+     - 0
+     - 0 (router)
+     - 28,690 cells, 145 added
+   * - 20
+     - 939892d, revision B on run 13
+     - stripe_revb
+     - functional ECO, GDS and sign-off (SIGNOFF PASS)
+     - +9.5 (sign-off)
+     - 0
+     - +5.2 ps (fast)
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 2,855 (16,437 cells, 61 added)
 
 RTL freeze
 ----------
@@ -210,8 +250,16 @@ Records
   halves it, and run 13, which passes the stripe's sign-off.
 - :doc:`008_bridge_closure`: runs 14 to 16, the top's grid, clock tree
   and routed repair.
+- :doc:`009_pick_loop`: the pick loop with revision B, placed as a trial,
+  and the lockstep match with the frozen RTL.
+- :doc:`010_stripe_scan_order`: runs 17 and 18, scan chains ordered along the
+  stripe's tree, kept out of the flow for a setup miss.
+- :doc:`011_bridge_second_repair`: run 19, the top's second routed repair on
+  sign-off's extraction.
+- :doc:`012_revision_b_eco`: run 20, revision B patched into the routed
+  stripe.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
 ``stripe_routed.png`` and ``bridge_routed.png`` from the final databases of
-runs 13 and 15.
+runs 13 and 15, and ``stripe_revb_routed.png`` from run 20's.

@@ -15,6 +15,22 @@ bridge,setup_slack_ns,-0.041731
 bridge,synth_cells,23221
 bridge,timed_endpoints,20668
 bridge,wire_length_um,310940
+bridge_revb,bench_link_stall_cycles,0
+bridge_revb,bench_workload_end_ns,47822
+bridge_revb,bench_workload_start_ns,861
+bridge_revb,cell_area_um2,4197.03
+bridge_revb,core_area_um2,102818
+bridge_revb,die_area_um2,104425
+bridge_revb,excepted_endpoints,328
+bridge_revb,exceptions,8
+bridge_revb,hold_slack_ns,-0.020124
+bridge_revb,max_delays_ns,10.9412
+bridge_revb,period_ns,0.941176
+bridge_revb,power_mw,333.212
+bridge_revb,setup_slack_ns,-0.041731
+bridge_revb,synth_cells,23221
+bridge_revb,timed_endpoints,20668
+bridge_revb,wire_length_um,310940
 stripe,bench_link_stall_cycles,0
 stripe,bench_workload_end_ns,47822
 stripe,bench_workload_start_ns,861
@@ -31,3 +47,20 @@ stripe,setup_slack_ns,0.014665
 stripe,synth_cells,10477
 stripe,timed_endpoints,17622
 stripe,wire_length_um,173264
+stripe_revb,bench_link_stall_cycles,0
+stripe_revb,bench_workload_end_ns,47822
+stripe_revb,bench_workload_start_ns,861
+stripe_revb,cell_area_um2,2855.06
+stripe_revb,core_area_um2,19199.8
+stripe_revb,die_area_um2,19805.6
+stripe_revb,eco_cells_added_or_moved,61
+stripe_revb,excepted_endpoints,300
+stripe_revb,exceptions,6
+stripe_revb,hold_slack_ns,0.005175
+stripe_revb,max_delays_ns,10.9412
+stripe_revb,period_ns,0.941176
+stripe_revb,power_mw,74.8761
+stripe_revb,setup_slack_ns,0.009541
+stripe_revb,synth_cells,10487
+stripe_revb,timed_endpoints,17646
+stripe_revb,wire_length_um,174872

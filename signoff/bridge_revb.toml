@@ -14,11 +14,9 @@ synth = "build/bridge/synth.v"
 odb = "build/bridge_revb/final.odb"
 gds = "build/bridge_revb/final.gds"
 
-# The top is not changed by revision B: its database is revision A's, and its
-# GDS is merged again with revision B's stripe (make bridge-revb-final)
-[frozen]
-start = "build/bridge/final.odb"
-keep = ["netlist", "placement", "pins", "outline", "clock_tree"]
+# The top is not changed by revision B. Its database is revision A's own file,
+# copied, so no [frozen] table applies: sign-off refuses a start that is the
+# final layout itself.
 
 [[mode]]
 name = "func"
