@@ -49,3 +49,12 @@ revb-synth: revb-rtl
 	python3 eco/netlist_delta.py build/stripe/synth.v $(REVB_STRIPE_WORK)/synth.v \
 	  > $(REVB_STRIPE_WORK)/synth_delta.txt
 	cat $(REVB_STRIPE_WORK)/synth_delta.txt
+
+# Write revision B's sign-off configurations from revision A's, or compare them
+.PHONY: revb-configs revb-configs-check
+
+revb-configs:
+	python3 scripts/revb_configs.py
+
+revb-configs-check:
+	python3 scripts/revb_configs.py --check

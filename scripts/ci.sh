@@ -33,6 +33,9 @@ check make --no-print-directory xcheck
 step "lockstep run against the RTL of the freeze"
 check make --no-print-directory lockstep
 
+step "revision B's configurations match revision A's"
+check make --no-print-directory revb-configs-check
+
 step "revision B: bench runs and proofs"
 check make --no-print-directory revb-check
 

@@ -5,61 +5,116 @@ cd "$(dirname "$0")/.."
 
 jobs=${JOBS:-8}
 cores=${NUM_CORES:-6}
-failed=()
-passed=0
+steps=build/signoff_steps
+commit=$(git rev-parse HEAD)
+
+# Start afresh unless asked to resume
+# A resumed run skips every step that finished on the same commit, so a run
+# that a stop cut short goes on from its last finished step. Steps that failed
+# run again.
+if [ "${SIGNOFF_RESUME:-0}" = 1 ]; then
+  if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
+    echo "signoff: the checkout has changes, so it cannot resume"
+    exit 1
+  fi
+  echo "signoff: resuming on $commit"
+else
+  rm -rf "$steps"
+fi
+mkdir -p "$steps"
 
 step() {
   echo
   echo "=== signoff: $* ($(date +%H:%M:%S))"
 }
 
-# Count a check's outcome by name
+# Tell whether a step already passed on this commit
+done_before() {
+  [ -f "$steps/$1" ] && [ "$(cat "$steps/$1")" = "$commit pass" ]
+}
+
+# Run a check and keep its outcome by name
 check() {
   local name=$1
   shift
+  if done_before "$name"; then
+    echo "signoff: $name passed before on this commit, skipped"
+    return 0
+  fi
   if "$@"; then
-    passed=$((passed + 1))
+    echo "$commit pass" > "$steps/$name"
   else
-    failed+=("$name")
+    echo "$commit fail" > "$steps/$name"
   fi
 }
 
-# Stop at a build step that fails, since every later step reads its result
+# Run a build step, and stop its branch if it fails
+# Every later step of the branch reads its result.
 build() {
-  if ! "$@"; then
-    echo "signoff: build step failed: $*"
-    exit 1
+  local name=$1
+  shift
+  if done_before "$name"; then
+    echo "signoff: $name built before on this commit, skipped"
+    return 0
+  fi
+  if "$@"; then
+    echo "$commit pass" > "$steps/$name"
+  else
+    echo "$commit fail" > "$steps/$name"
+    echo "signoff: build step $name failed: $*"
+    return 1
   fi
 }
 
 # Build the stripe to GDS and write its views from the routed database
 step "stripe to GDS"
-build make --no-print-directory stripe-final NUM_CORES="$cores"
-build make --no-print-directory stripe-views NUM_CORES="$cores"
+build stripe-final make --no-print-directory stripe-final NUM_CORES="$cores" || exit 1
+build stripe-views make --no-print-directory stripe-views NUM_CORES="$cores" || exit 1
+
+# Sign off the stripe and patch revision B while the top is built
+# Both branches pin their thread counts, so neither changes the other's result.
+stripe_branch() {
+  step "sign-off of stripe"
+  check stripe signoff run signoff/stripe.toml -j "$jobs" --out build/signoff/stripe
+
+  step "revision B of the stripe"
+  build stripe-revb-final make --no-print-directory stripe-revb-final NUM_CORES="$cores" || return 1
+  build stripe-revb-views make --no-print-directory stripe-revb-views NUM_CORES="$cores" || return 1
+
+  step "sign-off of stripe, revision B"
+  check stripe_revb signoff run signoff/stripe_revb.toml -j "$jobs" --out build/signoff/stripe_revb
+}
+mkdir -p build/logs
+stripe_branch > build/logs/signoff_stripe_branch.log 2>&1 &
+stripe_pid=$!
+echo "signoff: stripe sign-off and revision B run beside the top (build/logs/signoff_stripe_branch.log)"
 
 # Build the top on the stripe's routed views
 step "bridge to GDS"
-build make --no-print-directory bridge-place NUM_CORES="$cores"
-build make --no-print-directory bridge-final NUM_CORES="$cores"
+top_built=1
+build bridge-place make --no-print-directory bridge-place NUM_CORES="$cores" || top_built=0
+if [ $top_built = 1 ]; then
+  build bridge-final make --no-print-directory bridge-final NUM_CORES="$cores" || top_built=0
+fi
 
-# Run the sign-off of each level, the partition first
-step "sign-off of stripe"
-check stripe signoff run signoff/stripe.toml -j "$jobs" --out build/signoff/stripe
+step "waiting for the stripe branch"
+wait $stripe_pid
+cat build/logs/signoff_stripe_branch.log
+[ $top_built = 1 ] || { echo "signoff: the top did not build"; exit 1; }
 
 step "sign-off of bridge"
 check bridge signoff run signoff/bridge.toml -j "$jobs" --out build/signoff/bridge
 
-# Patch revision B into the routed stripe and merge it into the top's GDS
-step "revision B"
-build make --no-print-directory stripe-revb-final NUM_CORES="$cores"
-build make --no-print-directory stripe-revb-views NUM_CORES="$cores"
-build make --no-print-directory bridge-revb-final NUM_CORES="$cores"
-
-step "sign-off of stripe, revision B"
-check stripe_revb signoff run signoff/stripe_revb.toml -j "$jobs" --out build/signoff/stripe_revb
-
-step "sign-off of bridge, revision B"
-check bridge_revb signoff run signoff/bridge_revb.toml -j "$jobs" --out build/signoff/bridge_revb
+# Merge revision B's stripe into the top's GDS
+step "revision B of the top"
+if done_before stripe-revb-views; then
+  build bridge-revb-final make --no-print-directory bridge-revb-final NUM_CORES="$cores" || exit 1
+  step "sign-off of bridge, revision B"
+  check bridge_revb signoff run signoff/bridge_revb.toml -j "$jobs" --out build/signoff/bridge_revb
+else
+  echo "signoff: revision B's stripe did not build"
+  echo "$commit fail" > "$steps/bridge_revb"
+fi
 
 # Run the project's own checks of the finished levels
 step "scan shift through every chain"
@@ -75,8 +130,19 @@ check own-checks make --no-print-directory own-checks
 step "hand-off views of both revisions"
 check handoff make --no-print-directory handoff
 
+# Count the outcomes
+passed=()
+failed=()
+for name in stripe bridge stripe_revb bridge_revb scan-check xcheck xcheck-gates own-checks handoff; do
+  if done_before "$name"; then
+    passed+=("$name")
+  else
+    failed+=("$name")
+  fi
+done
 echo
-echo "signoff: $passed passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"
+echo "signoff: commit $commit"
+echo "signoff: ${#passed[@]} passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"
 if [ "${#failed[@]}" -ne 0 ]; then
   exit 1
 fi

@@ -62,9 +62,13 @@ export BRIDGE_ECO_HOLD_MARGIN = 10
 # Second repair, on sign-off's extraction of the first one's result
 # The repair sees every unchanged wire as sign-off does, so the margins cover
 # only the new wires' estimate and the signal nets' new route.
+# Run 19 repaired hold to 10 ps, and the reroute of every signal net (which
+# also moved 172 of the 715 clock nets) then took 13.8 ps from one path at SS
+# (scan_in[46] to a ring node's scan input, -3.8 ps at sign-off), so hold is
+# repaired to 20 ps.
 export BRIDGE_ECO2_SLEW_MARGIN = 25
 export BRIDGE_ECO2_SETUP_MARGIN = 20
-export BRIDGE_ECO2_HOLD_MARGIN = 10
+export BRIDGE_ECO2_HOLD_MARGIN = 20
 # Clock nets held as fixed special wires while the signal nets are routed
 # again (1), or left to the router (0)
 export BRIDGE_ECO2_HOLD_CLOCKS ?= 0

@@ -65,7 +65,7 @@ bridge-eco2:
 
 # Write the bump feed points into the top's sign-off configuration
 # Everything from [power] to the end of signoff/bridge.toml is generated here
-# from the floorplan's grid.
+# from the floorplan's grid, and revision B's configurations follow.
 .PHONY: bridge-bumps
 bridge-bumps:
 	BUMP_DB=build/bridge/floorplan.odb openroad -exit -no_splash flow/scripts/bridge_bumps.tcl \
@@ -75,6 +75,7 @@ bridge-bumps:
 	grep -v -e '^\[INFO' -e '^\[WARNING' build/bridge/bumps.log >> build/bridge/bridge.toml
 	signoff validate build/bridge/bridge.toml
 	cp build/bridge/bridge.toml signoff/bridge.toml
+	python3 scripts/revb_configs.py
 
 # Revision B's top: the final top around revision B's stripe
 # Only the stripe's layout changes, so the top's database is copied and its
