@@ -93,6 +93,7 @@ stripe-route:
 # Finish, repair hold on the routed database, and keep the final files
 stripe-final:
 	$(STRIPE_ROUTE_FLOW) finish
+	$(call keep_results,stripe)
 	$(MAKE) --no-print-directory stripe-eco
 
 # Repair hold on the routed and extracted stripe, then extract, report and stream again
