@@ -443,11 +443,40 @@ address. Read data leaves a bank 240 ps after the edge, which leaves about
 Clocking the banks and hold
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The clock tree step must take the bank clock pins off the clock net before
-the tree is built and hang them on leaves of the register tree afterwards.
-The stock tree builder would otherwise put the banks on a macro tree of their
-own, clocked well ahead of the flip-flops. The banks are not clocked early on
-purpose either, since that costs the write path about 60 ps.
+The clock tree step takes the twelve bank clock pins off the clock net before
+the tree is built (``flow/scripts/stripe_cts_prepare.tcl``). The stock tree
+builder would otherwise put the banks on a macro tree of their own, clocked
+well ahead of the flip-flops. After the tree is built,
+``flow/scripts/stripe_cts.tcl`` gives each bank a chain of clock buffers of its
+own. It starts at the clock pin of the nearest clock gate on an ungated net,
+with its first buffer beside that pin, and its last buffer stands 2.5 um from
+the bank's clock pin, in the channel and clear of the halo. Every chain
+length from one to six buffers is tried with each buffer of
+``STRIPE_BANK_BUFFERS`` (``BUFx24``, ``BUFx16f`` and ``BUFx12f``), all banks at
+once, and each bank keeps the chain that brings its clock nearest to the mean
+arrival of the flip-flops at both corners. Whole stages of one size step by up
+to 60 ps on the longer chains, and the sizes fill the gaps between them.
+Weaker buffers matched as well in the tree step's estimate but came up to
+70 ps late at global route. A chain whose first buffer stood away from the
+gate hung its first wire on the gate's net, and that gate's flip-flops became
+the latest of the stripe.
+
+The banks are clocked with the flip-flops, not ahead of them and not after
+them. A bank clocked early costs the write path, which ends at the bank
+pins, about 60 ps. A bank clocked late costs hold at its address, enable and
+data pins. Those are the endpoints whose hold slack dropped most between the
+global route estimate and the extraction after routing (up to 29.5 ps in run
+13, when the chains were built from ``BUFx24`` alone and missed the mean by up
+to 14.5 ps).
+
+The clock gates are sinks of the builder's macro tree as well, and each gated
+group of flip-flops gets a subtree of two levels below its gate. The groups
+arrive up to about 40 ps apart at the global route estimate (gate ``_16352_``,
+96 flip-flops, the latest), which is most of the stripe's skew. Delaying the
+early leaves by a copy of their driver, judged on the tree step's estimate,
+raised the earliest flip-flops by about 6 ps but overshot on others, and the
+skew at the global route estimate grew from 46.3 to 54.8 ps at the slow
+corner. The tree is therefore left as built.
 
 Hold at the bank pins (55 ps and 8 ps of uncertainty, at the fast corner) is
 repaired with delay cells on the branches ahead of each bank's address and
@@ -455,6 +484,15 @@ data multiplexers: the registered read address, and the queue entry's data.
 Never insert them behind a multiplexer or on the pick's select, where they
 would lengthen the pick loop. Allow about five delay cells an input, which
 the channels have room for.
+
+The repair at global route asks for 13 ps more hold at the bank pins than at
+the flip-flops, and its hold buffers can take the write data's setup once
+they are legalised away from the pins that they feed. The repair on the
+routed database (``flow/scripts/stripe_eco.tcl``, the last step of ``make
+stripe-final``) therefore repairs slew to 90% of the limit first, then setup
+to 10 ps by threshold swaps and sizing alone, and hold to 5 ps last, without
+giving up setup. Any change there routes every signal net again from the
+kept guides, which takes about as long as the first detailed route.
 
 Scan
 ----
@@ -469,6 +507,25 @@ and back south along its east half, so each chain starts and ends near the
 south edge. A synchroniser's first stage is put directly ahead of its second,
 so it reaches nothing else and no chain ends on it. The order is written to
 ``scan_chains.txt`` beside the placed database.
+
+In the stripe the chains are cut again once the clock tree is built, before
+any hold repair (``flow/scripts/scan_reorder.tcl``, from the tree step's
+hook). A scan link whose two flip-flops part early in the tree pays the early
+and late derates on every buffer below the common point, about 10% of the
+fast corner's latency there, and an ``SDFHx1``'s clock-to-output of about 38 ps
+does not cover that with the 8 ps of uncertainty and its hold time. In run 13
+3,714 of the 4,273 hold buffers stood on such links. The hook walks each
+clock's tree from its port and lists the flip-flops as it meets them: those of
+one leaf in a nearest-neighbour path from the leaf's driver, then the next
+branch. Among the branches of a net the nearest one comes next, of those
+within ``SCAN_ORDER_WINDOW`` (10 ps) of the latest one left, so a link between
+branches rises by at most that much. Each clock's walk is cut into its chains
+in equal parts, as placement cut the rows, and every chain keeps its ports and
+its clock. The order is written to ``scan_chains_cts.txt`` beside the tree's
+database. Links within a leaf then share their whole clock path and need no
+delay. The walk lengthens the scan wiring from about 6,400 um to about
+20,400 um, because sibling leaves of a clock gate can stand apart. The top
+keeps the order of placement.
 
 .. list-table::
    :header-rows: 1

@@ -90,13 +90,13 @@ stripe-grt:
 stripe-route:
 	$(STRIPE_ROUTE_FLOW) route
 
-# Finish, repair hold on the routed database, and keep the final files
+# Finish, repair the routed database, and keep the final files
 stripe-final:
 	$(STRIPE_ROUTE_FLOW) finish
 	$(call keep_results,stripe)
 	$(MAKE) --no-print-directory stripe-eco
 
-# Repair hold on the routed and extracted stripe, then extract, report and stream again
+# Repair setup and hold on the routed and extracted stripe, then extract, report and stream again
 stripe-eco:
 	mkdir -p $(STRIPE_ECO_RESULTS)
 	$(STRIPE_ECO_FLOW) ECO_SOURCE=$(STRIPE_RESULTS) RUN_SCRIPT=flow/scripts/stripe_eco.tcl \

@@ -2,6 +2,28 @@
 
 set block [ord::get_db_block]
 
+# Print the cell count, the standard cell area and the hold misses
+proc stripe_tally {stage} {
+  set cells 0
+  set area 0.0
+  set hold 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAP* [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {[string match hold* [$inst getName]]} {
+      incr hold
+    }
+  }
+  set microns [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  utl::info FLW 976 [format "%s: %d cells, %.1f um2, %d hold buffers, %d hold misses, worst hold %.1f ps, worst setup %.1f ps" \
+    $stage $cells [expr {$area / $microns / $microns}] $hold [sta::endpoint_violation_count min] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
+
 # Measure the port budgets against the built tree
 # The constraints were read with ideal clocks, so every port still counts
 # from the clock source. Reading them again with the tree built refers each
@@ -9,6 +31,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(STRIPE_SDC)
 estimate_parasitics -placement
+stripe_tally "Tree"
 
 # Return the driver of a net, or an empty string
 proc stripe_driver {net} {
@@ -44,9 +67,11 @@ proc stripe_arrival {pins} {
 }
 
 # Rebuild a bank's clock chain with a number of stages, and return its buffers
-# The chain starts at a clock gate's clk pin and ends beside the bank's clock
-# pin, with the tree's own buffer spread evenly along the way.
-proc stripe_bank_chain {bank stages} {
+# The first buffer stands at a clock gate's clk pin and the last beside the
+# bank's clock pin, with the rest spread evenly between them. A chain whose
+# first buffer stood away from the gate hung its first wire on the gate's net
+# and made that gate's registers the latest of the stripe.
+proc stripe_bank_chain {bank stages master} {
   set block [ord::get_db_block]
   set clock_iterm [[dict get $bank inst] findITerm clk]
   $clock_iterm disconnect
@@ -57,7 +82,7 @@ proc stripe_bank_chain {bank stages} {
   }
 
   set feed [dict get $bank feed]
-  set master [[[stripe_driver [$feed getNet]] getInst] getMaster]
+  set master [[ord::get_db] findMaster $master]
   lassign [$feed getAvgXY] found start_x start_y
   lassign [dict get $bank end] end_x end_y
   set index [dict get $bank index]
@@ -65,8 +90,9 @@ proc stripe_bank_chain {bank stages} {
   set chain {}
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $master clkbuf_bank_${index}_$stage]
-    set x [expr {$start_x + ($end_x - $start_x) * $stage / $stages}]
-    set y [expr {$start_y + ($end_y - $start_y) * $stage / $stages}]
+    set fraction [expr {$stages > 1 ? double($stage - 1) / ($stages - 1) : 0.0}]
+    set x [expr {round($start_x + ($end_x - $start_x) * $fraction)}]
+    set y [expr {round($start_y + ($end_y - $start_y) * $fraction)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block clk_bank_${index}_$stage]
@@ -142,78 +168,71 @@ foreach inst [$block getInsts] {
   }
   set clock_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name==clk"]
   dict set banks $index [dict create index $index inst $inst clock_pin $clock_pin feed $nearest \
-    end [list $end_x $pin_y] chain {} stages 3 error {} done 0]
+    end [list $end_x $pin_y] chain {} stages 0 master {} error {}]
 }
 if {[dict size $banks] != 12} {
   utl::error FLW 966 "Found [dict size $banks] unclocked banks of 12"
 }
 
 # Clock the banks with the registers
-# Each chain is lengthened or shortened by one stage while that brings the
-# bank closer to the registers' mean arrival at both corners. A bank clocked
-# early would cost the pick loop, which ends at the bank pins.
+# Every chain length from one to six stages is tried with each buffer of
+# STRIPE_BANK_BUFFERS, all banks at once, and each bank keeps the one that
+# brings it nearest the registers' mean arrival at both corners. Whole stages
+# of one size step by up to 60 ps on the longer chains. A bank clocked early
+# would cost the pick loop, which ends at the bank pins, and one clocked late
+# costs hold at its pins.
 set registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend registers $pin
   }
 }
-dict for {index bank} $banks {
-  dict set banks $index chain [stripe_bank_chain $bank 3]
-}
-for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
-  set mean [stripe_arrival $registers]
-  set changed 0
-  dict for {index bank} $banks {
-    if {[dict get $bank done]} {
-      continue
+foreach stages {1 2 3 4 5 6} {
+  foreach master $::env(STRIPE_BANK_BUFFERS) {
+    dict for {index bank} $banks {
+      dict set banks $index chain [stripe_bank_chain $bank $stages $master]
     }
-    set latency [stripe_arrival [dict get $bank clock_pin]]
-    set error 0
-    set late 0
-    foreach side {late early} {
-      set offset [expr {[dict get $latency $side] - [dict get $mean $side]}]
-      set error [expr {max($error, abs($offset))}]
-      set late [expr {$late + $offset}]
-    }
-    set stages [dict get $bank stages]
-    set previous [dict get $bank error]
-
-    # Go back one stage once a change made it worse
-    if {$previous ne "" && $error >= [lindex $previous 1]} {
-      set stages [lindex $previous 0]
-      dict set bank done 1
-    } else {
-      dict set bank error [list $stages $error]
-      set stages [expr {$late > 0 ? $stages - 1 : $stages + 1}]
-      if {$stages < 1 || $stages > 6} {
-        set stages [dict get $bank stages]
-        dict set bank done 1
+    estimate_parasitics -placement
+    set mean [stripe_arrival $registers]
+    dict for {index bank} $banks {
+      set latency [stripe_arrival [dict get $bank clock_pin]]
+      set error 0
+      foreach side {late early} {
+        set error [expr {max($error, abs([dict get $latency $side] - [dict get $mean $side]))}]
+      }
+      set best [dict get $bank error]
+      if {$best eq "" || $error < [lindex $best 0]} {
+        dict set banks $index error [list $error $stages $master]
       }
     }
-    if {$stages != [dict get $bank stages]} {
-      dict set bank chain [stripe_bank_chain $bank $stages]
-      dict set bank stages $stages
-      set changed 1
-    }
-    dict set banks $index $bank
   }
-  if {!$changed} {
-    break
-  }
+}
+dict for {index bank} $banks {
+  lassign [dict get $bank error] error stages master
+  dict set banks $index chain [stripe_bank_chain $bank $stages $master]
+  dict set banks $index stages $stages
+  dict set banks $index master $master
 }
 estimate_parasitics -placement
 set mean [stripe_arrival $registers]
 dict for {index bank} $banks {
   set latency [stripe_arrival [dict get $bank clock_pin]]
-  utl::info FLW 967 [format "Bank %s clocked through %d buffers, %.1f ps late and %.1f ps early, registers %.1f and %.1f" \
-    $index [dict get $bank stages] [dict get $latency late] [dict get $latency early] \
+  utl::info FLW 967 [format "Bank %s clocked through %d %s, %.1f ps late and %.1f ps early, registers %.1f and %.1f" \
+    $index [dict get $bank stages] [dict get $bank master] [dict get $latency late] [dict get $latency early] \
     [dict get $mean late] [dict get $mean early]]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+stripe_tally "Bank clocks"
+
+# Order the scan chains along the tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
+# Measure the port budgets again with the bank chains in place
+source $::env(STRIPE_SDC)
+stripe_tally "Reordered chains"
 
 # Report the tree before repair
 report_clock_skew -setup
@@ -239,6 +258,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Report the repaired tree
+stripe_tally "Tree repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

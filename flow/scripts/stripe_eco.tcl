@@ -1,4 +1,4 @@
-# Stripe hold repair on the routed database
+# Stripe repair on the routed database
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE)
@@ -33,15 +33,30 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# Repair slew and capacitance
+# The scan links between branches of the tree are long, and one of them ended
+# 4 ps over the slew limit after routing in run 18.
+repair_design -slew_margin $::env(STRIPE_ECO_SLEW_MARGIN) -cap_margin $::env(STRIPE_ECO_SLEW_MARGIN)
+
+# Repair setup by threshold swaps and sizing
+# No buffer is added or removed, so every hold buffer stays in place. In run
+# 18 the worst path ran through two BUFx2 hold buffers, each driving a long
+# wire to a bank pin.
+repair_timing -setup -setup_margin $::env(STRIPE_ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,swap" \
+  -skip_buffer_removal -skip_gate_cloning -verbose
+report_worst_slack -max
+report_worst_slack -min
+
 # Repair hold at both corners
 # Setup keeps its own margin, so no repair may trade it away.
 repair_timing -hold -hold_margin $::env(STRIPE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 report_worst_slack -max
 report_worst_slack -min
 
-# Count the new cells and the nets that they touch
+# Count the new and changed cells and the nets that they touch
 set touched {}
 set added 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $master_of $name] && [dict get $master_of $name] eq [[$inst getMaster] getName]} {
@@ -49,6 +64,8 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $master_of $name]} {
     incr added
+  } else {
+    incr resized
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -57,15 +74,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 971 "Hold repair added $added cells and touched [dict size $touched] nets"
+utl::info FLW 971 "Repair added $added cells, changed $resized and touched [dict size $touched] nets"
 
 # Place and route the repair, unless it changed nothing
 if {[dict size $touched]} {
-  # Place the new cells around the routed ones
-  # Every cell that was there before is locked, so only new cells move and no
+  # Place the new and resized cells around the routed ones
+  # Every unchanged cell is locked, so only new and resized cells move and no
   # untouched wire loses its pins.
   foreach inst [$block getInsts] {
-    if {[dict exists $status_of [$inst getName]] && ![$inst isFixed]} {
+    set name [$inst getName]
+    if {[dict exists $master_of $name] && [dict get $master_of $name] eq [[$inst getMaster] getName]
+        && ![$inst isFixed]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -99,7 +118,7 @@ if {[dict size $touched]} {
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
   if {![design_is_routed]} {
-    utl::error FLW 972 "Nets are left unrouted after the hold repair"
+    utl::error FLW 972 "Nets are left unrouted after the repair"
   }
 }
 
