@@ -2,19 +2,19 @@ name,figure,value
 bridge,bench_link_stall_cycles,0
 bridge,bench_workload_end_ns,47822
 bridge,bench_workload_start_ns,861
-bridge,cell_area_um2,4197.03
+bridge,cell_area_um2,4310.17
 bridge,core_area_um2,102818
 bridge,die_area_um2,104425
 bridge,excepted_endpoints,328
 bridge,exceptions,8
-bridge,hold_slack_ns,-0.020124
+bridge,hold_slack_ns,-0.00139
 bridge,max_delays_ns,10.9412
 bridge,period_ns,0.941176
-bridge,power_mw,333.193
-bridge,setup_slack_ns,-0.041731
+bridge,power_mw,333.283
+bridge,setup_slack_ns,0.001094
 bridge,synth_cells,23221
 bridge,timed_endpoints,20668
-bridge,wire_length_um,310940
+bridge,wire_length_um,311774
 bridge_revb,bench_link_stall_cycles,0
 bridge_revb,bench_workload_end_ns,47822
 bridge_revb,bench_workload_start_ns,861

@@ -61,14 +61,13 @@ export BRIDGE_ECO_HOLD_MARGIN = 10
 
 # Second repair, on sign-off's extraction of the first one's result
 # The repair sees every unchanged wire as sign-off does, so the margins cover
-# only the new wires' estimate and the signal nets' new route.
-# Run 19 repaired hold to 10 ps, and the reroute of every signal net (which
-# also moved 172 of the 715 clock nets) then took 13.8 ps from one path at SS
-# (scan_in[46] to a ring node's scan input, -3.8 ps at sign-off), so hold is
-# repaired to 20 ps.
+# only the new wires' estimate and the signal nets' new route. Run 19 repaired
+# hold to 10 ps and met it at sign-off but for one port path, whose miss came
+# from the constraints' reference register (see the repair script), and run
+# 21's 20 ps added 1,545 cells and missed the same path.
 export BRIDGE_ECO2_SLEW_MARGIN = 25
 export BRIDGE_ECO2_SETUP_MARGIN = 20
-export BRIDGE_ECO2_HOLD_MARGIN = 20
+export BRIDGE_ECO2_HOLD_MARGIN = 10
 # Clock nets held as fixed special wires while the signal nets are routed
 # again (1), or left to the router (0)
 export BRIDGE_ECO2_HOLD_CLOCKS ?= 0

@@ -6,12 +6,20 @@ set source_dir $::env(ECO_SOURCE)
 # Load the routed top with its extraction at each corner
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source_dir/6_final.odb
-set ::clock_tree_built 1
-source $::env(BRIDGE_SDC)
+
+# Read the extraction ahead of the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Picked before the wires were
+# read, it was another register than sign-off's, and a port path's hold read
+# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $source_dir/6_final.spef
 }
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+source $::env(BRIDGE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -7,11 +7,19 @@ set source_dir $::env(ECO_SOURCE)
 # The repair then sees every wire that it leaves alone as sign-off does.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $source_dir/6_final.odb
-set ::clock_tree_built 1
-source $::env(BRIDGE_SDC)
+
+# Read the extraction ahead of the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Picked before the wires were
+# read, it was another register than sign-off's, and a port path's hold read
+# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+source $::env(BRIDGE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 

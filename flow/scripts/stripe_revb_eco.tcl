@@ -5,11 +5,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # Load the signed-off stripe with sign-off's extraction at each corner
 read_db $::env(ECO_SOURCE)
-set ::clock_tree_built 1
-source $::env(STRIPE_SDC)
+
+# Read the extraction ahead of the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Picked before the wires were
+# read, it was another register than sign-off's, and a port path's hold read
+# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(REVB_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(REVB_SPEF_DIR)/FF.spef
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+source $::env(STRIPE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 

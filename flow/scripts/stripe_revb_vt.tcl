@@ -6,12 +6,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_1_fill.odb
-set ::clock_tree_built 1
-source $::env(STRIPE_SDC)
+
+# Read the extraction ahead of the constraints
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Picked before the wires were
+# read, it was another register than sign-off's, and a port path's hold read
+# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+source $::env(STRIPE_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
