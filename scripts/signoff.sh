@@ -8,10 +8,23 @@ cores=${NUM_CORES:-6}
 steps=build/signoff_steps
 commit=$(git rev-parse HEAD)
 
+# Fingerprint the committed files that a kind of step reads
+# Builds read neither the documents nor the records, the pending list, the
+# tests or the bench, so a later commit of those leaves a finished build
+# standing. Sign-off and the own checks read all but the documents.
+fingerprint() {
+  case $1 in
+    build) git ls-files -s -- . ':!doc' ':!README.md' ':!runs' ':!signoff/pending' ':!tests' ':!tb' ':!model' ':!.ci' ;;
+    check) git ls-files -s -- . ':!doc' ':!README.md' ':!runs/*.rst' ':!runs/*.png' ':!runs/*.patch' ;;
+  esac | sha256sum | cut -c1-16
+}
+build_print=$(fingerprint build)
+check_print=$(fingerprint check)
+
 # Start afresh unless asked to resume
-# A resumed run skips every step that finished on the same commit, so a run
-# that a stop cut short goes on from its last finished step. Steps that failed
-# run again.
+# A resumed run skips every step that passed before with the same files, so
+# a run that a stop cut short goes on from its last finished step. Steps that
+# failed run again.
 if [ "${SIGNOFF_RESUME:-0}" = 1 ]; then
   if [ -n "$(git status --porcelain --untracked-files=no)" ]; then
     echo "signoff: the checkout has changes, so it cannot resume"
@@ -22,29 +35,30 @@ else
   rm -rf "$steps"
 fi
 mkdir -p "$steps"
+echo "signoff: commit $commit, build files $build_print, checked files $check_print"
 
 step() {
   echo
   echo "=== signoff: $* ($(date +%H:%M:%S))"
 }
 
-# Tell whether a step already passed on this commit
+# Tell whether a step already passed with the files it reads
 done_before() {
-  [ -f "$steps/$1" ] && [ "$(cat "$steps/$1")" = "$commit pass" ]
+  [ -f "$steps/$1" ] && [ "$(cat "$steps/$1")" = "$2 pass" ]
 }
 
 # Run a check and keep its outcome by name
 check() {
   local name=$1
   shift
-  if done_before "$name"; then
-    echo "signoff: $name passed before on this commit, skipped"
+  if done_before "$name" "$check_print"; then
+    echo "signoff: $name passed before with the same files, skipped"
     return 0
   fi
   if "$@"; then
-    echo "$commit pass" > "$steps/$name"
+    echo "$check_print pass" > "$steps/$name"
   else
-    echo "$commit fail" > "$steps/$name"
+    echo "$check_print fail" > "$steps/$name"
   fi
 }
 
@@ -53,14 +67,14 @@ check() {
 build() {
   local name=$1
   shift
-  if done_before "$name"; then
-    echo "signoff: $name built before on this commit, skipped"
+  if done_before "$name" "$build_print"; then
+    echo "signoff: $name built before from the same files, skipped"
     return 0
   fi
   if "$@"; then
-    echo "$commit pass" > "$steps/$name"
+    echo "$build_print pass" > "$steps/$name"
   else
-    echo "$commit fail" > "$steps/$name"
+    echo "$build_print fail" > "$steps/$name"
     echo "signoff: build step $name failed: $*"
     return 1
   fi
@@ -102,21 +116,35 @@ wait $stripe_pid
 cat build/logs/signoff_stripe_branch.log
 [ $top_built = 1 ] || { echo "signoff: the top did not build"; exit 1; }
 
-step "sign-off of bridge"
-check bridge signoff run signoff/bridge.toml -j "$jobs" --out build/signoff/bridge
+# Sign off the top and then run the own checks that read its extraction
+top_branch() {
+  step "sign-off of bridge"
+  check bridge signoff run signoff/bridge.toml -j "$jobs" --out build/signoff/bridge
 
-# Merge revision B's stripe into the top's GDS
-step "revision B of the top"
-if done_before stripe-revb-views; then
-  build bridge-revb-final make --no-print-directory bridge-revb-final NUM_CORES="$cores" || exit 1
+  step "own checks: outline, IR sum, flat timing, clock gates, pick loop, clock tree"
+  check own-checks make --no-print-directory own-checks
+}
+
+# Merge revision B's stripe into the top's GDS and sign it off
+revb_branch() {
+  step "revision B of the top"
+  if ! done_before stripe-revb-views "$build_print"; then
+    echo "signoff: revision B's stripe did not build"
+    echo "$check_print fail" > "$steps/bridge_revb"
+    return 1
+  fi
+  build bridge-revb-final make --no-print-directory bridge-revb-final NUM_CORES="$cores" || return 1
   step "sign-off of bridge, revision B"
   check bridge_revb signoff run signoff/bridge_revb.toml -j "$jobs" --out build/signoff/bridge_revb
-else
-  echo "signoff: revision B's stripe did not build"
-  echo "$commit fail" > "$steps/bridge_revb"
-fi
+}
 
-# Run the project's own checks of the finished levels
+# Run both beside the netlist checks
+top_branch > build/logs/signoff_top_branch.log 2>&1 &
+top_pid=$!
+revb_branch > build/logs/signoff_revb_branch.log 2>&1 &
+revb_pid=$!
+echo "signoff: the top's sign-off and revision B's top run beside the netlist checks (build/logs/signoff_top_branch.log, build/logs/signoff_revb_branch.log)"
+
 step "scan shift through every chain"
 check scan-check make --no-print-directory scan-check
 
@@ -124,9 +152,13 @@ step "four-state reset simulation, RTL and netlists"
 check xcheck make --no-print-directory xcheck
 check xcheck-gates make --no-print-directory xcheck-gates
 
-step "own checks: outline, IR sum, flat timing, clock gates, pick loop, clock tree"
-check own-checks make --no-print-directory own-checks
+step "waiting for the top's sign-off and revision B's top"
+wait $top_pid
+cat build/logs/signoff_top_branch.log
+wait $revb_pid
+cat build/logs/signoff_revb_branch.log
 
+# Write the hand-off views once revision B's top exists
 step "hand-off views of both revisions"
 check handoff make --no-print-directory handoff
 
@@ -134,7 +166,7 @@ check handoff make --no-print-directory handoff
 passed=()
 failed=()
 for name in stripe bridge stripe_revb bridge_revb scan-check xcheck xcheck-gates own-checks handoff; do
-  if done_before "$name"; then
+  if done_before "$name" "$check_print"; then
     passed+=("$name")
   else
     failed+=("$name")
