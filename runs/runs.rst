@@ -224,6 +224,26 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc`` passes)
      - 2,855 (16,437 cells, 61 added)
+   * - 21
+     - 411bc1b (``make bridge-eco2``, hold margin 20 ps), on run 15
+     - bridge
+     - second routed repair and whole sign-off (SIGNOFF OPEN, slack alone)
+     - +1.1 (sign-off)
+     - 0
+     - -1.4 ps (SS, 1 endpoint, ``scan_in[46]``); FF passes
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 4,310 (1,545 cells added)
+   * - 22
+     - b386f26 (routed repair of the new flow), on run 18's routed stripe
+     - stripe
+     - routed repair, GDS and whole sign-off (SIGNOFF PASS)
+     - +8.3 (sign-off)
+     - 0
+     - +12.7 ps (fast)
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 2,567 (13,258 cells, 1,052 hold buffers; 57.7%)
 
 RTL freeze
 ----------
@@ -258,6 +278,11 @@ Records
   sign-off's extraction.
 - :doc:`012_revision_b_eco`: run 20, revision B patched into the routed
   stripe.
+- :doc:`013_bridge_reference_register`: runs 21 and 24, the register that
+  the top's port budgets count from, read without wires by the routed
+  repairs.
+- :doc:`014_stripe_setup_repair`: run 22, the stripe's routed repair of
+  setup, which brings the scan order along the tree into the flow.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
