@@ -244,6 +244,46 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc`` passes)
      - 2,567 (13,258 cells, 1,052 hold buffers; 57.7%)
+   * - 23
+     - c58fcea (``make signoff`` from a clean clone)
+     - both
+     - stripe routed as in run 18 (same cells after the tree, 0 violations); its routed repair made run 22's 89 resizes and was routing again when stopped; to be resumed
+     - -22.2 before the routed repair, +10.2 in it (flow)
+     - not read
+     - +13.8 ps in the routed repair (flow)
+     - 0 (stripe)
+     - 0 (router)
+     - 2,501 after the tree (12,447 cells)
+   * - 24
+     - c8a7534 (``make bridge-eco2``), on run 15
+     - bridge
+     - second routed repair and whole sign-off (SIGNOFF PASS)
+     - +14.8 (sign-off)
+     - 0
+     - +5.7 ps (fast)
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 4,208 (28,687 cells, 142 added)
+   * - 25
+     - c8a7534 (``make bridge-revb-final``), run 24's top around run 20's stripe
+     - bridge_revb
+     - GDS merge and whole sign-off (SIGNOFF PASS)
+     - +14.8 (sign-off)
+     - 0
+     - +5.7 ps (fast)
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 4,208 (the top of run 24)
+   * - 26
+     - b386f26 (``make stripe-revb-final``), revision B on run 22
+     - stripe_revb
+     - functional ECO, GDS and whole sign-off (SIGNOFF PASS with ``--record``)
+     - +6.6 (sign-off)
+     - 0
+     - +10.9 ps (fast)
+     - 0
+     - 0 (sign-off ``drc`` passes)
+     - 2,569 (54 cells added or moved)
 
 RTL freeze
 ----------

@@ -2,35 +2,35 @@ name,figure,value
 bridge,bench_link_stall_cycles,0
 bridge,bench_workload_end_ns,47822
 bridge,bench_workload_start_ns,861
-bridge,cell_area_um2,4310.17
+bridge,cell_area_um2,4207.89
 bridge,core_area_um2,102818
 bridge,die_area_um2,104425
 bridge,excepted_endpoints,328
 bridge,exceptions,8
-bridge,hold_slack_ns,-0.00139
+bridge,hold_slack_ns,0.005692
 bridge,max_delays_ns,10.9412
 bridge,period_ns,0.941176
-bridge,power_mw,333.283
-bridge,setup_slack_ns,0.001094
+bridge,power_mw,333.191
+bridge,setup_slack_ns,0.014812
 bridge,synth_cells,23221
 bridge,timed_endpoints,20668
-bridge,wire_length_um,311774
+bridge,wire_length_um,310247
 bridge_revb,bench_link_stall_cycles,0
 bridge_revb,bench_workload_end_ns,47822
 bridge_revb,bench_workload_start_ns,861
-bridge_revb,cell_area_um2,4197.03
+bridge_revb,cell_area_um2,4207.89
 bridge_revb,core_area_um2,102818
 bridge_revb,die_area_um2,104425
 bridge_revb,excepted_endpoints,328
 bridge_revb,exceptions,8
-bridge_revb,hold_slack_ns,-0.020124
+bridge_revb,hold_slack_ns,0.005692
 bridge_revb,max_delays_ns,10.9412
 bridge_revb,period_ns,0.941176
-bridge_revb,power_mw,333.212
-bridge_revb,setup_slack_ns,-0.041731
+bridge_revb,power_mw,333.21
+bridge_revb,setup_slack_ns,0.014812
 bridge_revb,synth_cells,23221
 bridge_revb,timed_endpoints,20668
-bridge_revb,wire_length_um,310940
+bridge_revb,wire_length_um,310247
 stripe,bench_link_stall_cycles,0
 stripe,bench_workload_end_ns,47822
 stripe,bench_workload_start_ns,861
@@ -50,17 +50,17 @@ stripe,wire_length_um,187928
 stripe_revb,bench_link_stall_cycles,0
 stripe_revb,bench_workload_end_ns,47822
 stripe_revb,bench_workload_start_ns,861
-stripe_revb,cell_area_um2,2855.06
+stripe_revb,cell_area_um2,2568.5
 stripe_revb,core_area_um2,19199.8
 stripe_revb,die_area_um2,19805.6
-stripe_revb,eco_cells_added_or_moved,61
+stripe_revb,eco_cells_added_or_moved,54
 stripe_revb,excepted_endpoints,300
 stripe_revb,exceptions,6
-stripe_revb,hold_slack_ns,0.005175
+stripe_revb,hold_slack_ns,0.010927
 stripe_revb,max_delays_ns,10.9412
 stripe_revb,period_ns,0.941176
-stripe_revb,power_mw,74.8761
-stripe_revb,setup_slack_ns,0.009541
+stripe_revb,power_mw,74.8175
+stripe_revb,setup_slack_ns,0.006634
 stripe_revb,synth_cells,10487
 stripe_revb,timed_endpoints,17646
-stripe_revb,wire_length_um,174872
+stripe_revb,wire_length_um,189454

@@ -11,42 +11,47 @@ tearing pulse, on a 96-bit bus of four pixels a word. The specification is in
 
 ![Routed stripe partition: twelve banks in four columns, logic in the channels and the south band](runs/stripe_routed.png)
 
-The design is **not signed off**. Both levels of both revisions are routed to
-GDS and have a whole `signoff` run (runs 13, 15 and 20 in `runs/runs.rst`).
-The stripe passes in both revisions (SIGNOFF PASS). The top gives SIGNOFF
-OPEN in both, with setup and hold missed on 18 endpoints and every other
-check passing. The misses stand in `signoff/pending` with their figures.
-The RTL is frozen at commit f8ccf23 (see Status), and release 1.0 is not
-made.
+The design is **not signed off** as a release. Revision A passes sign-off
+at both levels as a pair of databases: the stripe of run 13 and the top of
+run 24 around its views, each with a whole `signoff` run that gives SIGNOFF
+PASS. Revision B passes with them: its stripe (run 20, a functional ECO on
+run 13) and its top (run 25, run 24's top around revision B's stripe). The
+flow now builds a smaller stripe (run 22, SIGNOFF PASS at 57.7% of its core
+against run 13's 59.2%), whose top has not yet been routed, and the own
+checks still miss the timing plan's clock skew. Release 1.0 needs one clean
+`make signoff`, which was started as run 23 and has not finished (see
+Status). The remaining misses stand in `signoff/pending` with their figures.
+The RTL is frozen at commit f8ccf23.
 
 ## Targets and results
 
-Stripe figures come from sign-off run 13 (the stripe routed and
-hold-repaired with the flow of commit 749db20), top figures from run 15 (the
-top routed and repaired with commit 2943b19 on run 13's views). SRAM timing
-rests on typical-only views with a 10% derate, so paths through them are
-estimates.
+Stripe figures come from sign-off run 22 (the flow of commit b386f26), or
+from run 13 (the flow of commit 749db20) where marked, and top figures from
+run 24 (the top of commit 2943b19's flow, repaired on the routed database by
+`make bridge-eco2` of commit c8a7534, on run 13's views), or from run 15
+(the same top before that repair) where marked. SRAM timing rests on
+typical-only views with a 10% derate, so paths through them are estimates.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, stripe | 941.176 ps, both modes | setup +14.7 ps (`func`, SS), hold +0.8 ps (FF) | sign-off, run 13 |
-| Core clock, top | 941.176 ps, both modes | setup -41.7 ps (`func`, SS, 2 endpoints), hold -20.1 ps (FF, 16 endpoints), miss | sign-off, run 15 |
+| Core clock, stripe | 941.176 ps, both modes | setup +8.3 ps (`func`, SS), hold +12.7 ps (FF); run 13 +14.7 ps and +0.8 ps | sign-off, run 22 |
+| Core clock, top | 941.176 ps, both modes | setup +14.8 ps (`func`, SS), hold +5.7 ps (FF); flat timing across the stripes +14.3 ps and +0.7 ps | sign-off, run 24; `make flat-timing` |
 | Pick loop | closes in one cycle | +14.7 ps into the bank pins at SS (revision B +9.5 ps) | `make report-pick`, run 13; sign-off, run 20 |
 | Link throughput | no stall, full-width 16-line update | `link_stall_cycles` 0 | bench `workload` |
 | Throughput over FIFO depth | 8 to 24 words | 0 stall cycles at 8, 16 and 24 | `make sweep` |
 | Replay latency | at most 10 cycles | 8 cycles by design | replay chapter, cycle table |
-| Cells, stripe | about 20,000 | 10,477 after synthesis, 16,438 routed | run 13 |
-| Cells, top | about 15,000 | 23,221 after synthesis, 28,545 routed | run 15 |
-| Utilisation, stripe | 56% | 59.2% routed, 0.2 points over the check's 3-point band | sign-off, run 13; `make check-final` |
+| Cells, stripe | about 20,000 | 10,477 after synthesis, 13,258 routed (run 13: 16,438) | run 22 |
+| Cells, top | about 15,000 | 23,221 after synthesis, 28,687 routed | run 24 |
+| Utilisation, stripe | 56% | 57.7% routed, within the check's 3-point band (run 13: 59.2%, 0.2 points over it) | run 22; `make check-final` |
 | Utilisation, top free area | 56% | 25.1% routed, known miss (review finding R13) | `make check-final` |
 | Aspect ratio | stripe 1.2:1, top 3:1 | 1.20:1, 3.00:1 | `make check-final` |
 | Channels between stripes | at most 10 um | 9.77 um | `make check-final` |
 | Scan chains | about 500 flops, one clock each | stripe 8 x 473-474 and 82, top 10 x 457-458 and 88 | `make scan-check`, runs 13 and 15 |
 | SLVT share | at most 28% a level | 0% at both levels | `make check-final` |
-| Static IR drop, stripe | 0.5% of the 3% | 0.34% (VSS), 0.30% (VDD) | sign-off, run 13; `runs/007_stripe_ir_drop.rst` |
+| Static IR drop, stripe | 0.5% of the 3% | 0.25% (run 22); 0.34% (VSS) and 0.30% (VDD) in run 13 | sign-off; `runs/007_stripe_ir_drop.rst` |
 | Static IR drop, top | 2.5% of the 3% | 2.21% (VSS), 2.33% (VDD); sum of both levels 2.55% and 2.64% | sign-off, run 15; `make ir-sum` |
-| Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required; DRC and LVS pass at both levels | sign-off, runs 13 and 15 |
-| Clock skew | 35 ps (timing plan) | arrival spread of `clk` at SS: 58.7 ps within the stripe, 197.9 ps within the top, 46.6 to 113.0 ps across each stripe's ports; misses | `make clock-report`, runs 13 and 15 |
+| Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required; DRC and LVS pass at both levels | sign-off, runs 22 and 24 |
+| Clock skew | 35 ps (timing plan) | arrival spread of `clk` at SS: 50.8 ps within the stripe (run 22; run 13 58.7 ps), 197.9 ps within the top, 46.6 to 113.0 ps across each stripe's ports (run 15); misses | `make clock-report` |
 | Coverage | 90% lines and branches | 99.0% lines, 99.0% branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 of 30, 19 of 20; stripe draw 28 of 30, 15 of 20 | sign-off |
 
@@ -61,8 +66,8 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below and the hand-off (several hours; not yet run in one go) |
+| `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations against revision A's, its bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
+| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below and the hand-off; the stripe's sign-off and revision B run beside the top (about ten hours on 6 threads, not yet finished in one go). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files |
 | `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) |
 | `make bridge-revb-final` | Revision B's top: the final top with its GDS merged again with revision B's stripe |
 | `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
@@ -74,6 +79,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | `make bench`, `make sweep` | The bench's eight runs, and the workload at `OUT_FIFO_DEPTH` 8, 16 and 24 |
 | `make lockstep` | Runs `rtl/` (or `LOCKSTEP_RTL`) beside the RTL of commit f8ccf23 over every bench run, comparing each stripe's ports, the pick and the bank accesses in every cycle |
 | `make revb-rtl`, `make revb-synth` | Revision B: applies `eco/revb.patch` to a copy of `rtl/` in `build/revb/rtl`, and synthesises its stripe |
+| `make revb-configs`, `make revb-configs-check` | Writes `signoff/*_revb.toml` and `designs/*_revb.json` from revision A's files (they are generated, do not edit them), or compares them |
 | `make revb-check` | Revision B's bench runs with a monitor on the wait count, and the SBY proofs of its rule |
 | `make stripe-revb-final`, `make stripe-revb-views` | Revision B's functional ECO on the routed revision A stripe, and its views |
 | `make equivalence`, `make queue-depth` | Proofs that two of the top's mutants change no port; the directed fill of a write queue to seven and eight entries |
@@ -99,25 +105,25 @@ around revision B's stripe views and layout.
 
 | Target | Required | Revision A | Revision B |
 | --- | --- | --- | --- |
-| Sign-off, stripe | SIGNOFF PASS | PASS (run 13) | PASS (run 20) |
-| Sign-off, top | SIGNOFF PASS | OPEN, slack alone (run 15) | FAIL on `frozen` alone besides the open slack (the same top; see below) |
-| Setup, stripe, `func` SS | at least 0 | +14.7 ps | +9.5 ps |
-| Hold, stripe, FF | at least 0 | +0.8 ps | +5.2 ps |
-| Setup and hold, top | at least 0 | setup -41.7 ps (2 endpoints), hold -20.1 ps at FF (16 endpoints), run 15 | as revision A: setup -41.7 ps (2 endpoints), hold -20.1 ps at FF (16 endpoints) |
+| Sign-off, stripe | SIGNOFF PASS | PASS (run 13; run 22 with the flow of b386f26) | PASS (run 20, on run 13) |
+| Sign-off, top | SIGNOFF PASS | PASS (run 24) | PASS (run 25, run 24's top) |
+| Setup, stripe, `func` SS | at least 0 | +14.7 ps (run 13), +8.3 ps (run 22) | +9.5 ps |
+| Hold, stripe, FF | at least 0 | +0.8 ps (run 13), +12.7 ps (run 22) | +5.2 ps |
+| Setup and hold, top | at least 0 | setup +14.8 ps, hold +5.7 ps at FF (run 24) | setup +14.8 ps, hold +5.7 ps at FF (run 25) |
 | Cells added or moved by the ECO | at most 250 | | 61 added, 0 moved (sign-off `goals`) |
 | New flip-flops | six, on existing clock leaves and scan chains | | six spare flip-flops on ungated `clk` leaves, in chains 1 and 2 |
 | Frozen pins, outline, clock tree | unchanged from revision A | | pass (sign-off `frozen`) |
 | Equivalence | the final netlist to its synthesis and its RTL | pass | pass, against the revision B synthesis and RTL |
-| Static IR drop, stripe | 0.5% | 0.34% | 0.34% |
-| DRC and LVS | pass at both levels | pass | pass (stripe; top pass) |
-| Hand-off views | all present | 24 of 24 (`make handoff-reva`) | 24 of 24 (`make handoff-revb`) |
+| Static IR drop, stripe | 0.5% | 0.34% (run 13), 0.25% (run 22) | 0.34% |
+| DRC and LVS | pass at both levels | pass | pass |
+| Hand-off views | all present | 24 of 24 (`make handoff-reva`, on run 15's top; not yet written from run 24) | 24 of 24 (`make handoff-revb`, likewise) |
 
-The top of revision B was signed off as run 15's routed top, copied, with
-its GDS merged again with revision B's stripe (`make bridge-revb-final`).
-That run read the same slack as revision A and passed every other check but
-`frozen`, which refused a start database that is the final one itself. The
-`[frozen]` table was then taken out of `signoff/bridge_revb.toml`, since the
-top's database is revision A's own file; the run was not repeated.
+The top of revision B is run 24's routed top, copied, with its GDS merged
+again with revision B's stripe (`make bridge-revb-final`), and signed off
+with revision B's stripe views as run 25. Its configuration is written from
+revision A's by `scripts/revb_configs.py`, which CI compares. It has no
+`[frozen]` table, since its database is revision A's own file and sign-off
+refuses a start that is the final layout itself.
 
 The rule cannot act under any traffic that the interface allows. A bank is
 never read in two cycles running, so the oldest write waits at most one cycle
@@ -150,15 +156,16 @@ standard cells without the SRAMs, the stripes, taps and fillers:
 
 | Level | Estimate | After synthesis | Routed | Source |
 | --- | --- | --- | --- | --- |
-| Stripe | about 20,000 | 10,477 (3,873 flip-flops, 48 clock gates) | 16,438 | run 13 |
-| Top, its own logic | about 15,000 | 23,221 (4,665 flip-flops, 69 clock gates) | 28,545 | run 15 |
-| Whole bridge | about 95,000 | 65,129 | 94,297 | runs 13 and 15 |
+| Stripe | about 20,000 | 10,477 (3,873 flip-flops, 48 clock gates) | 13,258 (run 13: 16,438) | run 22 |
+| Top, its own logic | about 15,000 | 23,221 (4,665 flip-flops, 69 clock gates) | 28,687 | run 24 |
+| Whole bridge | about 95,000 | 65,129 | 94,439 with run 13's stripes, 81,719 with run 22's | runs 13, 22 and 24 |
 
 The stripe's logic is about half the estimate even at the largest FIFO
 depth, and nothing is padded to reach it (specification, section Sizing).
-The growth from synthesis to the routed netlist is mostly buffers: in the
-stripe 3,524 buffers and 2,046 hold cells of 5,961 added cells, with the
-spares' 100 gates and 8 flip-flops.
+The growth from synthesis to the routed netlist is mostly buffers. Run 13's
+stripe added 5,961 cells, 3,524 buffers and 2,046 hold cells among them,
+with the spares' 100 gates and 8 flip-flops. Run 22's adds 2,781, with
+1,052 hold buffers, since linked flip-flops now share their clock path.
 
 ## Hand-off
 
@@ -178,35 +185,51 @@ Closed: the specification, interface and review table; the Murphi models; the
 reference model and the self-checking bench; the RTL of both levels; full
 scan and clock gating; both levels through clock tree, routing, repair on the
 routed database and GDS; a whole sign-off run of each level and revision in
-both modes; revision B's patch, proofs, bench runs and functional ECO; the
-lockstep match with the frozen RTL; the scan shift and four-state reset
-simulations; flat timing, clock, clock-gate, pick-loop, IR-sum and outline
-checks; the hand-off views and the integration guide.
+both modes, each SIGNOFF PASS; revision B's patch, proofs, bench runs and
+functional ECO; the lockstep match with the frozen RTL; the scan shift and
+four-state reset simulations; flat timing, clock-gate, pick-loop, IR-sum and
+outline checks; the hand-off views and the integration guide.
 
-Sign-off verdicts: the stripe passes in both revisions (runs 13 and 20); the
-top is open on `slack` in both (run 15, and the same top around revision B's
-stripe, whose run also failed `frozen`, now taken out of its configuration), with DRC, LVS, IR drop, clocks, electrical, routing,
-grid, crossings and equivalence passing. Run 19, a second routed repair of
-the top on sign-off's own extraction (`make bridge-eco2`, now part of `make
-bridge-final`), reads setup +19.2 ps and hold met at FF, with one input port
-(`scan_in[46]`) 3.8 ps short of hold at SS, in sign-off's timing groups run
-alone (`runs/011_bridge_second_repair.rst`). It has no whole sign-off run
-yet, so run 15 stays the top's signed-off database.
+Sign-off verdicts (whole runs, `runs/runs.rst`):
+
+| Level | Revision A | Revision B |
+| --- | --- | --- |
+| Stripe | SIGNOFF PASS, run 13 (flow of 749db20); run 22 (flow of b386f26) | SIGNOFF PASS, run 20 (ECO on run 13) |
+| Top | SIGNOFF PASS, run 24 (on run 13's stripe) | SIGNOFF PASS, run 25 (run 24's top, run 20's stripe) |
+
+The top's routed repair now reads sign-off's extraction and, since commit
+c8a7534, reads it ahead of the constraints, so that its port budgets count
+from the register that sign-off picks (`runs/013_bridge_reference_register.rst`).
+`make flat-timing` on run 24 with run 13's stripes passes (setup +14.3 ps at
+SS, hold +0.7 ps at FF), and `make cg-enables` finds every clock-gate enable
+met, the closest `_39494_` at +28.0 ps.
+
+The stripe that the flow now builds (run 22, scan chains ordered along the
+built tree and setup repaired on the routed stripe,
+`runs/014_stripe_setup_repair.rst`) is not the one inside runs 24 and 25.
+Revision B's ECO on run 22 was run as a trial (run 26) with the flow of
+commit b386f26, whose repair scripts read the constraints before the
+extraction. Its whole sign-off passes with 54 cells added or moved, setup
++6.6 ps and hold +10.9 ps, and `runs/signoff.csv` holds its figures for
+revision B's stripe.
+
+Release run 23 is `make signoff` from a clean clone of commit c58fcea, which
+builds the stripe of run 22's flow and a new top around it. It was started
+and had not finished when this landing was made; it is resumed with
+`SIGNOFF_RESUME=1 make signoff` in the same clone, which skips the steps that
+passed with the same files.
 
 Open (each in `signoff/pending` with its figure):
-- The top misses setup by 41.7 ps on two endpoints (the enable of clock gate
-  `_39494_`, through a buffer that the first routed repair inserted) and hold
-  by 20.1 ps on 16 endpoints at FF (run 15). `make flat-timing` and `make
-  cg-enables` read the same misses; no other clock gate misses. Run 19 clears
-  all but one hold path at SS, and needs its whole sign-off run.
-- The stripe's utilisation is 59.2%, 0.2 points over the band that `make
-  check-final` allows around 56%. Ordering the scan chains along the clock
-  tree took it to 57.7% (run 18), but that run misses setup by 22.2 ps, so
-  the change is kept as a patch in `runs/` and not in the flow.
+- The stripe inside the signed-off tops (run 13's) is at 59.2% of its core,
+  0.2 points over the band that `make check-final` allows around 56%. The
+  flow's stripe passes at 57.7% (run 22); the row goes once a top is signed
+  off around it.
 - Clock skew misses the timing plan's 35 ps in every relation but `ring_clk`
-  within a stripe (figures above). Sign-off's port skew and the stripe's
-  setup and hold pass with it. The top's tree is not yet balanced to the
-  stripes' insertion as flat timing reads it.
+  within a stripe: 50.8 ps in the stripe (run 22; three trees tried), 197.9 ps
+  within the top and up to 113.0 ps across the stripes' ports (run 15's tree,
+  which runs 24 and 25 keep). Sign-off's port skew, setup and hold pass with
+  it. The top's tree is not yet balanced to the stripes' insertion as flat
+  timing reads it.
 - Revision B's rule cannot act under legal traffic, so its bench shows no
   takeover and the rule is checked by proofs (`revb_rule_unreachable`).
 - The top's utilisation of its free area, 25.1% against 56% (review finding
@@ -217,5 +240,5 @@ Open (each in `signoff/pending` with its figure):
   equivalence`), and 98 is caught since the read schedule was settled.
 
 Release 1.0 is not made. It needs one `make signoff` from a clean checkout
-that builds and signs off both revisions at both levels, and has not been run
-in one go; `signoff run --release` was not run.
+that builds and signs off both revisions at both levels (run 23, unfinished),
+then `signoff run --release` on each configuration, which was not run.
