@@ -284,6 +284,16 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc`` passes)
      - 2,569 (54 cells added or moved)
+   * - 27
+     - 1cbd860 with ``runs/015_bridge_tree_trial.patch``, on run 15's placement
+     - bridge
+     - clock tree and global route, trial (not in the flow)
+     - -70.2 at global route before its repair
+     - not read
+     - -19.8 ps before the repair (its hold repair stopped)
+     - 0
+     - not routed
+     - not read (27,433 cells; clk spread 50.0 ps on global-route wires)
 
 RTL freeze
 ----------
@@ -323,6 +333,8 @@ Records
   repairs.
 - :doc:`014_stripe_setup_repair`: run 22, the stripe's routed repair of
   setup, which brings the scan order along the tree into the flow.
+- :doc:`015_bridge_tree_trial`: run 27, the top's tree balanced branch by
+  branch, through global route as a trial.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
