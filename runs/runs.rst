@@ -245,15 +245,15 @@ the clock tree and routing.
      - 0 (sign-off ``drc`` passes)
      - 2,567 (13,258 cells, 1,052 hold buffers; 57.7%)
    * - 23
-     - c58fcea (``make signoff`` from a clean clone)
-     - both
-     - stripe routed as in run 18 (same cells after the tree, 0 violations); its routed repair made run 22's 89 resizes and was routing again when stopped; to be resumed
-     - -22.2 before the routed repair, +10.2 in it (flow)
-     - not read
-     - +13.8 ps in the routed repair (flow)
-     - 0 (stripe)
-     - 0 (router)
-     - 2,501 after the tree (12,447 cells)
+     - c58fcea, resumed on 1cbd860 (``make signoff`` from a clean clone)
+     - both, both revisions
+     - both levels to GDS and whole sign-off: stripe and stripe_revb SIGNOFF PASS, also with ``--release``; bridge and bridge_revb FAIL on slack and clocks
+     - stripe +8.3, top -12.4 (sign-off)
+     - top -30.5 (6 endpoints)
+     - stripe +12.7 ps, top +6.6 ps (fast)
+     - 0
+     - 0 (router, both levels)
+     - stripe 2,567 (13,258 cells); top 4,343 with taps (flow)
    * - 24
      - c8a7534 (``make bridge-eco2``), on run 15
      - bridge
@@ -335,8 +335,14 @@ Records
   setup, which brings the scan order along the tree into the flow.
 - :doc:`015_bridge_tree_trial`: run 27, the top's tree balanced branch by
   branch, through global route as a trial.
+- :doc:`016_clean_signoff`: run 23, the clean ``make signoff``, its stage
+  tables and the top's setup and clock slew misses.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
 ``stripe_routed.png`` and ``bridge_routed.png`` from the final databases of
-runs 13 and 15, and ``stripe_revb_routed.png`` from run 20's.
+run 23 (the stripe that ``make signoff`` builds, and its top, which fails
+sign-off on setup and clock slew), and ``stripe_revb_routed.png`` from run
+20's. The routed ones come from ``scripts/layout_image.tcl`` with
+``IMAGE_DB`` set to the final database, reduced with ``convert`` as ``make
+images`` does.

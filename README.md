@@ -11,17 +11,18 @@ tearing pulse, on a 96-bit bus of four pixels a word. The specification is in
 
 ![Routed stripe partition: twelve banks in four columns, logic in the channels and the south band](runs/stripe_routed.png)
 
-The design is **not signed off** as a release. Revision A passes sign-off
-at both levels as a pair of databases: the stripe of run 13 and the top of
-run 24 around its views, each with a whole `signoff` run that gives SIGNOFF
-PASS. Revision B passes with them: its stripe (run 20, a functional ECO on
-run 13) and its top (run 25, run 24's top around revision B's stripe). The
-flow now builds a smaller stripe (run 22, SIGNOFF PASS at 57.7% of its core
-against run 13's 59.2%), whose top has not yet been routed, and the own
-checks still miss the timing plan's clock skew. Release 1.0 needs one clean
-`make signoff`, which was started as run 23 and has not finished (see
-Status). The remaining misses stand in `signoff/pending` with their figures.
-The RTL is frozen at commit f8ccf23.
+The design is **not signed off** as a release. The clean `make signoff` of
+run 23 (a clean clone with the build files of commit c58fcea, resumed once)
+rebuilt both levels of both revisions. Its stripe and revision B's stripe
+pass sign-off and `signoff run --release` (SIGNOFF PASS each), figure for
+figure as runs 22 and 26. Its top misses sign-off on setup by 12.4 ps at SS
+on 6 endpoints and on clock slew at TT (62.0 ps on 17 pins against 60 ps),
+in both revisions, after the second routed repair rerouted every signal net
+and let the router move 151 clock nets. The only signed-off tops are still
+runs 24 and 25, the same flow on an earlier placement around run 13's and
+run 20's stripes. The own checks miss the timing plan's clock skew. Every
+miss stands in `signoff/pending` with its figures, and release 1.0 is not
+made (see Status). The RTL is frozen at commit f8ccf23.
 
 ## Targets and results
 
@@ -105,8 +106,8 @@ around revision B's stripe views and layout.
 
 | Target | Required | Revision A | Revision B |
 | --- | --- | --- | --- |
-| Sign-off, stripe | SIGNOFF PASS | PASS (run 13; run 22 with the flow of b386f26) | PASS (run 20, on run 13) |
-| Sign-off, top | SIGNOFF PASS | PASS (run 24) | PASS (run 25, run 24's top) |
+| Sign-off, stripe | SIGNOFF PASS | PASS (run 13; runs 22 and 23 with the flow of b386f26, run 23 also with `--release`) | PASS (run 20, on run 13; run 23, also with `--release`) |
+| Sign-off, top | SIGNOFF PASS | PASS (run 24); FAIL in run 23 on slack and clock slew | PASS (run 25, run 24's top); FAIL in run 23 likewise |
 | Setup, stripe, `func` SS | at least 0 | +14.7 ps (run 13), +8.3 ps (run 22) | +9.5 ps |
 | Hold, stripe, FF | at least 0 | +0.8 ps (run 13), +12.7 ps (run 22) | +5.2 ps |
 | Setup and hold, top | at least 0 | setup +14.8 ps, hold +5.7 ps at FF (run 24) | setup +14.8 ps, hold +5.7 ps at FF (run 25) |
@@ -213,23 +214,39 @@ extraction. Its whole sign-off passes with 54 cells added or moved, setup
 +6.6 ps and hold +10.9 ps, and `runs/signoff.csv` holds its figures for
 revision B's stripe.
 
-Release run 23 is `make signoff` from a clean clone of commit c58fcea, which
-builds the stripe of run 22's flow and a new top around it. It was started
-and had not finished when this landing was made; it is resumed with
-`SIGNOFF_RESUME=1 make signoff` in the same clone, which skips the steps that
-passed with the same files.
+Run 23 is `make signoff` from a clean clone (`runs/016_clean_signoff.rst`).
+It began on commit c58fcea and was resumed with `SIGNOFF_RESUME=1` on commit
+1cbd860, which changes no file that a build step reads. Its results:
+
+| Configuration | `make signoff` | `signoff run --release` |
+| --- | --- | --- |
+| `stripe` | SIGNOFF PASS (setup +8.3 ps, hold +12.7 ps, 13,258 cells, 57.7%) | SIGNOFF PASS |
+| `stripe_revb` | SIGNOFF PASS (54 cells added, setup +6.6 ps, hold +10.9 ps) | SIGNOFF PASS |
+| `bridge` | FAIL on `slack` (setup -12.4 ps at SS, 6 endpoints) and `clocks` (clock slew 62.0 ps at TT on 17 pins) | not run |
+| `bridge_revb` | FAIL on the same two checks | not run |
+
+The top's failing path launches at 547 ps on the ungated register tree and
+captures at 420 ps under clock gate `_39529_`, so 127 ps of the top's clock
+skew stand against it. The second routed repair read +20.2 ps on sign-off's
+extraction before it routed all 27,118 signal nets again, and the router
+moved 151 of the 719 clock nets that the repair had timed. The fix at the
+cause is a top tree without that skew (run 27's trial, below) and a routed
+repair that keeps the clock wires and reroutes only the nets it changed.
 
 Open (each in `signoff/pending` with its figure):
+- The top of run 23 misses setup and clock slew at sign-off, in both
+  revisions (above).
 - The stripe inside the signed-off tops (run 13's) is at 59.2% of its core,
   0.2 points over the band that `make check-final` allows around 56%. The
-  flow's stripe passes at 57.7% (run 22); the row goes once a top is signed
-  off around it.
+  flow's stripe is at 57.7% (runs 22 and 23) and passes, but no top around it
+  passes sign-off yet.
 - Clock skew misses the timing plan's 35 ps in every relation but `ring_clk`
-  within a stripe: 50.8 ps in the stripe (run 22; three trees tried), 197.9 ps
-  within the top and up to 113.0 ps across the stripes' ports (run 15's tree,
-  which runs 24 and 25 keep). Sign-off's port skew, setup and hold pass with
-  it. The top's tree is not yet balanced to the stripes' insertion as flat
-  timing reads it.
+  within a stripe: 50.8 ps in the stripe (runs 22 and 23; three trees
+  tried), 199.5 ps within the top and 45.5 to 116.8 ps across the stripes'
+  ports (run 24). Three top trees were tried: runs 12 and 15, and the trial
+  of run 27 (`runs/015_bridge_tree_trial.rst`), which balances every branch
+  and reads 50.0 ps on global-route wires but 129.4 ps in `make
+  clock-report`'s placement estimate. It is not yet in the flow.
 - Revision B's rule cannot act under legal traffic, so its bench shows no
   takeover and the rule is checked by proofs (`revb_rule_unreachable`).
 - The top's utilisation of its free area, 25.1% against 56% (review finding
@@ -239,6 +256,16 @@ Open (each in `signoff/pending` with its figure):
   mutants 25 and 106 are proved to change no port of their module (`make
   equivalence`), and 98 is caught since the read schedule was settled.
 
+Known weaknesses: the top's tree step measures and changes its branches in
+one pass, so a branch measured after a sibling's change reads up to 100 ps
+early (run record 015); `make clock-report`'s placement estimate charges
+clock wire at the platform's resistance, about 2.7 times the tree step's M5
+figure, so the two disagree on the same tree; the stripe's tree step reads
+its constraints before estimating the built tree's wires; revision B's
+threshold-swap rounds print stale worst-slack figures; the routed repairs
+reroute every signal net (about an hour each on the top); flat hold at FF
+is +0.7 ps on run 24.
+
 Release 1.0 is not made. It needs one `make signoff` from a clean checkout
-that builds and signs off both revisions at both levels (run 23, unfinished),
-then `signoff run --release` on each configuration, which was not run.
+whose tops pass as well, then `signoff run --release` on the two top
+configurations.
