@@ -297,8 +297,8 @@ Release runs
      - not run, likewise
 
 The ``lock`` check reads N/A in the clone, since the locked limits are not
-beside it. ``signoff lock`` in the development checkout, whose signoff
-folder is the clone's, passes (2 of 2 locked files equal).
+beside it. ``signoff lock`` in the development checkout, whose ``signoff`` folder
+holds the same limits files, passes (2 of 2 locked files equal).
 
 Threshold swap trial
 --------------------
@@ -308,10 +308,15 @@ repaired on the routed top with no wire changed. ``runs/016_threshold_trial.tcl`
 reads run 23's routed top with sign-off's extraction, holds the clock nets
 and lets ``repair_timing`` swap thresholds alone. It swapped 8 cells and
 read setup +5.7 ps at SS with hold unchanged at +6.6 ps, and TNS 0. It
-writes no database and was not signed off, and it does not touch the clock
-slew miss, whose drivers are clock buffers. A routed stage of this kind,
-with the clock drivers of the slow pins swapped as well, is the next change
-to the top's flow.
+writes no database and was not signed off.
+
+It cannot mend the clock slew miss. The 11 flip-flops of
+``u_parser.current_last_line`` sit 25 to 31 um west of their leaf driver
+``clkbuf_2_1_0__20958_``, a ``BUFx24`` that the tree builder placed beside
+its dummy load ``clkload164``. The driver's output slew is 21 ps and the
+flip-flops' 64 ps at SS on sign-off's extraction, so the wire sets it. The
+leaf's driver has to move to its loads, or the leaf be split, as the tree
+step already does for leaves over its slew limit, before the route.
 
 What failed or was not checked
 ------------------------------
