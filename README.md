@@ -89,6 +89,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | `make model` | The Murphi models of the band store (outside CI) |
 | `make cases` | Regenerates the bench's cases from the reference model |
 | `make images` | Writes the layout pictures in `runs/` |
+| `scripts/stage_table.py LEVEL LOG_DIR...` | Writes a level's stage table (slack, overflow, router violations, area, cells, wall time) for a run record from the flow's logs |
 
 Each own check has a bad input in `tests/faults/`, on which it fails; the
 README there gives the commands. `build/` is a link to a folder under
