@@ -324,8 +324,12 @@ What failed or was not checked
 - The top fails sign-off in both revisions (slack and clocks), so
   ``signoff run --release`` was not run on ``bridge`` or ``bridge_revb``, and
   release 1.0 is not made.
-- ``make signoff``'s own checks and hand-off were still running when the
-  landing stopped the run, so their results for run 23 are not recorded.
+- The tops' sign-offs had passed 24 checks each (among them design, bench,
+  coverage, mutants, gatesim, equivalence, LVS, IR, routing and electrical)
+  and failed slack and clocks when the landing stopped the run. Their
+  ``drc``, ``levels``, ``goals``, ``faults`` and ``record`` checks had not
+  reported, and ``make signoff``'s own checks and hand-off had not started,
+  so none of these is recorded for run 23.
 - The stripe's ``--release`` runs were made once ``make signoff`` had signed
   off each stripe, while the top was still being built, not after the whole
   run.
