@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 jobs=${JOBS:-8}
 cores=${NUM_CORES:-6}
+# The stripe may run at a thread count of its own (STRIPE_NUM_CORES)
+stripe_cores=${STRIPE_NUM_CORES:-$cores}
 steps=build/signoff_steps
 commit=$(git rev-parse HEAD)
 
@@ -12,13 +14,19 @@ commit=$(git rev-parse HEAD)
 # Builds read neither the documents nor the records, the pending list, the
 # tests or the bench, so a later commit of those leaves a finished build
 # standing. Sign-off and the own checks read all but the documents.
+# The stripe's build steps read none of the top's own files (its RTL,
+# constraints, flow configuration and scripts, sign-off configurations), so a
+# change to the top alone leaves a finished stripe standing.
 fingerprint() {
   case $1 in
     build) git ls-files -s -- . ':!doc' ':!README.md' ':!runs' ':!signoff/pending' ':!tests' ':!tb' ':!model' ':!.ci' ;;
+    stripe) git ls-files -s -- . ':!doc' ':!README.md' ':!runs' ':!signoff/pending' ':!tests' ':!tb' ':!model' ':!.ci' \
+      ':!rtl/top' ':!constraints/bridge' ':!flow/bridge' ':!flow/scripts/bridge_*' ':!flow/handoff.mk' ':!signoff/bridge*' ;;
     check) git ls-files -s -- . ':!doc' ':!README.md' ':!runs/*.rst' ':!runs/*.png' ':!runs/*.patch' ;;
   esac | sha256sum | cut -c1-16
 }
 build_print=$(fingerprint build)
+stripe_print=$(fingerprint stripe)
 check_print=$(fingerprint check)
 
 # Start afresh unless asked to resume
@@ -35,7 +43,8 @@ else
   rm -rf "$steps"
 fi
 mkdir -p "$steps"
-echo "signoff: commit $commit, build files $build_print, checked files $check_print"
+echo "signoff: $cores threads, $stripe_cores for the stripe"
+echo "signoff: commit $commit, build files $build_print (stripe $stripe_print), checked files $check_print"
 
 step() {
   echo
@@ -64,17 +73,22 @@ check() {
 
 # Run a build step, and stop its branch if it fails
 # Every later step of the branch reads its result.
+# The stripe's steps carry the stripe's fingerprint, the top's the whole one.
 build() {
   local name=$1
   shift
-  if done_before "$name" "$build_print"; then
+  local print=$build_print
+  case $name in
+    stripe-*) print=$stripe_print ;;
+  esac
+  if done_before "$name" "$print"; then
     echo "signoff: $name built before from the same files, skipped"
     return 0
   fi
   if "$@"; then
-    echo "$build_print pass" > "$steps/$name"
+    echo "$print pass" > "$steps/$name"
   else
-    echo "$build_print fail" > "$steps/$name"
+    echo "$print fail" > "$steps/$name"
     echo "signoff: build step $name failed: $*"
     return 1
   fi
@@ -82,8 +96,8 @@ build() {
 
 # Build the stripe to GDS and write its views from the routed database
 step "stripe to GDS"
-build stripe-final make --no-print-directory stripe-final NUM_CORES="$cores" || exit 1
-build stripe-views make --no-print-directory stripe-views NUM_CORES="$cores" || exit 1
+build stripe-final make --no-print-directory stripe-final NUM_CORES="$stripe_cores" || exit 1
+build stripe-views make --no-print-directory stripe-views NUM_CORES="$stripe_cores" || exit 1
 
 # Sign off the stripe and patch revision B while the top is built
 # Both branches pin their thread counts, so neither changes the other's result.
@@ -92,8 +106,8 @@ stripe_branch() {
   check stripe signoff run signoff/stripe.toml -j "$jobs" --out build/signoff/stripe
 
   step "revision B of the stripe"
-  build stripe-revb-final make --no-print-directory stripe-revb-final NUM_CORES="$cores" || return 1
-  build stripe-revb-views make --no-print-directory stripe-revb-views NUM_CORES="$cores" || return 1
+  build stripe-revb-final make --no-print-directory stripe-revb-final NUM_CORES="$stripe_cores" || return 1
+  build stripe-revb-views make --no-print-directory stripe-revb-views NUM_CORES="$stripe_cores" || return 1
 
   step "sign-off of stripe, revision B"
   check stripe_revb signoff run signoff/stripe_revb.toml -j "$jobs" --out build/signoff/stripe_revb
@@ -128,7 +142,7 @@ top_branch() {
 # Merge revision B's stripe into the top's GDS and sign it off
 revb_branch() {
   step "revision B of the top"
-  if ! done_before stripe-revb-views "$build_print"; then
+  if ! done_before stripe-revb-views "$stripe_print"; then
     echo "signoff: revision B's stripe did not build"
     echo "$check_print fail" > "$steps/bridge_revb"
     return 1
