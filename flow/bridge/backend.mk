@@ -71,3 +71,11 @@ export BRIDGE_ECO2_HOLD_MARGIN = 10
 # Clock nets held as fixed special wires while the signal nets are routed
 # again (1), or left to the router (0)
 export BRIDGE_ECO2_HOLD_CLOCKS ?= 0
+
+# Threshold swaps on sign-off's extraction of the second repair's result
+# The swaps see the wires that sign-off extracts, so the margin covers only
+# the difference between the flow's timing and sign-off's. Run 23's trial
+# repaired -12.4 ps to +5.7 ps with a margin of 5 ps and left hold at +6.6 ps.
+# The stage fails where the swaps take hold below the floor.
+export BRIDGE_SWAP_SETUP_MARGIN = 5
+export BRIDGE_SWAP_HOLD_FLOOR = 5

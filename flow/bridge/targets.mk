@@ -5,6 +5,7 @@ BRIDGE_ECO_FLOW = $(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco
 BRIDGE_ECO_RESULTS = build/bridge/results/asap7/bridge/eco
 
 .PHONY: bridge-route bridge-final bridge-eco bridge-eco-parasitics bridge-eco2
+.PHONY: bridge-eco2-parasitics bridge-eco3
 
 # Take the placed top through the clock tree and global routing
 # Each step runs from the saved database of the step before, since the stock
@@ -21,6 +22,8 @@ bridge-final: bridge-route
 	$(MAKE) --no-print-directory bridge-eco
 	$(MAKE) --no-print-directory bridge-eco-parasitics
 	$(MAKE) --no-print-directory bridge-eco2
+	$(MAKE) --no-print-directory bridge-eco2-parasitics
+	$(MAKE) --no-print-directory bridge-eco3
 
 # Repair hold on the routed and extracted top, then extract, report and stream again
 bridge-eco:
@@ -39,13 +42,14 @@ bridge-eco:
 BRIDGE_ECO2_RESULTS = build/bridge/results/asap7/bridge/eco2
 BRIDGE_ECO_PARASITICS = build/bridge/eco_parasitics
 
+# Each extraction runs from a configuration of its own in build/bridge.
+bridge_extract = sed -e 's|^odb = .*|odb = "$(1)/6_final.odb"|' \
+	  -e 's|^gds = .*|gds = "$(1)/6_final.gds"|' signoff/bridge.toml > $(2).toml && \
+	signoff run $(2).toml --only parasitics --out $(2) && \
+	test -s $(2)/parasitics/SS.spef && test -s $(2)/parasitics/FF.spef
+
 bridge-eco-parasitics:
-	sed -e 's|^odb = .*|odb = "$(BRIDGE_ECO_RESULTS)/6_final.odb"|' \
-	  -e 's|^gds = .*|gds = "$(BRIDGE_ECO_RESULTS)/6_final.gds"|' signoff/bridge.toml \
-	  > build/bridge/eco_parasitics.toml
-	signoff run build/bridge/eco_parasitics.toml --only parasitics --out $(BRIDGE_ECO_PARASITICS)
-	test -s $(BRIDGE_ECO_PARASITICS)/parasitics/SS.spef
-	test -s $(BRIDGE_ECO_PARASITICS)/parasitics/FF.spef
+	$(call bridge_extract,$(BRIDGE_ECO_RESULTS),$(BRIDGE_ECO_PARASITICS))
 
 # Repair what the first repair left, rerouting only the changed nets
 # The clock nets keep their wires, so the arrivals that the repair timed stay.
@@ -61,6 +65,28 @@ bridge-eco2:
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 do-gds
 	for suffix in odb gds v sdc spef; do \
 	  cp -p $(BRIDGE_ECO2_RESULTS)/6_final.$$suffix build/bridge/final.$$suffix || exit 1; \
+	done
+
+# Extract the second repair's result as sign-off does
+BRIDGE_ECO3_RESULTS = build/bridge/results/asap7/bridge/eco3
+BRIDGE_ECO2_PARASITICS = build/bridge/eco2_parasitics
+
+bridge-eco2-parasitics:
+	$(call bridge_extract,$(BRIDGE_ECO2_RESULTS),$(BRIDGE_ECO2_PARASITICS))
+
+# Swap thresholds on sign-off's extraction of the second repair's result
+# No cell moves and no wire changes, so the fill, the routes and the extraction
+# stay as sign-off reads them.
+bridge-eco3:
+	mkdir -p $(BRIDGE_ECO3_RESULTS)
+	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 ECO_SOURCE=$(BRIDGE_ECO2_RESULTS) \
+	  ECO_SPEF_DIR=$(BRIDGE_ECO2_PARASITICS)/parasitics \
+	  RUN_SCRIPT=flow/scripts/bridge_eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 do-6_report
+	cp -p $(BRIDGE_ECO3_RESULTS)/6_1_fill.sdc $(BRIDGE_ECO3_RESULTS)/6_final.sdc
+	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 do-gds
+	for suffix in odb gds v sdc spef; do \
+	  cp -p $(BRIDGE_ECO3_RESULTS)/6_final.$$suffix build/bridge/final.$$suffix || exit 1; \
 	done
 
 # Write the bump feed points into the top's sign-off configuration
@@ -81,7 +107,7 @@ bridge-bumps:
 # Only the stripe's layout changes, so the top's database is copied and its
 # GDS merged again with revision B's stripe.
 BRIDGE_REVB_RESULTS = build/bridge/results/asap7/bridge/revb
-BRIDGE_REVB_SOURCE ?= $(BRIDGE_ECO2_RESULTS)
+BRIDGE_REVB_SOURCE ?= $(BRIDGE_ECO3_RESULTS)
 STRIPE_REVB_GDS = build/stripe_revb/final.gds
 
 .PHONY: bridge-revb-final

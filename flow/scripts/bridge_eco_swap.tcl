@@ -1,0 +1,93 @@
+# Bridge threshold swaps on the routed database
+# The last repair of the top. It reads sign-off's own extraction of the second
+# repair's result and may only swap a cell's threshold, which keeps the cell's
+# layout: no cell moves, no wire changes, so what the repair times is what
+# sign-off extracts. The second repair routes every signal net again, and in
+# run 23 the new routes took 32.6 ps of the setup margin that it had repaired
+# (run record 016).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+
+# Read the extraction ahead of the constraints, as the second repair does
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+source $::env(BRIDGE_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Slack in ps, whatever the libraries' time unit
+proc bridge_ps {value} {
+  return [expr {$value * [sta::unit_scale time] * 1e12}]
+}
+proc bridge_swap_report {when} {
+  set setup [bridge_ps [worst_slack -max]]
+  set hold [bridge_ps [worst_slack -min]]
+  utl::info FLW 970 [format "%s: setup %+.1f ps, hold %+.1f ps, TNS %.1f ps" $when \
+    $setup $hold [bridge_ps [total_negative_slack -max]]]
+  return [list $setup $hold]
+}
+lassign [bridge_swap_report "Before the swaps"] setup_before hold_before
+
+set block [ord::get_db_block]
+set master_of {}
+foreach inst [$block getInsts] {
+  dict set master_of [$inst getName] [[$inst getMaster] getName]
+}
+
+# Hold the clock network
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    set_dont_touch [get_nets -quiet [$net getName]]
+  }
+}
+
+# Swap thresholds only
+# The resizer's swap needs the incremental global router open, or it crashes
+# in addDirtyNet. Its guides are not written and no wire is routed.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(BRIDGE_SWAP_SETUP_MARGIN) -sequence "vt_swap" -verbose
+lassign [bridge_swap_report "After the swaps"] setup_after hold_after
+
+# Hold every cell to its layout
+# A swap keeps the name of the cell's function and size and changes only the
+# threshold suffix. Anything else would need a route.
+set count [llength [$block getInsts]]
+if {$count != [dict size $master_of]} {
+  utl::error FLW 971 "The swaps changed the number of cells from [dict size $master_of] to $count"
+}
+set swapped {}
+set pattern {_ASAP7_75t_(R|L|SL)$}
+foreach inst [$block getInsts] {
+  set before [dict get $master_of [$inst getName]]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} {
+    continue
+  }
+  if {[regsub $pattern $before {}] ne [regsub $pattern $after {}]} {
+    utl::error FLW 972 "Cell [$inst getName] changed from $before to $after, not by its threshold"
+  }
+  lappend swapped "[$inst getName] $before $after"
+}
+utl::info FLW 973 "Swapped the threshold of [llength $swapped] cells"
+foreach entry $swapped {
+  utl::info FLW 974 "Swapped $entry"
+}
+
+# Fail where the swaps cost hold
+# A faster cell can shorten a hold path. Where the swaps lower hold at
+# sign-off's extraction below BRIDGE_SWAP_HOLD_FLOOR (ps), the stage fails.
+if {$hold_after < $hold_before - 0.1 && $hold_after < $::env(BRIDGE_SWAP_HOLD_FLOOR)} {
+  utl::error FLW 975 [format "The swaps took hold from %+.1f ps to %+.1f ps" $hold_before $hold_after]
+}
+
+# Write the database for the final report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 976 "Wrote $::env(RESULTS_DIR)/6_1_fill.odb"
