@@ -344,6 +344,63 @@ foreach entry $split_nets {
 estimate_parasitics -placement
 utl::info FLW 962 "Added $split_count clock drivers to split wide clock nets"
 
+# Bring each leaf's driver to its flip-flops
+# The tree builder leaves the drivers of small gated leaves where its
+# branches meet, up to 67 um from their flip-flops. The slew check above reads
+# those leaves on placement estimates, which gave 34 ps where run 23's routed
+# top read 65 ps at SS and 62 ps at TT against the 60 ps limit (u_parser's
+# current_last_line and current_last_group, run record 016). A leaf whose
+# loads are all flip-flops has its driver and dummy loads moved to the centre
+# of the flip-flops when they stand further than BRIDGE_CLOCK_DRIVER_REACH
+# from it. The driver's input net, which then carries the distance to one
+# pin, is buffered by the long-wire repair below.
+set reach [ord::microns_to_dbu $::env(BRIDGE_CLOCK_DRIVER_REACH)]
+set brought 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [bridge_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  if {![regexp {^(BUF|INV|CKINV)} [[$driver_inst getMaster] getName]]} {
+    continue
+  }
+  set loads [bridge_clock_loads $net]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set flops 1
+  foreach iterm $loads {
+    if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set flops 0
+    }
+  }
+  if {!$flops} {
+    continue
+  }
+  lassign [bridge_centre $loads] x y
+  lassign [bridge_point $driver] driver_x driver_y
+  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  if {$distance <= $reach} {
+    continue
+  }
+  $driver_inst setLocation $x $y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clkload* [$inst getName]]} {
+      $inst setLocation $x $y
+    }
+  }
+  incr brought
+  utl::info FLW 968 [format "Moved clock driver %s %.1f um to the centre of its %d flip-flops" \
+    [$driver_inst getName] [ord::dbu_to_microns $distance] [llength $loads]]
+}
+utl::info FLW 969 "Moved $brought clock drivers to their flip-flops"
+estimate_parasitics -placement
+
 # Buffer the long wires that the copies left on their input nets
 # The tree is built without this repair, which had put a buffer ahead of each
 # far register and left it 70 ps late.
