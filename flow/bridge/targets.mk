@@ -43,8 +43,9 @@ BRIDGE_ECO2_RESULTS = build/bridge/results/asap7/bridge/eco2
 BRIDGE_ECO_PARASITICS = build/bridge/eco_parasitics
 
 # Each extraction runs from a configuration of its own in build/bridge.
-bridge_extract = sed -e 's|^odb = .*|odb = "$(1)/6_final.odb"|' \
-	  -e 's|^gds = .*|gds = "$(1)/6_final.gds"|' signoff/bridge.toml > $(2).toml && \
+# Only the [files] table changes, since the stripe's macro entry has a gds too.
+bridge_extract = sed -e '/^\[files\]/,/^$$/s|^odb = .*|odb = "$(1)/6_final.odb"|' \
+	  -e '/^\[files\]/,/^$$/s|^gds = .*|gds = "$(1)/6_final.gds"|' signoff/bridge.toml > $(2).toml && \
 	signoff run $(2).toml --only parasitics --out $(2) && \
 	test -s $(2)/parasitics/SS.spef && test -s $(2)/parasitics/FF.spef
 
