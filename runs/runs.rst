@@ -294,6 +294,36 @@ the clock tree and routing.
      - 0
      - not routed
      - not read (27,433 cells; clk spread 50.0 ps on global-route wires)
+   * - 28
+     - e23a446 (``make signoff`` from a clean clone, the stripe at 6 threads)
+     - stripe, stripe_revb
+     - stripe to GDS and whole sign-off (SIGNOFF PASS), netlist equal to runs 22 and 23; revision B's ECO; stopped ahead of the top
+     - +8.3 (sign-off)
+     - 0
+     - +12.7 ps (fast)
+     - 0
+     - 0 (router)
+     - 2,567 (13,258 cells)
+   * - 29
+     - 087f216, on run 23's placement, 6 threads
+     - bridge
+     - tree step with the leaf drivers moved, routing, first and second routed repairs (trial)
+     - -1.5 at global route, -31.7 routed, -12.7 after the first repair
+     - -278 routed
+     - -35.3 ps after the first repair
+     - 0
+     - 0 (router)
+     - 4,359 with taps after the first repair (flow)
+   * - 30
+     - 087f216 with ``runs/017_def_reroute_trial.patch``, on run 23's first repair
+     - bridge
+     - second routed repair rerouting only the changed nets (trial)
+     - -11.9 (sign-off)
+     - -19.7 (3 endpoints)
+     - +6.4 ps (fast)
+     - 0
+     - 0 (router)
+     - not read
 
 RTL freeze
 ----------
@@ -337,6 +367,9 @@ Records
   branch, through global route as a trial.
 - :doc:`016_clean_signoff`: run 23, the clean ``make signoff``, its stage
   tables and the top's setup and clock slew misses.
+- :doc:`017_bridge_clock_leaves`: runs 28 to 30, the top's clock leaf
+  drivers, the threshold swaps on the routed top and a reroute of only the
+  changed nets.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

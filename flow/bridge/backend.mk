@@ -25,9 +25,8 @@ export BRIDGE_CLOCK_GROUP_GAP = 25
 export BRIDGE_BRANCH_SKEW = 20
 # A leaf's driver stands within this many um of the centre of its
 # flip-flops. Run 23's leaves 32 and 67 um away missed the slew limit once
-# routed; those within 24 um read at most 35 ps at SS. With 15 um, run 29
-# moved 44 drivers and the flip-flop leaves read at most 42.6 ps at SS on
-# global-route wires, against 96.2 ps in run 23.
+# routed. With 15 um, run 29 moved 44 drivers and the flip-flop leaves read
+# at most 42.6 ps at SS on global-route wires, against 96.2 ps in run 23.
 export BRIDGE_CLOCK_DRIVER_REACH = 15
 
 # Repair margins in ps

@@ -17,8 +17,13 @@ rebuilt both levels of both revisions. Its stripe and revision B's stripe
 pass sign-off and `signoff run --release` (SIGNOFF PASS each), figure for
 figure as runs 22 and 26. Its top misses sign-off on setup by 12.4 ps at SS
 on 6 endpoints and on clock slew at TT (62.0 ps on 17 pins against 60 ps),
-in both revisions, after the second routed repair rerouted every signal net
-and let the router move 151 clock nets. The only signed-off tops are still
+in both revisions. The flow now fixes both at their causes (run record
+017): the tree step moves each clock leaf's driver to its flip-flops, and a
+third routed repair swaps thresholds on sign-off's extraction without
+changing a wire, which takes run 23's top to setup +5.8 ps at sign-off. No
+`make signoff` has yet run the top with these changes: run 28, the clean
+run begun this way, rebuilt the stripe (identical to runs 22 and 23, SIGNOFF
+PASS) and was stopped ahead of the top. The only signed-off tops are still
 runs 24 and 25, the same flow on an earlier placement around run 13's and
 run 20's stripes. The own checks miss the timing plan's clock skew. Every
 miss stands in `signoff/pending` with its figures, and release 1.0 is not
@@ -69,7 +74,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations against revision A's, its bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
 | `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below and the hand-off; the stripe's sign-off and revision B run beside the top (about ten hours on 6 threads, not yet finished in one go). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES` |
-| `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) |
+| `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result (`bridge-eco2-parasitics`, `bridge-eco3`) |
 | `make bridge-revb-final` | Revision B's top: the final top with its GDS merged again with revision B's stripe |
 | `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
 | `make stripe-place`, `make bridge-place` | A level through placement, under `build/` |
@@ -229,14 +234,27 @@ It began on commit c58fcea and was resumed with `SIGNOFF_RESUME=1` on commit
 The top's failing path launches at 547 ps on the ungated register tree and
 captures at 420 ps under clock gate `_39529_`, so 127 ps of the top's clock
 skew stand against it. The second routed repair read +20.2 ps on sign-off's
-extraction before it routed all 27,118 signal nets again, and the router
-moved 151 of the 719 clock nets that the repair had timed. The fix at the
-cause is a top tree without that skew (run 27's trial, below) and a routed
-repair that keeps the clock wires and reroutes only the nets it changed.
+extraction, but the nets that it changes have no parasitics in its session,
+so it sees no wire on them. Run 30 rerouted only the 316 nets that the
+repair changed and kept 716 of 719 clock nets (the DEF method, trial patch
+`runs/017_def_reroute_trial.patch`), and sign-off still read -11.9 ps, so
+the full reroute is not what takes the margin. Since commit 2efb856,
+`bridge-final` ends with threshold swaps on sign-off's extraction of the
+second repair's result, with no wire changed (+5.8 ps on run 23's top).
+The clock slew miss came from two leaves of clock gate `_39505_` whose
+drivers stood 32 and 67 um from their flip-flops. The tree step's slew check
+reads placement estimates, which gave 34 ps where the routed leaf reads
+65 ps. Since commit 087f216 the tree step moves such drivers to their
+flip-flops. Run 29, run 23's placement through the new tree step, routing
+and the routed repairs, read 40.9 ps at SS at the worst flip-flop clock pin
+after detailed routing (66.7 ps in run 23), but was stopped before its
+sign-off.
 
 Open (each in `signoff/pending` with its figure):
 - The top of run 23 misses setup and clock slew at sign-off, in both
-  revisions (above).
+  revisions (above). The fixes are in the flow, but no `make signoff` has
+  built a top with them yet. Run 28 is to be resumed with
+  `SIGNOFF_RESUME=1` on the current commit, which keeps its stripe.
 - The stripe inside the signed-off tops (run 13's) is at 59.2% of its core,
   0.2 points over the band that `make check-final` allows around 56%. The
   flow's stripe is at 57.7% (runs 22 and 23) and passes, but no top around it
@@ -264,8 +282,10 @@ clock wire at the platform's resistance, about 2.7 times the tree step's M5
 figure, so the two disagree on the same tree; the stripe's tree step reads
 its constraints before estimating the built tree's wires; revision B's
 threshold-swap rounds print stale worst-slack figures; the routed repairs
-reroute every signal net (about an hour each on the top); flat hold at FF
-is +0.7 ps on run 24.
+reroute every signal net (about an hour each on the top), and the second
+one times the nets it changes without wires; the threshold swaps stop the
+flow when they lower hold below 5 ps instead of undoing the swap; flat hold
+at FF is +0.7 ps on run 24.
 
 Release 1.0 is not made. It needs one `make signoff` from a clean checkout
 whose tops pass as well, then `signoff run --release` on the two top
