@@ -146,6 +146,24 @@ database before the first repair.
      - 4359.2
      - 35408
      - repair not timed, report 0:06
+   * - routed repair (eco2)
+     - -5.9
+     - -7.1
+     - -1.2
+     - 
+     - 
+     - 4365.9
+     - 35479
+     - repair not timed, report 0:05
+   * - routed repair (eco3)
+     - +7.7
+     - 0.0
+     - -1.2
+     - 
+     - 
+     - 4365.9
+     - 35479
+     - repair not timed, report 0:06
 
 After detailed routing the worst flip-flop clock pin read 40.9 ps at SS on
 the flow's extraction, against 66.7 ps in run 23, with no router violation.
@@ -153,8 +171,31 @@ The first repair's reroute of every signal net left setup at -12.7 ps and
 hold at -35.3 ps (run 23: -71.9 ps and -10.5 ps). The second repair, on
 sign-off's extraction of that result, read +19.9 ps and +10.0 ps after
 adding 71 cells, resizing 25 and swapping 71, and then routed all 27,270
-signal nets again. The landing stopped the run during that route, so run 29
-has no sign-off figure and no result of the swaps.
+signal nets again, and the router changed 153 of the 719 clock nets. On
+sign-off's extraction of that result the swap stage read setup -5.9 ps and
+hold -0.7 ps, and its 10 swaps took setup to +7.3 ps with hold unchanged:
+
+.. code-block:: text
+
+   [INFO FLW-0970] Before the swaps: setup -5.9 ps, hold -0.7 ps, TNS -7.1 ps
+   [INFO FLW-0970] After the swaps: setup +7.3 ps, hold -0.7 ps, TNS 0.0 ps
+   [INFO FLW-0973] Swapped the threshold of 10 cells
+
+So the second repair's reroute took 10.7 ps of hold that it had repaired,
+which the swaps cannot give back, since they only speed cells up.
+``signoff run --only slack,clocks`` on the result:
+
+.. code-block:: text
+
+   FAIL  slack   fail hold/func/FF: -0.00067 ns (at least 0),
+                 u_rs_decoder.entry_data2[56]$_DFFE_PP_/QN to u_descrambler.delay39[4]$_DFFE_PP_/SI;
+                 2 of 10111 endpoints miss, by 0.000928 ns in all
+   FAIL  clocks  fail pending/*: nothing fails under the pending row bridge:clocks: remove the row
+   figures: period_ns=0.94118 setup_slack_ns=0.007694 hold_slack_ns=-0.00067
+
+The clock slew check now passes (it fails only on its pending row, which no
+longer has a miss under it), setup passes at +7.7 ps, and hold misses by
+0.7 ps on two scan links in both modes.
 
 Rerouting only the changed nets
 -------------------------------
@@ -210,6 +251,7 @@ What failed or was not checked
 - In run 30, 72 nets whose pins did not change lost their wires during the
   repair session's placement or incremental global route, and were routed
   again. The cause was not traced.
+- Run 29's sign-off ran the slack and clocks checks only, not a whole run.
 - ``make signoff`` was not run on this flow in this record. Run 28, the
   clean ``make signoff`` of commit e23a446, built the stripe (identical
   netlist to runs 22 and 23) and was stopped before the top, whose flow

@@ -307,13 +307,13 @@ the clock tree and routing.
    * - 29
      - 087f216, on run 23's placement, 6 threads
      - bridge
-     - tree step with the leaf drivers moved, routing, first and second routed repairs (trial)
-     - -1.5 at global route, -31.7 routed, -12.7 after the first repair
-     - -278 routed
-     - -35.3 ps after the first repair
+     - tree step with the leaf drivers moved, routing and all three routed repairs (trial)
+     - -1.5 at global route, -31.7 routed, +7.7 after the swaps (sign-off ``slack``)
+     - 0 after the swaps
+     - -0.7 ps (fast, sign-off ``slack``, 2 endpoints); clock slew passes
      - 0
      - 0 (router)
-     - 4,359 with taps after the first repair (flow)
+     - 4,366 with taps (flow)
    * - 30
      - 087f216 with ``runs/017_def_reroute_trial.patch``, on run 23's first repair
      - bridge

@@ -246,15 +246,20 @@ drivers stood 32 and 67 um from their flip-flops. The tree step's slew check
 reads placement estimates, which gave 34 ps where the routed leaf reads
 65 ps. Since commit 087f216 the tree step moves such drivers to their
 flip-flops. Run 29, run 23's placement through the new tree step, routing
-and the routed repairs, read 40.9 ps at SS at the worst flip-flop clock pin
-after detailed routing (66.7 ps in run 23), but was stopped before its
-sign-off.
+and all three routed repairs, read 40.9 ps at SS at the worst flip-flop
+clock pin after detailed routing (66.7 ps in run 23), and setup +7.3 ps
+after the swaps, but hold -0.7 ps at FF on sign-off's extraction: the
+second repair's reroute of every signal net, which moved 153 clock nets,
+took 10.7 ps of the hold it had repaired, and the swaps cannot give hold
+back. Its sign-off slack and clocks checks pass clock slew and setup
+(+7.7 ps) and miss hold by 0.7 ps on two scan links (run record 017).
 
 Open (each in `signoff/pending` with its figure):
 - The top of run 23 misses setup and clock slew at sign-off, in both
-  revisions (above). The fixes are in the flow, but no `make signoff` has
-  built a top with them yet. Run 28 is to be resumed with
-  `SIGNOFF_RESUME=1` on the current commit, which keeps its stripe.
+  revisions (above). The fixes for both are in the flow, but no `make
+  signoff` has built a top with them yet, and their trial (run 29) misses
+  hold by 0.7 ps after the last reroute. Run 28 is to be resumed with
+  `SIGNOFF_RESUME=1`, which keeps its stripe and revision B's stripe.
 - The stripe inside the signed-off tops (run 13's) is at 59.2% of its core,
   0.2 points over the band that `make check-final` allows around 56%. The
   flow's stripe is at 57.7% (runs 22 and 23) and passes, but no top around it
