@@ -195,7 +195,11 @@ which the swaps cannot give back, since they only speed cells up.
 
 The clock slew check now passes (it fails only on its pending row, which no
 longer has a miss under it), setup passes at +7.7 ps, and hold misses by
-0.7 ps on two scan links in both modes.
+0.7 ps on two scan links in both modes. The worst of them runs from
+``u_rs_decoder.entry_data2[56]`` through the hold buffer ``hold9170``
+(``BUFx2``), and every cell on the three worst hold paths already has the
+regular threshold, the slowest that the flow loads, so no swap can mend
+them. They need cells added after the last reroute, routed on their own.
 
 Rerouting only the changed nets
 -------------------------------
