@@ -70,9 +70,14 @@ export BRIDGE_ECO_HOLD_MARGIN = 10
 # hold to 10 ps and met it at sign-off but for one port path, whose miss came
 # from the constraints' reference register (see the repair script), and run
 # 21's 20 ps added 1,545 cells and missed the same path.
+# The reroute of every signal net moves clock nets too. In run 29, 153 of 719
+# clock nets changed, and two scan links that the repair had left at +10.0 ps
+# read -0.7 ps at FF in sign-off, 10.7 ps lost; the other 30 endpoints under
+# 10 ps lost less. So hold is repaired to 15 ps, which covers the worst loss
+# seen.
 export BRIDGE_ECO2_SLEW_MARGIN = 25
 export BRIDGE_ECO2_SETUP_MARGIN = 20
-export BRIDGE_ECO2_HOLD_MARGIN = 10
+export BRIDGE_ECO2_HOLD_MARGIN = 15
 # Clock nets held as fixed special wires while the signal nets are routed
 # again (1), or left to the router (0)
 export BRIDGE_ECO2_HOLD_CLOCKS ?= 0
