@@ -57,12 +57,13 @@ bridge-eco-parasitics:
 # extraction that the repair timed stay. The changed nets are routed in a
 # scratch session read from the DEF, their routes copied back from its DEF.
 # Held nets that remain in the router's violations are freed, and the route
-# runs again, in up to three rounds. A round ends after the router's pass 5,
+# runs again, in up to five rounds. A round ends after the router's pass 5,
 # where blocked violations have settled, but the last one may run to pass 10.
 # On run 23's top the last round's pass 6 (stubborn tiles) cleared its last
 # two violations, while in a first round with 27 blocked ones it grew past
-# 20 GB.
-BRIDGE_ECO2_ROUTE_ROUNDS = 3
+# 20 GB. Runs 30 and 32 each needed three rounds (run 32: 42 violations with
+# 25 held nets in them, then 15 with 4, then none), so two more are allowed.
+BRIDGE_ECO2_ROUTE_ROUNDS = 5
 BRIDGE_ECO2_ROUTE_END_ITERATION = 5
 BRIDGE_ECO2_FINAL_END_ITERATION = 10
 
