@@ -324,6 +324,26 @@ the clock tree and routing.
      - 0
      - 0 (router)
      - not read
+   * - 31
+     - d8f1329, on run 29's first repair, 4 threads
+     - bridge
+     - second routed repair with hold repaired to 15 ps; stopped during its full reroute
+     - +4.0 in the repair's session
+     - not read
+     - +15.0 ps in the repair's session (606 hold buffers)
+     - not read
+     - not routed
+     - not read (625 cells added)
+   * - 32
+     - 5b17d62's flow (run 30's method), on run 29's first repair, 4 threads
+     - bridge
+     - second routed repair routing only the changed nets (three rounds), swaps (trial)
+     - -29.8 before the swaps, +8.4 after them (sign-off ``slack``)
+     - 0 after the swaps
+     - +0.5 ps (fast, sign-off ``slack``); clock slew passes (35.6 ps at TT); all 719 clock nets kept
+     - 0
+     - 0 (router)
+     - not read (71 cells added)
 
 RTL freeze
 ----------
@@ -370,6 +390,8 @@ Records
 - :doc:`017_bridge_clock_leaves`: runs 28 to 30, the top's clock leaf
   drivers, the threshold swaps on the routed top and a reroute of only the
   changed nets.
+- :doc:`018_bridge_changed_nets_route`: runs 31 and 32, a larger hold
+  margin against routing only the changed nets in the top's second repair.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

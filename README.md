@@ -17,17 +17,21 @@ rebuilt both levels of both revisions. Its stripe and revision B's stripe
 pass sign-off and `signoff run --release` (SIGNOFF PASS each), figure for
 figure as runs 22 and 26. Its top misses sign-off on setup by 12.4 ps at SS
 on 6 endpoints and on clock slew at TT (62.0 ps on 17 pins against 60 ps),
-in both revisions. The flow now fixes both at their causes (run record
-017): the tree step moves each clock leaf's driver to its flip-flops, and a
-third routed repair swaps thresholds on sign-off's extraction without
-changing a wire, which takes run 23's top to setup +5.8 ps at sign-off. No
-`make signoff` has yet run the top with these changes: run 28, the clean
-run begun this way, rebuilt the stripe (identical to runs 22 and 23, SIGNOFF
-PASS) and was stopped ahead of the top. The only signed-off tops are still
-runs 24 and 25, the same flow on an earlier placement around run 13's and
-run 20's stripes. The own checks miss the timing plan's clock skew. Every
-miss stands in `signoff/pending` with its figures, and release 1.0 is not
-made (see Status). The RTL is frozen at commit f8ccf23.
+in both revisions. The flow now fixes both at their causes (run records 017
+and 018): the tree step moves each clock leaf's driver to its flip-flops,
+the second routed repair routes only the nets that it changed and keeps
+every clock wire, and a third routed repair swaps thresholds on sign-off's
+extraction without changing a wire. Run 32, that flow's second and third
+repairs on run 29's first repair (run 23's placement through the new tree
+step), passes the top's slack and clock checks at sign-off: setup +8.4 ps
+at SS, hold +0.5 ps at FF, clock slew 35.6 ps at TT. No `make signoff` has
+yet finished a top with these changes: run 28, the clean run that rebuilt
+the stripe (identical to runs 22 and 23, SIGNOFF PASS), is building its top
+on commit d9a3b3a. The only signed-off tops are still runs 24 and 25, the
+same flow on an earlier placement around run 13's and run 20's stripes. The
+own checks miss the timing plan's clock skew. Every miss stands in
+`signoff/pending` with its figures, and release 1.0 is not made (see
+Status). The RTL is frozen at commit f8ccf23.
 
 ## Targets and results
 
@@ -74,7 +78,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations against revision A's, its bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
 | `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below and the hand-off; the stripe's sign-off and revision B run beside the top (about ten hours on 6 threads, not yet finished in one go). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES` |
-| `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result (`bridge-eco2-parasitics`, `bridge-eco3`) |
+| `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction, which routes only the nets it changed around every other wire held (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result (`bridge-eco2-parasitics`, `bridge-eco3`) |
 | `make bridge-revb-final` | Revision B's top: the final top with its GDS merged again with revision B's stripe |
 | `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
 | `make stripe-place`, `make bridge-place` | A level through placement, under `build/` |
@@ -253,17 +257,26 @@ second repair's reroute of every signal net, which moved 153 clock nets,
 took 10.7 ps of the hold it had repaired, and the swaps cannot give hold
 back. Its sign-off slack and clocks checks pass clock slew and setup
 (+7.7 ps) and miss hold by 0.7 ps on two scan links (run record 017).
+Since commit 5b17d62 the second repair routes only the nets that it changed
+(and those that lost their wires in its placement or global route), in a
+session read from the DEF where every other net, each clock net among them,
+is held as special wires; the release step stops if a held net's wires
+differ. On run 29's first repair (run 32) it routed 429 nets in three
+rounds and kept all 719 clock nets, and after the swaps sign-off's slack
+and clocks checks pass: setup +8.4 ps at SS, hold +0.5 ps at FF on
+`send_data[175]` to `u_write_tap2.q[47]`, clock slew 35.6 ps at TT (run
+record 018). A hold margin of 15 ps with the full reroute instead (run 31)
+took 606 hold buffers and left setup at +4.0 ps ahead of its reroute.
 
 Open (each in `signoff/pending` with its figure):
 - The top of run 23 misses setup and clock slew at sign-off, in both
-  revisions (above). The fixes for both are in the flow, but no `make
-  signoff` has built a top with them yet, and their trial (run 29) misses
-  hold by 0.7 ps after the last reroute. Run 28 is to be resumed with
-  `SIGNOFF_RESUME=1`, which keeps its stripe and revision B's stripe.
-- The stripe inside the signed-off tops (run 13's) is at 59.2% of its core,
-  0.2 points over the band that `make check-final` allows around 56%. The
-  flow's stripe is at 57.7% (runs 22 and 23) and passes, but no top around it
-  passes sign-off yet.
+  revisions (above). The fixes are in the flow, and their trial (run 32)
+  passes the top's slack and clock checks, but no `make signoff` has
+  finished a top with them yet: run 28 goes on with `SIGNOFF_RESUME=1` on
+  commit d9a3b3a, keeping its stripe and revision B's stripe. The pending
+  rows of the top's slack and clocks and of the stripe's utilisation (run
+  13's stripe, 59.2%, inside the signed-off tops) were removed with that
+  commit, since the flow's stripe is at 57.7% and passes `make check-final`.
 - Clock skew misses the timing plan's 35 ps in every relation but `ring_clk`
   within a stripe: 50.8 ps in the stripe (runs 22 and 23; three trees
   tried), 199.5 ps within the top and 45.5 to 116.8 ps across the stripes'
@@ -286,9 +299,11 @@ early (run record 015); `make clock-report`'s placement estimate charges
 clock wire at the platform's resistance, about 2.7 times the tree step's M5
 figure, so the two disagree on the same tree; the stripe's tree step reads
 its constraints before estimating the built tree's wires; revision B's
-threshold-swap rounds print stale worst-slack figures; the routed repairs
-reroute every signal net (about an hour each on the top), and the second
-one times the nets it changes without wires; the threshold swaps stop the
+threshold-swap rounds print stale worst-slack figures; the first routed
+repair reroutes every signal net (about an hour on the top); the second
+times the nets it changes without wires, and in run 32 the route took
+9.5 ps of hold from one path whose net was routed again with its clock
+wires kept (not traced), leaving +0.5 ps; the threshold swaps stop the
 flow when they lower hold below 5 ps instead of undoing the swap; flat hold
 at FF is +0.7 ps on run 24.
 
