@@ -53,38 +53,12 @@ bridge-eco-parasitics:
 	$(call bridge_extract,$(BRIDGE_ECO_RESULTS),$(BRIDGE_ECO_PARASITICS))
 
 # Repair what the first repair left, rerouting only the changed nets
-# Every other net keeps its wires, clock nets too, so the arrivals and the
-# extraction that the repair timed stay. The changed nets are routed in a
-# scratch session read from the DEF, their routes copied back from its DEF.
-# Held nets that remain in the router's violations are freed, and the route
-# runs again, in up to five rounds. A round ends after the router's pass 5,
-# where blocked violations have settled, but the last one may run to pass 10.
-# On run 23's top the last round's pass 6 (stubborn tiles) cleared its last
-# two violations, while in a first round with 27 blocked ones it grew past
-# 20 GB. Runs 30 and 32 each needed three rounds (run 32: 42 violations with
-# 25 held nets in them, then 15 with 4, then none), so two more are allowed.
-BRIDGE_ECO2_ROUTE_ROUNDS = 5
-BRIDGE_ECO2_ROUTE_END_ITERATION = 5
-BRIDGE_ECO2_FINAL_END_ITERATION = 10
-
+# The clock nets keep their wires, so the arrivals that the repair timed stay.
 bridge-eco2:
 	mkdir -p $(BRIDGE_ECO2_RESULTS)
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \
 	  ECO_SPEF_DIR=$(BRIDGE_ECO_PARASITICS)/parasitics \
 	  RUN_SCRIPT=flow/scripts/bridge_eco_incremental.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	for round in $$(seq $(BRIDGE_ECO2_ROUTE_ROUNDS)); do \
-	  passes=$(BRIDGE_ECO2_ROUTE_END_ITERATION); \
-	  test $$round -lt $(BRIDGE_ECO2_ROUTE_ROUNDS) || passes=$(BRIDGE_ECO2_FINAL_END_ITERATION); \
-	  python3 flow/scripts/bridge_def_net_routes.py patches $(BRIDGE_ECO2_RESULTS)/6_0_eco_patched.def \
-	    $(BRIDGE_ECO2_RESULTS)/6_0_eco_changed.txt $(BRIDGE_ECO2_RESULTS)/6_0_eco_patches.txt || exit 1; \
-	  $(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 RUN_SCRIPT=flow/scripts/bridge_eco_reroute.tcl \
-	    BRIDGE_ECO2_ROUTE_END_ITERATION=$$passes RUN_LOG_NAME_STEM=6_0_reroute_$$round run && break; \
-	  test $$round -lt $(BRIDGE_ECO2_ROUTE_ROUNDS) -a -s $(BRIDGE_ECO2_RESULTS)/6_0_eco_blocking.txt || exit 1; \
-	  $(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 RUN_SCRIPT=flow/scripts/bridge_eco_free.tcl \
-	    RUN_LOG_NAME_STEM=6_0_free_$$round run || exit 1; \
-	done
-	python3 flow/scripts/bridge_def_net_routes.py routes $(BRIDGE_ECO2_RESULTS)/6_0_eco_routed.def \
-	  $(BRIDGE_ECO2_RESULTS)/6_0_eco_changed.txt $(BRIDGE_ECO2_RESULTS)/6_0_eco_routes.txt
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \
 	  RUN_SCRIPT=flow/scripts/bridge_eco_release.tcl RUN_LOG_NAME_STEM=6_0_release run
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 do-6_report
@@ -110,6 +84,8 @@ bridge-eco3:
 	  ECO_SPEF_DIR=$(BRIDGE_ECO2_PARASITICS)/parasitics \
 	  RUN_SCRIPT=flow/scripts/bridge_eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 do-6_report
+	BRIDGE_WIRE_SOURCE=$(BRIDGE_ECO2_RESULTS)/6_final.odb BRIDGE_WIRE_RESULT=$(BRIDGE_ECO3_RESULTS)/6_final.odb \
+	  openroad -exit -no_splash -no_init flow/scripts/bridge_wire_check.tcl
 	cp -p $(BRIDGE_ECO3_RESULTS)/6_1_fill.sdc $(BRIDGE_ECO3_RESULTS)/6_final.sdc
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 do-gds
 	for suffix in odb gds v sdc spef; do \

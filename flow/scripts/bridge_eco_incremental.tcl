@@ -28,7 +28,23 @@ report_worst_slack -min
 report_tns
 
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] bridge_wire_sum.tcl]
+set status_of {}
+set master_of {}
+foreach inst [$block getInsts] {
+  dict set status_of [$inst getName] [$inst getPlacementStatus]
+  dict set master_of [$inst getName] [[$inst getMaster] getName]
+}
+
+# Hold the clock network
+# Every clock net keeps its wires, so the repair may not buffer one.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
+    lappend clock_nets $net
+    set_dont_touch [get_nets -quiet [$net getName]]
+  }
+}
+utl::info FLW 931 "Holding [llength $clock_nets] clock nets"
 
 # Tell whether a cell keeps its layout
 # A threshold swap changes only the implant, so the cell's pins and wires stay.
@@ -42,62 +58,6 @@ proc bridge_same_layout {inst master_of} {
   set after [regsub $pattern [[$inst getMaster] getName] {}]
   return [expr {$before eq $after}]
 }
-
-# List a cell's signal pins with their nets
-proc bridge_pins {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-  return $pins
-}
-
-# Mark a net touched, or dropped once the repair has removed it
-proc bridge_touch {name} {
-  upvar touched touched dropped dropped
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL"} {
-    dict set dropped $name 1
-  } elseif {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched $name $net
-  }
-}
-
-# Note every cell's place and pins, and every wire
-# A pin swap keeps the cell but moves nets between its pins, and a removed
-# buffer joins two nets, so the changed nets are found from the pins.
-set status_of {}
-set master_of {}
-set pins_of {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  set name [$inst getName]
-  dict set status_of $name [$inst getPlacementStatus]
-  dict set master_of $name [[$inst getMaster] getName]
-  dict set pins_of $name [bridge_pins $inst]
-}
-set sum_of {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set sum_of [$net getName] [bridge_wire_sum $net]
-  }
-}
-
-# Hold the clock network
-# Every clock net keeps its wires, so the repair may not buffer one.
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-    lappend clock_nets $net
-    set_dont_touch [get_nets -quiet [$net getName]]
-  }
-}
-utl::info FLW 931 "Holding [llength $clock_nets] clock nets"
 
 # Repair slew, setup and hold
 source $::env(FASTROUTE_TCL)
@@ -126,65 +86,32 @@ utl::info FLW 930 "Put back the size of $restored cells on clock nets"
 report_worst_slack -max
 report_worst_slack -min
 
-# Find the changed cells and every net on their pins, before and after
+# Find the changed cells and every net on their pins
 set touched {}
-set dropped {}
 set added 0
 set resized 0
 set swapped 0
-set rewired 0
-set removed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  set pins [bridge_pins $inst]
   if {[bridge_same_layout $inst $master_of]} {
     if {[dict get $master_of $name] ne [[$inst getMaster] getName]} {
       incr swapped
     }
-    set before [dict get $pins_of $name]
-    if {$pins eq $before} {
-      continue
-    }
-
-    # Touch only the nets that changed pins, the cell's clock net stays
-    incr rewired
-    dict for {pin net_name} $pins {
-      if {![dict exists $before $pin] || [dict get $before $pin] ne $net_name} {
-        bridge_touch $net_name
-      }
-    }
-    dict for {pin net_name} $before {
-      if {![dict exists $pins $pin] || [dict get $pins $pin] ne $net_name} {
-        bridge_touch $net_name
-      }
-    }
     continue
-  } elseif {[dict exists $master_of $name]} {
+  }
+  if {[dict exists $master_of $name]} {
     incr resized
   } else {
     incr added
   }
-  foreach {pin net_name} $pins {
-    bridge_touch $net_name
-  }
-  if {[dict exists $pins_of $name]} {
-    foreach {pin net_name} [dict get $pins_of $name] {
-      bridge_touch $net_name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
 }
-dict for {name pins} $pins_of {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-    foreach {pin net_name} $pins {
-      bridge_touch $net_name
-    }
-  }
-}
-utl::info FLW 932 "Repair added $added cells, removed $removed, resized $resized and rewired $rewired, swapped the threshold of $swapped, touched [dict size $touched] nets and removed [dict size $dropped]"
+utl::info FLW 932 "Repair added $added cells, resized $resized, swapped the threshold of $swapped and touched [dict size $touched] nets"
 foreach net $clock_nets {
   if {[dict exists $touched [$net getName]]} {
     utl::error FLW 933 "Repair changed a cell on clock net [$net getName]"
@@ -194,7 +121,8 @@ foreach net $clock_nets {
 # Place the new and resized cells around the others
 # Every unchanged cell is locked, so no kept wire loses its pins.
 foreach inst [$block getInsts] {
-  if {[dict exists $status_of [$inst getName]] && [bridge_same_layout $inst $master_of] && ![$inst isFixed]} {
+  set name [$inst getName]
+  if {[bridge_same_layout $inst $master_of] && ![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -206,64 +134,107 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $status_of $name]
   }
 }
-
-# Remove the wires of the touched nets
-# Every other net keeps its wires, and the scratch session holds them.
-set cleared 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-utl::info FLW 942 "Removed the wires of $cleared of [dict size $touched] touched nets"
 global_route -end_incremental -allow_congestion
 
-# Touch every other net that lost its wires
-# On run 23's top, 72 nets whose pins had not changed lost their wires in
-# the placement or the incremental global route, so they are routed again.
-set unwired 0
-dict for {name sum} $sum_of {
-  if {[dict exists $touched $name] || [dict exists $dropped $name]} {
+# Remove the wires of every signal net
+# Routing only the touched nets stopped with DRT-1231 (a pin without access
+# point) on an untouched net that a later pass of the router tore up, and a
+# second route in the same session with DRT-0300. A detailed route of every
+# signal net from the kept guides starts from clean access points.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [bridge_wire_sum $net] ne $sum} {
-    bridge_touch $name
-    incr unwired
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-utl::info FLW 1101 "[dict size $touched] nets to route, $unwired of them lost their wires without a change of pins"
-foreach net $clock_nets {
-  if {[dict exists $touched [$net getName]]} {
-    utl::error FLW 933 "Clock net [$net getName] lost its wires"
+utl::info FLW 942 "Routing $rerouted signal nets again"
+
+source [file join [file dirname [info script]] bridge_wire_sum.tcl]
+
+# Turn a net's wire into special wires of the same shapes
+# The detailed router moves neighbouring wires, clock trunks too, however they
+# are marked. A special net's shapes are fixed obstacles to it.
+proc bridge_hold_wire {net} {
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
   }
+  $net setSpecial
 }
 
-# Write the patched top, its guides and the nets to route
-# The held list names each untouched net with its sum before the repair.
-write_db $::env(RESULTS_DIR)/6_0_eco_patched.odb
-write_def $::env(RESULTS_DIR)/6_0_eco_patched.def
-write_guides $::env(RESULTS_DIR)/6_0_eco_patched.guide
-set stream [open $::env(RESULTS_DIR)/6_0_eco_changed.txt w]
-foreach name [lsort [dict keys $touched]] {
-  puts $stream $name
-}
-close $stream
+# Hold the clock nets' wires, or only note them
+# As special nets the router takes them as fixed obstacles, and their guides
+# go, since it finds no pin of a special net to join them to (DRT-0218). On
+# run 15's top such a route ended with 0 violations and then crashed (double
+# free) before it returned, so by default the clock nets stay ordinary nets
+# and the router may move them.
 set held {}
-set clocks 0
-dict for {name sum} $sum_of {
-  if {[dict exists $touched $name] || [dict exists $dropped $name]} {
+set noted {}
+foreach net $clock_nets {
+  if {[$net getWire] eq "NULL"} {
     continue
   }
-  lappend held $name $sum
-  set net [$block findNet $name]
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clocks
+  if {$::env(BRIDGE_ECO2_HOLD_CLOCKS)} {
+    lappend held [$net getName] [bridge_wire_sum $net]
+    bridge_hold_wire $net
+    $net clearGuides
+  } else {
+    lappend noted $net [bridge_wire_sum $net]
   }
 }
+utl::info FLW 936 "Holding the wires of [expr {[llength $held] / 2}] clock nets"
+
+# Route the signal nets
+set_thread_count $::env(NUM_CORES)
+set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+file delete -force $report
+detailed_route -output_drc $report -verbose 1
+
+# Count the clock nets that the router changed
+set changed 0
+foreach {net sum} $noted {
+  if {[bridge_wire_sum $net] ne $sum} {
+    incr changed
+  }
+}
+utl::info FLW 945 "The router changed $changed of [expr {[llength $noted] / 2}] clock nets that it was free to move"
+
+# Write the routed database and the held wires' sums
+# The clock nets get their own wires back in a session of their own: the
+# session that had routed crashed while freeing them (double free).
+write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 set stream [open $::env(RESULTS_DIR)/6_0_eco_held.txt w]
 puts $stream $held
 close $stream
-utl::info FLW 936 "Holding the wires of [expr {[llength $held] / 2}] nets, $clocks of them clock nets"
-utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_0_eco_patched.odb"
+
+# Stop on any router violation
+set violations 0
+if {[file exists $report]} {
+  set stream [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+if {$violations} {
+  utl::error FLW 923 "$violations router violations remain after the repair"
+}
+utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_0_eco_routed.odb"

@@ -1,47 +1,28 @@
-# Bridge repair: routed nets back into the patched top
+# Bridge repair: clock wires back
 
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/6_0_eco_patched.odb
+read_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] bridge_wire_sum.tcl]
-source [file join [file dirname [info script]] bridge_eco_routes.tcl]
 
-# Build the changed nets' wires from the scratch session's routes
-set routed [bridge_read_routes $block $::env(RESULTS_DIR)/6_0_eco_routes.txt]
-utl::info FLW 1102 "Read the routes of $routed changed nets"
-
-# Compare them with the wires that the router wrote
-set stream [open $::env(RESULTS_DIR)/6_0_eco_routed.txt]
-set sums [read $stream]
-close $stream
-if {[llength $sums] / 2 != $routed} {
-  utl::error FLW 1103 "The router wrote [expr {[llength $sums] / 2}] nets, and $routed were read back"
-}
-foreach {name sum} $sums {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [bridge_route_sum $net] ne $sum} {
-    utl::error FLW 1104 "Net $name differs from the router's wire"
-  }
-}
-
-# Check every held net against the first repair's wires
+# Give each held clock net its own wires back
 set stream [open $::env(RESULTS_DIR)/6_0_eco_held.txt]
 set held [read $stream]
 close $stream
-set clocks 0
 foreach {name sum} $held {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} {
-    utl::error FLW 943 "Held net $name is missing or special"
+  if {$net eq "NULL" || ![$net isSpecial]} {
+    utl::error FLW 943 "Held clock net $name is missing or not special"
   }
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
   if {[bridge_wire_sum $net] ne $sum} {
-    utl::error FLW 938 "The wires of held net $name changed"
-  }
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clocks
+    utl::error FLW 938 "The router changed the wires of $name"
   }
 }
-utl::info FLW 939 "[expr {[llength $held] / 2}] held nets kept their wires, $clocks of them clock nets"
+utl::info FLW 939 "[expr {[llength $held] / 2}] clock nets kept their wires"
 
 if {![design_is_routed]} {
   utl::error FLW 922 "Nets are left unrouted after the repair"

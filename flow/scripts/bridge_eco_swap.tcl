@@ -87,7 +87,22 @@ if {$hold_after < $hold_before - 0.1 && $hold_after < $::env(BRIDGE_SWAP_HOLD_FL
   utl::error FLW 975 [format "The swaps took hold from %+.1f ps to %+.1f ps" $hold_before $hold_after]
 }
 
-# Write the database for the final report
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Write the swaps into a fresh copy of the routed top
+# With the incremental global router open, the resizer drops the wires of
+# every net on a cell that it tries (136 nets in run 32), so this session's
+# database is not written. The copy keeps every wire, since a threshold
+# swap keeps the cell's pins.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(ECO_SOURCE)/6_final.odb
+set routed_block [[$routed getChip] getBlock]
+foreach entry $swapped {
+  lassign $entry name before after
+  set inst [$routed_block findInst $name]
+  set master [$routed findMaster $after]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    utl::error FLW 1130 "Cannot swap $name to $after in the routed top"
+  }
+}
+odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 utl::info FLW 976 "Wrote $::env(RESULTS_DIR)/6_1_fill.odb"
