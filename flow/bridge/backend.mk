@@ -70,19 +70,18 @@ export BRIDGE_ECO_HOLD_MARGIN = 10
 # hold to 10 ps and met it at sign-off but for one port path, whose miss came
 # from the constraints' reference register (see the repair script), and run
 # 21's 20 ps added 1,545 cells and missed the same path.
-# The reroute of every signal net moves clock nets too. In run 29, 153 of 719
-# clock nets changed, and two scan links that the repair had left at +10.0 ps
-# read -0.7 ps at FF in sign-off, 10.7 ps lost; the other 30 endpoints under
-# 10 ps lost less. So hold is repaired to 15 ps, which covers the worst loss
-# seen. On run 29's first repair this took 606 hold buffers and left setup at
-# +4.0 ps ahead of the reroute (run 31).
+# In run 29 two scan links that the repair had left at +10.0 ps read -0.7 ps
+# at FF in sign-off. Run 31 repaired hold to 15 ps for that, which took 606
+# hold buffers and left setup at +4.0 ps ahead of the reroute. The loss came
+# from the repair's view, not the reroute: a net split by a new buffer kept
+# its whole extraction (run record 018). With the split nets estimated again,
+# 10 ps stands.
 # Routing only the changed nets around every other net held as special wires
-# (run 32, runs/018_bridge_changed_nets_route.rst) kept every clock wire, but
-# the router broke the corner spacing rule between 126 of its new wires and
-# held ones, so the full reroute stays.
+# (run 32) kept every clock wire, but the router broke the corner spacing
+# rule between 126 of its new wires and held ones, so the full reroute stays.
 export BRIDGE_ECO2_SLEW_MARGIN = 25
 export BRIDGE_ECO2_SETUP_MARGIN = 20
-export BRIDGE_ECO2_HOLD_MARGIN = 15
+export BRIDGE_ECO2_HOLD_MARGIN = 10
 # Clock nets held as fixed special wires while the signal nets are routed
 # again (1), or left to the router (0)
 export BRIDGE_ECO2_HOLD_CLOCKS ?= 0

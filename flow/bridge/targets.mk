@@ -78,11 +78,24 @@ bridge-eco2-parasitics:
 # Swap thresholds on sign-off's extraction of the second repair's result
 # No cell moves and no wire changes, so the fill, the routes and the extraction
 # stay as sign-off reads them.
+# Each round is a session of its own, since a session's timing after its
+# swaps cannot be trusted. The round after the last only times the result.
+BRIDGE_SWAP_ROUNDS = 6
+
 bridge-eco3:
 	mkdir -p $(BRIDGE_ECO3_RESULTS)
-	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 ECO_SOURCE=$(BRIDGE_ECO2_RESULTS) \
-	  ECO_SPEF_DIR=$(BRIDGE_ECO2_PARASITICS)/parasitics \
-	  RUN_SCRIPT=flow/scripts/bridge_eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	rm -f $(BRIDGE_ECO3_RESULTS)/6_0_swap_done.txt $(BRIDGE_ECO3_RESULTS)/6_1_fill.odb
+	for round in $$(seq $$(($(BRIDGE_SWAP_ROUNDS) + 1))); do \
+	  database=$(BRIDGE_ECO3_RESULTS)/6_1_fill.odb; \
+	  test $$round -gt 1 || database=$(BRIDGE_ECO2_RESULTS)/6_final.odb; \
+	  $(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 ECO_SPEF_DIR=$(BRIDGE_ECO2_PARASITICS)/parasitics \
+	    BRIDGE_SWAP_DB=$$database BRIDGE_SWAP_ROUND=$$round BRIDGE_SWAP_ROUNDS=$(BRIDGE_SWAP_ROUNDS) \
+	    RUN_SCRIPT=flow/scripts/bridge_eco_swap.tcl RUN_LOG_NAME_STEM=6_0_swap_$$round run || exit 1; \
+	  test ! -f $(BRIDGE_ECO3_RESULTS)/6_0_swap_done.txt && continue; \
+	  break; \
+	done
+	test -s $(BRIDGE_ECO3_RESULTS)/6_0_swap_done.txt
+	cp -p $(BRIDGE_ECO2_RESULTS)/6_final.sdc $(BRIDGE_ECO3_RESULTS)/6_1_fill.sdc
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 do-6_report
 	BRIDGE_WIRE_SOURCE=$(BRIDGE_ECO2_RESULTS)/6_final.odb BRIDGE_WIRE_RESULT=$(BRIDGE_ECO3_RESULTS)/6_final.odb \
 	  openroad -exit -no_splash -no_init flow/scripts/bridge_wire_check.tcl

@@ -51,6 +51,7 @@ repair_timing -hold -hold_margin $::env(BRIDGE_ECO_HOLD_MARGIN) -setup_margin 0 
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_parasitic_annotation
 
 # Find the new cells and every net whose pins changed
 set touched {}

@@ -17,6 +17,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 
+# Estimate again each net that the repair changes
+# With no source, a net that the repair splits kept its whole extraction and
+# a new net had no wire: run 32's second repair read a hold path at +39.7 ps
+# that sign-off then read at +0.5 ps, its launching net at 14.9 fF against
+# 1.4 fF.
+est::set_parasitics_src placement
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source $::env(BRIDGE_SDC)
@@ -69,6 +76,7 @@ repair_timing -hold -hold_margin $::env(BRIDGE_ECO2_HOLD_MARGIN) -setup_margin 0
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_parasitic_annotation
 
 # Put back the size of any cell on a clock net
 # Its clock pin would move, and the clock net's wires with it.

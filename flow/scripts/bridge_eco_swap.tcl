@@ -1,14 +1,15 @@
 # Bridge threshold swaps on the routed database
 # The last repair of the top. It reads sign-off's own extraction of the second
 # repair's result and may only swap a cell's threshold, which keeps the cell's
-# layout: no cell moves, no wire changes, so what the repair times is what
-# sign-off extracts. The second repair routes every signal net again, and in
-# run 23 the new routes took 32.6 ps of the setup margin that it had repaired
-# (run record 016).
+# layout: no cell moves, no wire changes, so the extraction stays true. Each
+# session is one round: it times the database as sign-off would, swaps, and
+# writes the swaps into a fresh copy for the next round.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
+set database $::env(BRIDGE_SWAP_DB)
+set round $::env(BRIDGE_SWAP_ROUND)
+read_db $database
 
 # Read the extraction ahead of the constraints, as the second repair does
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -25,14 +26,39 @@ set_dont_use $::env(DONT_USE_CELLS)
 proc bridge_ps {value} {
   return [expr {$value * [sta::unit_scale time] * 1e12}]
 }
-proc bridge_swap_report {when} {
-  set setup [bridge_ps [worst_slack -max]]
-  set hold [bridge_ps [worst_slack -min]]
-  utl::info FLW 970 [format "%s: setup %+.1f ps, hold %+.1f ps, TNS %.1f ps" $when \
-    $setup $hold [bridge_ps [total_negative_slack -max]]]
-  return [list $setup $hold]
+lassign [list [bridge_ps [worst_slack -max]] [bridge_ps [worst_slack -min]]] setup hold
+utl::info FLW 970 [format "Round %d: setup %+.1f ps, hold %+.1f ps, TNS %.1f ps" $round \
+  $setup $hold [bridge_ps [total_negative_slack -max]]]
+
+# Fail where the swaps cost hold
+# A faster cell can shorten a hold path. Where the rounds so far lowered hold
+# below BRIDGE_SWAP_HOLD_FLOOR (ps), the stage fails.
+set start_file $::env(RESULTS_DIR)/6_0_swap_start.txt
+if {$round == 1} {
+  set stream [open $start_file w]
+  puts $stream $hold
+  close $stream
 }
-lassign [bridge_swap_report "Before the swaps"] setup_before hold_before
+set stream [open $start_file]
+set hold_start [string trim [read $stream]]
+close $stream
+if {$hold < $hold_start - 0.1 && $hold < $::env(BRIDGE_SWAP_HOLD_FLOOR)} {
+  utl::error FLW 975 [format "The swaps took hold from %+.1f ps to %+.1f ps" $hold_start $hold]
+}
+
+# Stop once setup has its margin or the rounds are spent
+set done_file $::env(RESULTS_DIR)/6_0_swap_done.txt
+file delete -force $done_file
+if {$setup >= $::env(BRIDGE_SWAP_SETUP_MARGIN) || $round > $::env(BRIDGE_SWAP_ROUNDS)} {
+  set stream [open $done_file w]
+  puts $stream $round
+  close $stream
+  if {$database ne "$::env(RESULTS_DIR)/6_1_fill.odb"} {
+    file copy -force $database $::env(RESULTS_DIR)/6_1_fill.odb
+  }
+  utl::info FLW 1134 "No more swaps after round [expr {$round - 1}]"
+  exit
+}
 
 set block [ord::get_db_block]
 set master_of {}
@@ -53,7 +79,6 @@ foreach net [$block getNets] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(BRIDGE_SWAP_SETUP_MARGIN) -sequence "vt_swap" -verbose
-lassign [bridge_swap_report "After the swaps"] setup_after hold_after
 
 # Hold every cell to its layout
 # A swap keeps the name of the cell's function and size and changes only the
@@ -75,25 +100,25 @@ foreach inst [$block getInsts] {
   }
   lappend swapped "[$inst getName] $before $after"
 }
-utl::info FLW 973 "Swapped the threshold of [llength $swapped] cells"
+utl::info FLW 973 "Round $round swapped the threshold of [llength $swapped] cells"
 foreach entry $swapped {
   utl::info FLW 974 "Swapped $entry"
 }
-
-# Fail where the swaps cost hold
-# A faster cell can shorten a hold path. Where the swaps lower hold at
-# sign-off's extraction below BRIDGE_SWAP_HOLD_FLOOR (ps), the stage fails.
-if {$hold_after < $hold_before - 0.1 && $hold_after < $::env(BRIDGE_SWAP_HOLD_FLOOR)} {
-  utl::error FLW 975 [format "The swaps took hold from %+.1f ps to %+.1f ps" $hold_before $hold_after]
+if {![llength $swapped]} {
+  set stream [open $done_file w]
+  puts $stream $round
+  close $stream
 }
 
 # Write the swaps into a fresh copy of the routed top
-# With the incremental global router open, the resizer drops the wires of
-# every net on a cell that it tries (136 nets in run 32), so this session's
-# database is not written. The copy keeps every wire, since a threshold
-# swap keeps the cell's pins.
+# This session's own figures after the swaps are not trusted: it read
+# +5.0 ps where a new session and sign-off read -20.1 ps (run 32). With the
+# incremental global router open, the resizer also drops the wires of every
+# net on a cell that it swaps (136 nets in run 32), so this session's
+# database is not written. The copy keeps every wire, since a threshold swap
+# keeps the cell's pins.
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $::env(ECO_SOURCE)/6_final.odb
+odb::read_db $routed $database
 set routed_block [[$routed getChip] getBlock]
 foreach entry $swapped {
   lassign $entry name before after
@@ -104,5 +129,4 @@ foreach entry $swapped {
   }
 }
 odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 utl::info FLW 976 "Wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -21,7 +21,8 @@ TCL
 # The stage must refuse the resized cell
 if make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
     DESIGN_CONFIG=flow/bridge/route.mk WORK_HOME=build/bridge FLOW_VARIANT=$variant NUM_CORES=2 \
-    ECO_SOURCE=build/bridge/results/asap7/bridge/eco2 ECO_SPEF_DIR=build/bridge/eco2_parasitics/parasitics \
+    BRIDGE_SWAP_DB=build/bridge/results/asap7/bridge/eco2/6_final.odb BRIDGE_SWAP_ROUND=1 BRIDGE_SWAP_ROUNDS=1 \
+    ECO_SPEF_DIR=build/bridge/eco2_parasitics/parasitics \
     RUN_SCRIPT="$results/resize.tcl" RUN_LOG_NAME_STEM=6_0_eco run; then
   echo "eco_swap_resized: PASS (the resized cell was not seen)"
   exit 0
