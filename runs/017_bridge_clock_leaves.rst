@@ -6,6 +6,12 @@ Run 23's top missed sign-off on two checks (run record 016): setup by
 record traces both to their causes, adds a fix for each to the flow, and
 tries a routed repair that reroutes only the nets it changed.
 
+Note that the swap stage as written here left the nets of every swapped
+cell without wires (run record 018), so the sign-off figures read after the
+swaps in this record (run 23's trial and run 29) are optimistic for setup
+and pessimistic for hold. The swap stage read the same hold on the complete
+database before any swap.
+
 Clock slew at the leaves
 ------------------------
 

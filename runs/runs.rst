@@ -308,7 +308,7 @@ the clock tree and routing.
      - 087f216, on run 23's placement, 6 threads
      - bridge
      - tree step with the leaf drivers moved, routing and all three routed repairs (trial)
-     - -1.5 at global route, -31.7 routed, +7.7 after the swaps (sign-off ``slack``)
+     - -1.5 at global route, -31.7 routed, +7.7 after the swaps (sign-off ``slack``, 30 nets without wires, record 018)
      - 0 after the swaps
      - -0.7 ps (fast, sign-off ``slack``, 2 endpoints); clock slew passes
      - 0
@@ -338,12 +338,22 @@ the clock tree and routing.
      - 5b17d62's flow (run 30's method), on run 29's first repair, 4 threads
      - bridge
      - second routed repair routing only the changed nets (three rounds), swaps (trial)
-     - -29.8 before the swaps, +8.4 after them (sign-off ``slack``)
+     - -29.8 before the swaps, +8.4 after them (sign-off ``slack``, 136 nets without wires)
      - 0 after the swaps
      - +0.5 ps (fast, sign-off ``slack``); clock slew passes (35.6 ps at TT); all 719 clock nets kept
      - 0
-     - 0 (router)
+     - 0 (router); sign-off ``routing`` fails: 136 opens (the swaps' lost wires), 127 corner spacing
      - not read (71 cells added)
+   * - 33
+     - 7aab419, on run 29's first repair, 3 threads
+     - bridge
+     - second routed repair with its changed nets estimated again, full reroute, swaps one round a session (trial)
+     - in progress
+     - 
+     - 
+     - 
+     - 
+     - 
 
 RTL freeze
 ----------
@@ -390,8 +400,10 @@ Records
 - :doc:`017_bridge_clock_leaves`: runs 28 to 30, the top's clock leaf
   drivers, the threshold swaps on the routed top and a reroute of only the
   changed nets.
-- :doc:`018_bridge_changed_nets_route`: runs 31 and 32, a larger hold
-  margin against routing only the changed nets in the top's second repair.
+- :doc:`018_bridge_changed_nets_route`: runs 31 to 33, a larger hold
+  margin against routing only the changed nets in the top's second repair,
+  the repair's stale view of the nets it splits, and the wires and the gain
+  that the threshold swaps misjudged.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

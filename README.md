@@ -17,21 +17,23 @@ rebuilt both levels of both revisions. Its stripe and revision B's stripe
 pass sign-off and `signoff run --release` (SIGNOFF PASS each), figure for
 figure as runs 22 and 26. Its top misses sign-off on setup by 12.4 ps at SS
 on 6 endpoints and on clock slew at TT (62.0 ps on 17 pins against 60 ps),
-in both revisions. The flow now fixes both at their causes (run records 017
-and 018): the tree step moves each clock leaf's driver to its flip-flops,
-the second routed repair routes only the nets that it changed and keeps
-every clock wire, and a third routed repair swaps thresholds on sign-off's
-extraction without changing a wire. Run 32, that flow's second and third
-repairs on run 29's first repair (run 23's placement through the new tree
-step), passes the top's slack and clock checks at sign-off: setup +8.4 ps
-at SS, hold +0.5 ps at FF, clock slew 35.6 ps at TT. No `make signoff` has
-yet finished a top with these changes: run 28, the clean run that rebuilt
-the stripe (identical to runs 22 and 23, SIGNOFF PASS), is building its top
-on commit d9a3b3a. The only signed-off tops are still runs 24 and 25, the
-same flow on an earlier placement around run 13's and run 20's stripes. The
-own checks miss the timing plan's clock skew. Every miss stands in
-`signoff/pending` with its figures, and release 1.0 is not made (see
-Status). The RTL is frozen at commit f8ccf23.
+in both revisions. The tree step now moves each clock leaf's driver to its
+flip-flops, which mends the clock slew (run 29: 40.9 ps at SS after
+routing, against 66.7 ps). The routed repairs were found to misjudge their
+own results (run record 018): the second repair timed a net that it split
+with its whole old extraction, and the threshold swaps dropped the wires of
+every net on a swapped cell and read gains that sign-off does not. Both are
+fixed in the flow (commit 7aab419). Sign-off's setup figures after the
+swaps in runs 23, 29 and 32 are optimistic for that reason, and on run 32's
+data the corrected swaps leave setup at -20.1 ps at SS, on paths from the
+port register tree that the top's clock skew sets against. No `make
+signoff` has yet finished a top with these changes: run 28, the clean run
+that rebuilt the stripe (identical to runs 22 and 23, SIGNOFF PASS), is
+building its top on commit 7aab419. The only signed-off tops are still runs
+24 and 25, the same flow on an earlier placement around run 13's and run
+20's stripes. The own checks miss the timing plan's clock skew. Every miss
+stands in `signoff/pending` with its figures, and release 1.0 is not made
+(see Status). The RTL is frozen at commit f8ccf23.
 
 ## Targets and results
 
@@ -78,7 +80,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations against revision A's, its bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
 | `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below and the hand-off; the stripe's sign-off and revision B run beside the top (about ten hours on 6 threads, not yet finished in one go). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES` |
-| `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction, which routes only the nets it changed around every other wire held (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result (`bridge-eco2-parasitics`, `bridge-eco3`) |
+| `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result, one round a session, with a check that every wire is kept (`bridge-eco2-parasitics`, `bridge-eco3`) |
 | `make bridge-revb-final` | Revision B's top: the final top with its GDS merged again with revision B's stripe |
 | `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
 | `make stripe-place`, `make bridge-place` | A level through placement, under `build/` |
@@ -244,7 +246,7 @@ repair changed and kept 716 of 719 clock nets (the DEF method, trial patch
 `runs/017_def_reroute_trial.patch`), and sign-off still read -11.9 ps, so
 the full reroute is not what takes the margin. Since commit 2efb856,
 `bridge-final` ends with threshold swaps on sign-off's extraction of the
-second repair's result, with no wire changed (+5.8 ps on run 23's top).
+second repair's result (+5.8 ps on run 23's top, optimistic, see below).
 The clock slew miss came from two leaves of clock gate `_39505_` whose
 drivers stood 32 and 67 um from their flip-flops. The tree step's slew check
 reads placement estimates, which gave 34 ps where the routed leaf reads
@@ -252,31 +254,38 @@ reads placement estimates, which gave 34 ps where the routed leaf reads
 flip-flops. Run 29, run 23's placement through the new tree step, routing
 and all three routed repairs, read 40.9 ps at SS at the worst flip-flop
 clock pin after detailed routing (66.7 ps in run 23), and setup +7.3 ps
-after the swaps, but hold -0.7 ps at FF on sign-off's extraction: the
-second repair's reroute of every signal net, which moved 153 clock nets,
-took 10.7 ps of the hold it had repaired, and the swaps cannot give hold
-back. Its sign-off slack and clocks checks pass clock slew and setup
-(+7.7 ps) and miss hold by 0.7 ps on two scan links (run record 017).
-Since commit 5b17d62 the second repair routes only the nets that it changed
-(and those that lost their wires in its placement or global route), in a
-session read from the DEF where every other net, each clock net among them,
-is held as special wires; the release step stops if a held net's wires
-differ. On run 29's first repair (run 32) it routed 429 nets in three
-rounds and kept all 719 clock nets, and after the swaps sign-off's slack
-and clocks checks pass: setup +8.4 ps at SS, hold +0.5 ps at FF on
-`send_data[175]` to `u_write_tap2.q[47]`, clock slew 35.6 ps at TT (run
-record 018). A hold margin of 15 ps with the full reroute instead (run 31)
-took 606 hold buffers and left setup at +4.0 ps ahead of its reroute.
-
+after the swaps, but hold -0.7 ps at FF on sign-off's extraction, 10.7 ps
+below what the second repair had read. Its sign-off slack and clocks
+checks pass clock slew and setup (+7.7 ps) and miss hold by 0.7 ps on two
+scan links (run record 017).
+Run record 018 then found that the routed repairs misjudged their own
+results. The second repair gave the resizer no parasitics source, so a net
+that it split with a new buffer kept its whole old extraction: a hold path
+that it read at +39.7 ps read +0.5 ps at sign-off, and run 29's 0.7 ps miss
+has the same cause. The threshold swaps ran with the incremental global
+router open, which drops the wires of every net on a swapped cell, and the
+stage wrote that database: 30 nets without wires in run 29, 136 in run 32,
+so sign-off's setup figures after the swaps were optimistic. Their session
+also read +5.0 ps after its swaps where sign-off and a new session read
+-20.1 ps on run 32's data. Since commit 7aab419 the second repair estimates
+again every net that it changes, the swaps run one round a session on a
+fresh copy of the routed database, and `flow/scripts/bridge_wire_check.tcl`
+stops the flow unless every cell stands where it stood and every net keeps
+its wires. Routing only the changed nets while every other net is held
+(run 32, the method of run 30) kept every clock wire but broke the corner
+spacing rule against 126 held wires, and a 15 ps hold margin (run 31) took
+606 hold buffers, so neither is in the flow.
 Open (each in `signoff/pending` with its figure):
 - The top of run 23 misses setup and clock slew at sign-off, in both
-  revisions (above). The fixes are in the flow, and their trial (run 32)
-  passes the top's slack and clock checks, but no `make signoff` has
-  finished a top with them yet: run 28 goes on with `SIGNOFF_RESUME=1` on
-  commit d9a3b3a, keeping its stripe and revision B's stripe. The pending
+  revisions (above). The clock slew fix is in the flow. Setup is not yet
+  shown to pass: on run 32's data, with the swaps corrected, it misses by
+  20.1 ps at SS on paths that launch from the port register tree 157 ps
+  after their capture clock. Run 28 goes on with `SIGNOFF_RESUME=1` on
+  commit 7aab419, keeping its stripe and revision B's stripe. The pending
   rows of the top's slack and clocks and of the stripe's utilisation (run
-  13's stripe, 59.2%, inside the signed-off tops) were removed with that
-  commit, since the flow's stripe is at 57.7% and passes `make check-final`.
+  13's stripe, 59.2%, inside the signed-off tops) were removed in commit
+  d9a3b3a, since the flow's stripe is at 57.7% and passes `make
+  check-final`; they go back with run 28's figures if its top misses.
 - Clock skew misses the timing plan's 35 ps in every relation but `ring_clk`
   within a stripe: 50.8 ps in the stripe (runs 22 and 23; three trees
   tried), 199.5 ps within the top and 45.5 to 116.8 ps across the stripes'
@@ -299,13 +308,12 @@ early (run record 015); `make clock-report`'s placement estimate charges
 clock wire at the platform's resistance, about 2.7 times the tree step's M5
 figure, so the two disagree on the same tree; the stripe's tree step reads
 its constraints before estimating the built tree's wires; revision B's
-threshold-swap rounds print stale worst-slack figures; the first routed
-repair reroutes every signal net (about an hour on the top); the second
-times the nets it changes without wires, and in run 32 the route took
-9.5 ps of hold from one path whose net was routed again with its clock
-wires kept (not traced), leaving +0.5 ps; the threshold swaps stop the
-flow when they lower hold below 5 ps instead of undoing the swap; flat hold
-at FF is +0.7 ps on run 24.
+threshold-swap rounds print stale worst-slack figures; the routed repairs
+reroute every signal net (about an hour each on the top); the first
+repair's view of the nets it splits is stale, as the second's was (setting
+its parasitics source stopped it with `GRT-0703`); the threshold swaps stop
+the flow when they lower hold below 5 ps instead of undoing the swap; flat
+hold at FF is +0.7 ps on run 24.
 
 Release 1.0 is not made. It needs one `make signoff` from a clean checkout
 whose tops pass as well, then `signoff run --release` on the two top
