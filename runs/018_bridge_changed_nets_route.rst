@@ -5,7 +5,7 @@ Run 29 (run record 017) passed the top's clock slew and setup at sign-off,
 but missed hold by 0.7 ps at FF on two scan links: the second routed repair
 had repaired hold to +10.0 ps and then routed all 27,270 signal nets again,
 and the router moved 153 of the 719 clock nets. This record tries two
-answers on run 29's first repair, both at 4 threads. It finds that the
+answers on run 29's first repair at 4 threads. It finds that the
 hold loss came from the second repair's view of the nets it splits, not from
 the reroute, and that the threshold swaps of the third repair had dropped
 wires in every run so far and misjudged their own gain.
@@ -201,6 +201,37 @@ The failing path launches at 552.6 ps at SS from the port register tree
 (``clk_regs``) and captures at 395.7 ps under clock gate ``_39529_``, the
 skew that stood against run 23's failing path as well, and every logic cell
 on it already has the low threshold. Swaps cannot close it.
+
+Run 33 took the second repair of commit 7aab419 onto run 29's first repair
+at 3 threads. Its session read setup +21.0 ps and hold +10.0 ps after
+adding 80 cells (40 hold buffers), with no driver left with part of its
+extraction. It was stopped during its reroute, since run 28's top had
+reached the same repair by then: run 28's first repair read exactly run
+29's figures (-12.70 ps and -35.34 ps on sign-off's extraction), so its
+placement, tree and routing at 12 threads match run 29's at 6, and its
+second repair read the same +21.0 ps and +10.0 ps.
+
+The register tree's setup paths
+-------------------------------
+
+On run 32's data with the corrected swaps, all 20 worst setup endpoints
+launch from ``clkbuf_leaf_4_clk_regs`` (``u_rs_decoder.decode2_valid`` and
+``decode2_lost`` at 552 ps at SS) and capture under clock gate ``_39529_``
+at 393 to 397 ps. The register tree carries every ungated ``clk``
+flip-flop (1,475 sinks, of which 491 have paths to the top's ports, the
+stripes or the memories), and the tree builder's 21 delay buffers, three
+of them ahead of the register tree, line up its mean with the gated
+leaves' (525.0 ps against 525.5 ps). The failing pair stands at the two
+ends of the spread: 85.6 ps of late arrival, and 71.3 ps of derate on the
+capture path, since the two clock paths share only the ``clk`` port and no
+reconvergence credit applies. As a trial through global route on run 29's
+placement (not in the flow), balancing every gated branch to the mean in
+the tree step took that path's skew from 146.9 to 98.7 ps, but a clock
+gate enable (``_39472_``) then missed setup by 20.6 ps at global route
+because the router put two of its long nets on M2 instead of M4 (run 29:
++9.4 ps on that path), and the step overshot where gates share a net.
+This is the known skew miss of the top (``bridge_clock_skew``), and its fix
+is open.
 
 What the flow takes
 -------------------

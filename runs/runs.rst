@@ -347,13 +347,23 @@ the clock tree and routing.
    * - 33
      - 7aab419, on run 29's first repair, 3 threads
      - bridge
-     - second routed repair with its changed nets estimated again, full reroute, swaps one round a session (trial)
-     - in progress
-     - 
-     - 
-     - 
-     - 
-     - 
+     - second routed repair with its changed nets estimated again; stopped during its reroute, since run 28 repeated it
+     - +21.0 in the repair's session
+     - not read
+     - +10.0 ps in the repair's session (40 hold buffers)
+     - not read
+     - not routed
+     - not read (80 cells added)
+   * - 28
+     - 7aab419 (``make signoff`` resumed, the top at 12 threads)
+     - bridge, bridge_revb
+     - top to GDS, all three routed repairs, whole sign-off of both revisions (SIGNOFF PASS each), own checks
+     - +5.7 (sign-off)
+     - 0
+     - +7.6 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 4,146.6 (27,927 cells)
 
 RTL freeze
 ----------
@@ -404,12 +414,13 @@ Records
   margin against routing only the changed nets in the top's second repair,
   the repair's stale view of the nets it splits, and the wires and the gain
   that the threshold swaps misjudged.
+- :doc:`019_signoff_run28`: run 28 to its end, both levels of both
+  revisions signed off, and the own checks.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
-``stripe_routed.png`` and ``bridge_routed.png`` from the final databases of
-run 23 (the stripe that ``make signoff`` builds, and its top, which fails
-sign-off on setup and clock slew), and ``stripe_revb_routed.png`` from run
-20's. The routed ones come from ``scripts/layout_image.tcl`` with
-``IMAGE_DB`` set to the final database, reduced with ``convert`` as ``make
-images`` does.
+``stripe_routed.png`` from the final stripe of run 23 (run 28's stripe has
+the same netlist), ``bridge_routed.png`` from run 28's final top, and
+``stripe_revb_routed.png`` from run 20's. The routed ones come from
+``scripts/layout_image.tcl`` with ``IMAGE_DB`` set to the final database,
+reduced with ``convert`` as ``make images`` does.

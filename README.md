@@ -11,59 +11,46 @@ tearing pulse, on a 96-bit bus of four pixels a word. The specification is in
 
 ![Routed stripe partition: twelve banks in four columns, logic in the channels and the south band](runs/stripe_routed.png)
 
-The design is **not signed off** as a release. The clean `make signoff` of
-run 23 (a clean clone with the build files of commit c58fcea, resumed once)
-rebuilt both levels of both revisions. Its stripe and revision B's stripe
-pass sign-off and `signoff run --release` (SIGNOFF PASS each), figure for
-figure as runs 22 and 26. Its top misses sign-off on setup by 12.4 ps at SS
-on 6 endpoints and on clock slew at TT (62.0 ps on 17 pins against 60 ps),
-in both revisions. The tree step now moves each clock leaf's driver to its
-flip-flops, which mends the clock slew (run 29: 40.9 ps at SS after
-routing, against 66.7 ps). The routed repairs were found to misjudge their
-own results (run record 018): the second repair timed a net that it split
-with its whole old extraction, and the threshold swaps dropped the wires of
-every net on a swapped cell and read gains that sign-off does not. Both are
-fixed in the flow (commit 7aab419). Sign-off's setup figures after the
-swaps in runs 23, 29 and 32 are optimistic for that reason, and on run 32's
-data the corrected swaps leave setup at -20.1 ps at SS, on paths from the
-port register tree that the top's clock skew sets against. No `make
-signoff` has yet finished a top with these changes: run 28, the clean run
-that rebuilt the stripe (identical to runs 22 and 23, SIGNOFF PASS), is
-building its top on commit 7aab419. The only signed-off tops are still runs
-24 and 25, the same flow on an earlier placement around run 13's and run
-20's stripes. The own checks miss the timing plan's clock skew. Every miss
-stands in `signoff/pending` with its figures, and release 1.0 is not made
-(see Status). The RTL is frozen at commit f8ccf23.
+Both levels of both revisions pass sign-off: run 28, `make signoff` from a
+clean clone, gives SIGNOFF PASS for `stripe`, `stripe_revb`, `bridge` and
+`bridge_revb` (run record 019). The run built the stripes on commit e23a446
+and was resumed with `SIGNOFF_RESUME=1` until the top's flow was right; its
+top was built and every sign-off step ran on commit 7aab419. `signoff run
+--release` passes on both stripe configurations; on the two top
+configurations it had not finished when this was written. The own checks
+miss the timing plan's clock skew at both levels, flat hold at FF on one
+scan input into stripe 0, and the top's free-area utilisation (review
+finding R13). Every miss stands in `signoff/pending` with its figures, and
+release 1.0 is not yet made (see Status). The RTL is frozen at commit
+f8ccf23.
 
 ## Targets and results
 
-Stripe figures come from sign-off run 22 (the flow of commit b386f26), or
-from run 13 (the flow of commit 749db20) where marked, and top figures from
-run 24 (the top of commit 2943b19's flow, repaired on the routed database by
-`make bridge-eco2` of commit c8a7534, on run 13's views), or from run 15
-(the same top before that repair) where marked. SRAM timing rests on
-typical-only views with a 10% derate, so paths through them are estimates.
+Figures come from run 28 (the stripe of commit e23a446, the same as run
+22's, and the top of commit 7aab419), or from the run named in the row.
+SRAM timing rests on typical-only views with a 10% derate, so paths through
+them are estimates.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, stripe | 941.176 ps, both modes | setup +8.3 ps (`func`, SS), hold +12.7 ps (FF); run 13 +14.7 ps and +0.8 ps | sign-off, run 22 |
-| Core clock, top | 941.176 ps, both modes | setup +14.8 ps (`func`, SS), hold +5.7 ps (FF); flat timing across the stripes +14.3 ps and +0.7 ps | sign-off, run 24; `make flat-timing` |
-| Pick loop | closes in one cycle | +14.7 ps into the bank pins at SS (revision B +9.5 ps) | `make report-pick`, run 13; sign-off, run 20 |
+| Core clock, stripe | 941.176 ps, both modes | setup +8.3 ps (`func`, SS), hold +12.7 ps (FF) | sign-off, run 28 (run 22 again) |
+| Core clock, top | 941.176 ps, both modes | setup +5.7 ps (`func`, SS), hold +7.6 ps (FF); flat timing across the stripes setup +5.0 ps, hold -7.4 ps at FF in `shift` (misses) | sign-off, run 28; `make flat-timing` |
+| Pick loop | closes in one cycle | +8.3 ps into the bank pins at SS (run 13 +14.7 ps; revision B +9.5 ps on run 13) | `make report-pick`, run 28; sign-off, run 20 |
 | Link throughput | no stall, full-width 16-line update | `link_stall_cycles` 0 | bench `workload` |
 | Throughput over FIFO depth | 8 to 24 words | 0 stall cycles at 8, 16 and 24 | `make sweep` |
 | Replay latency | at most 10 cycles | 8 cycles by design | replay chapter, cycle table |
-| Cells, stripe | about 20,000 | 10,477 after synthesis, 13,258 routed (run 13: 16,438) | run 22 |
-| Cells, top | about 15,000 | 23,221 after synthesis, 28,687 routed | run 24 |
-| Utilisation, stripe | 56% | 57.7% routed, within the check's 3-point band (run 13: 59.2%, 0.2 points over it) | run 22; `make check-final` |
-| Utilisation, top free area | 56% | 25.1% routed, known miss (review finding R13) | `make check-final` |
+| Cells, stripe | about 20,000 | 10,477 after synthesis, 13,258 routed (run 13: 16,438) | run 28 |
+| Cells, top | about 15,000 | 23,221 after synthesis, 27,927 routed | run 28 |
+| Utilisation, stripe | 56% | 57.7% routed, within the check's 3-point band | run 28; `make check-final` |
+| Utilisation, top free area | 56% | 24.9% routed, known miss (review finding R13) | run 28; `make check-final` |
 | Aspect ratio | stripe 1.2:1, top 3:1 | 1.20:1, 3.00:1 | `make check-final` |
 | Channels between stripes | at most 10 um | 9.77 um | `make check-final` |
 | Scan chains | about 500 flops, one clock each | stripe 8 x 473-474 and 82, top 10 x 457-458 and 88 | `make scan-check`, runs 13 and 15 |
 | SLVT share | at most 28% a level | 0% at both levels | `make check-final` |
-| Static IR drop, stripe | 0.5% of the 3% | 0.25% (run 22); 0.34% (VSS) and 0.30% (VDD) in run 13 | sign-off; `runs/007_stripe_ir_drop.rst` |
-| Static IR drop, top | 2.5% of the 3% | 2.21% (VSS), 2.33% (VDD); sum of both levels 2.55% and 2.64% | sign-off, run 15; `make ir-sum` |
-| Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required; DRC and LVS pass at both levels | sign-off, runs 22 and 24 |
-| Clock skew | 35 ps (timing plan) | arrival spread of `clk` at SS: 50.8 ps within the stripe (run 22; run 13 58.7 ps), 197.9 ps within the top, 46.6 to 113.0 ps across each stripe's ports (run 15); misses | `make clock-report` |
+| Static IR drop, stripe | 0.5% of the 3% | 0.24% (VSS), 0.25% (VDD) | sign-off, run 28; `runs/007_stripe_ir_drop.rst` |
+| Static IR drop, top | 2.5% of the 3% | 2.21% (VSS), 2.33% (VDD); sum of both levels 2.44% and 2.58% | sign-off, run 28; `make ir-sum` |
+| Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required; DRC and LVS pass at both levels | sign-off, run 28 |
+| Clock skew | 35 ps (timing plan) | arrival spread of `clk` at SS: 50.8 ps within the stripe, 141.8 ps within the top, 69.8 to 113.4 ps across each stripe's ports; `ring_clk` 17.2 to 17.6 ps within the stripes, 196.6 ps within the top; misses | `make clock-report`, run 28 |
 | Coverage | 90% lines and branches | 99.0% lines, 99.0% branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 of 30, 19 of 20; stripe draw 28 of 30, 15 of 20 | sign-off |
 
@@ -118,22 +105,22 @@ around revision B's stripe views and layout.
 
 | Target | Required | Revision A | Revision B |
 | --- | --- | --- | --- |
-| Sign-off, stripe | SIGNOFF PASS | PASS (run 13; runs 22 and 23 with the flow of b386f26, run 23 also with `--release`) | PASS (run 20, on run 13; run 23, also with `--release`) |
-| Sign-off, top | SIGNOFF PASS | PASS (run 24); FAIL in run 23 on slack and clock slew | PASS (run 25, run 24's top); FAIL in run 23 likewise |
-| Setup, stripe, `func` SS | at least 0 | +14.7 ps (run 13), +8.3 ps (run 22) | +9.5 ps |
-| Hold, stripe, FF | at least 0 | +0.8 ps (run 13), +12.7 ps (run 22) | +5.2 ps |
-| Setup and hold, top | at least 0 | setup +14.8 ps, hold +5.7 ps at FF (run 24) | setup +14.8 ps, hold +5.7 ps at FF (run 25) |
-| Cells added or moved by the ECO | at most 250 | | 61 added, 0 moved (sign-off `goals`) |
+| Sign-off, stripe | SIGNOFF PASS | PASS (run 28, also with `--release`; runs 13, 22, 23) | PASS (run 28, also with `--release`; runs 20, 23) |
+| Sign-off, top | SIGNOFF PASS | PASS (run 28; run 24 on run 13's stripe); FAIL in run 23 | PASS (run 28; run 25); FAIL in run 23 |
+| Setup, stripe, `func` SS | at least 0 | +8.3 ps (run 28) | +6.6 ps (run 28) |
+| Hold, stripe, FF | at least 0 | +12.7 ps (run 28) | +10.9 ps (run 28) |
+| Setup and hold, top | at least 0 | setup +5.7 ps, hold +7.6 ps at FF (run 28) | setup +5.7 ps, hold +7.6 ps at FF (run 28) |
+| Cells added or moved by the ECO | at most 250 | | 54 added, 0 moved (sign-off `goals`, run 28) |
 | New flip-flops | six, on existing clock leaves and scan chains | | six spare flip-flops on ungated `clk` leaves, in chains 1 and 2 |
 | Frozen pins, outline, clock tree | unchanged from revision A | | pass (sign-off `frozen`) |
 | Equivalence | the final netlist to its synthesis and its RTL | pass | pass, against the revision B synthesis and RTL |
-| Static IR drop, stripe | 0.5% | 0.34% (run 13), 0.25% (run 22) | 0.34% |
+| Static IR drop, stripe | 0.5% of the 3% | 0.24% (VSS), 0.25% (VDD) | sign-off, run 28; `runs/007_stripe_ir_drop.rst` |
 | DRC and LVS | pass at both levels | pass | pass |
 | Hand-off views | all present | 24 of 24 (`make handoff-reva`, on run 15's top; not yet written from run 24) | 24 of 24 (`make handoff-revb`, likewise) |
 
-The top of revision B is run 24's routed top, copied, with its GDS merged
-again with revision B's stripe (`make bridge-revb-final`), and signed off
-with revision B's stripe views as run 25. Its configuration is written from
+The top of revision B is the routed top, copied, with its GDS merged again
+with revision B's stripe (`make bridge-revb-final`), and signed off with
+revision B's stripe views (run 28). Its configuration is written from
 revision A's by `scripts/revb_configs.py`, which CI compares. It has no
 `[frozen]` table, since its database is revision A's own file and sign-off
 refuses a start that is the final layout itself.
@@ -207,114 +194,88 @@ Sign-off verdicts (whole runs, `runs/runs.rst`):
 
 | Level | Revision A | Revision B |
 | --- | --- | --- |
-| Stripe | SIGNOFF PASS, run 13 (flow of 749db20); run 22 (flow of b386f26) | SIGNOFF PASS, run 20 (ECO on run 13) |
-| Top | SIGNOFF PASS, run 24 (on run 13's stripe) | SIGNOFF PASS, run 25 (run 24's top, run 20's stripe) |
+| Stripe | SIGNOFF PASS, run 28 (also with `--release`); earlier runs 13, 22 and 23 | SIGNOFF PASS, run 28 (also with `--release`); earlier runs 20, 23 and 26 |
+| Top | SIGNOFF PASS, run 28 (`--release` not finished); earlier run 24 on run 13's stripe | SIGNOFF PASS, run 28 (`--release` not finished); earlier run 25 |
 
-The top's routed repair now reads sign-off's extraction and, since commit
-c8a7534, reads it ahead of the constraints, so that its port budgets count
-from the register that sign-off picks (`runs/013_bridge_reference_register.rst`).
-`make flat-timing` on run 24 with run 13's stripes passes (setup +14.3 ps at
-SS, hold +0.7 ps at FF), and `make cg-enables` finds every clock-gate enable
-met, the closest `_39494_` at +28.0 ps.
-
-The stripe that the flow now builds (run 22, scan chains ordered along the
-built tree and setup repaired on the routed stripe,
-`runs/014_stripe_setup_repair.rst`) is not the one inside runs 24 and 25.
-Revision B's ECO on run 22 was run as a trial (run 26) with the flow of
-commit b386f26, whose repair scripts read the constraints before the
-extraction. Its whole sign-off passes with 54 cells added or moved, setup
-+6.6 ps and hold +10.9 ps, and `runs/signoff.csv` holds its figures for
-revision B's stripe.
-
-Run 23 is `make signoff` from a clean clone (`runs/016_clean_signoff.rst`).
-It began on commit c58fcea and was resumed with `SIGNOFF_RESUME=1` on commit
-1cbd860, which changes no file that a build step reads. Its results:
+Run 28 is `make signoff` in a clean clone (`runs/019_signoff_run28.rst`). It
+built and signed off both stripes on commit e23a446, then was resumed with
+`SIGNOFF_RESUME=1` on each commit that changed the top's routed repairs and
+stopped whenever a trial showed that commit wrong. On commit 7aab419, at 12
+threads, it built the top from 16:10 to 18:27 and ran every sign-off step.
+The stripe's build steps were kept, since no file that the stripe reads
+changed, and the top's placement was kept by the flow's file targets from
+the resume on d8f1329, since no file that placement reads changed either.
 
 | Configuration | `make signoff` | `signoff run --release` |
 | --- | --- | --- |
-| `stripe` | SIGNOFF PASS (setup +8.3 ps, hold +12.7 ps, 13,258 cells, 57.7%) | SIGNOFF PASS |
-| `stripe_revb` | SIGNOFF PASS (54 cells added, setup +6.6 ps, hold +10.9 ps) | SIGNOFF PASS |
-| `bridge` | FAIL on `slack` (setup -12.4 ps at SS, 6 endpoints) and `clocks` (clock slew 62.0 ps at TT on 17 pins) | not run |
-| `bridge_revb` | FAIL on the same two checks | not run |
+| `stripe` | SIGNOFF PASS, 28 passed (setup +8.3 ps, hold +12.7 ps, 13,258 cells, 57.7%) | SIGNOFF PASS |
+| `stripe_revb` | SIGNOFF PASS, 29 passed (54 cells added, setup +6.6 ps, hold +10.9 ps) | SIGNOFF PASS |
+| `bridge` | SIGNOFF PASS, 29 passed (setup +5.7 ps at SS, hold +7.6 ps at FF, clock slew 35.5 ps, 27,927 cells) | not finished |
+| `bridge_revb` | SIGNOFF PASS, 29 passed (the same top around revision B's stripe) | not finished |
 
-The top's failing path launches at 547 ps on the ungated register tree and
-captures at 420 ps under clock gate `_39529_`, so 127 ps of the top's clock
-skew stand against it. The second routed repair read +20.2 ps on sign-off's
-extraction, but the nets that it changes have no parasitics in its session,
-so it sees no wire on them. Run 30 rerouted only the 316 nets that the
-repair changed and kept 716 of 719 clock nets (the DEF method, trial patch
-`runs/017_def_reroute_trial.patch`), and sign-off still read -11.9 ps, so
-the full reroute is not what takes the margin. Since commit 2efb856,
-`bridge-final` ends with threshold swaps on sign-off's extraction of the
-second repair's result (+5.8 ps on run 23's top, optimistic, see below).
-The clock slew miss came from two leaves of clock gate `_39505_` whose
-drivers stood 32 and 67 um from their flip-flops. The tree step's slew check
-reads placement estimates, which gave 34 ps where the routed leaf reads
-65 ps. Since commit 087f216 the tree step moves such drivers to their
-flip-flops. Run 29, run 23's placement through the new tree step, routing
-and all three routed repairs, read 40.9 ps at SS at the worst flip-flop
-clock pin after detailed routing (66.7 ps in run 23), and setup +7.3 ps
-after the swaps, but hold -0.7 ps at FF on sign-off's extraction, 10.7 ps
-below what the second repair had read. Its sign-off slack and clocks
-checks pass clock slew and setup (+7.7 ps) and miss hold by 0.7 ps on two
-scan links (run record 017).
-Run record 018 then found that the routed repairs misjudged their own
-results. The second repair gave the resizer no parasitics source, so a net
-that it split with a new buffer kept its whole old extraction: a hold path
-that it read at +39.7 ps read +0.5 ps at sign-off, and run 29's 0.7 ps miss
-has the same cause. The threshold swaps ran with the incremental global
-router open, which drops the wires of every net on a swapped cell, and the
-stage wrote that database: 30 nets without wires in run 29, 136 in run 32,
-so sign-off's setup figures after the swaps were optimistic. Their session
-also read +5.0 ps after its swaps where sign-off and a new session read
--20.1 ps on run 32's data. Since commit 7aab419 the second repair estimates
-again every net that it changes, the swaps run one round a session on a
-fresh copy of the routed database, and `flow/scripts/bridge_wire_check.tcl`
-stops the flow unless every cell stands where it stood and every net keeps
-its wires. Routing only the changed nets while every other net is held
-(run 32, the method of run 30) kept every clock wire but broke the corner
-spacing rule against 126 held wires, and a 15 ps hold margin (run 31) took
-606 hold buffers, so neither is in the flow.
+The other steps of run 28: `scan-check`, `xcheck` and `xcheck-gates` pass.
+Of the own checks, `check-final`, `ir-sum`, `cg-enables` and `report-pick`
+pass (the pick loop +8.3 ps into the bank pins), and `flat-timing` and
+`clock-report` fail (below).
+
+The top that fails in run 23 missed setup and clock slew. The clock slew
+came from leaf drivers left far from their flip-flops, which the tree step
+now moves (commit 087f216, run record 017). The setup miss and the later
+trials' hold misses came from the routed repairs misjudging their own
+results (run record 018): the second repair timed a net that it split with
+its whole old extraction, and the threshold swaps dropped the wires of every
+net on a swapped cell and read gains that sign-off does not. Since commit
+7aab419 the second repair estimates again every net that it changes, the
+swaps run one round a session on a fresh copy of the routed database, and
+`flow/scripts/bridge_wire_check.tcl` stops the flow unless every cell stands
+where it stood and every net keeps its wires. Routing only the changed nets
+while every other net is held (run 32) kept every clock wire but broke the
+corner spacing rule against 126 held wires, and a 15 ps hold margin (run 31)
+took 606 hold buffers, so neither is in the flow.
+
 Open (each in `signoff/pending` with its figure):
-- The top of run 23 misses setup and clock slew at sign-off, in both
-  revisions (above). The clock slew fix is in the flow. Setup is not yet
-  shown to pass: on run 32's data, with the swaps corrected, it misses by
-  20.1 ps at SS on paths that launch from the port register tree 157 ps
-  after their capture clock. Run 28 goes on with `SIGNOFF_RESUME=1` on
-  commit 7aab419, keeping its stripe and revision B's stripe. The pending
-  rows of the top's slack and clocks and of the stripe's utilisation (run
-  13's stripe, 59.2%, inside the signed-off tops) were removed in commit
-  d9a3b3a, since the flow's stripe is at 57.7% and passes `make
-  check-final`; they go back with run 28's figures if its top misses.
+- Flat timing (`make flat-timing`, the top with the stripes' own netlists and
+  extraction) misses hold at FF on one path from the port `scan_in[3]` to
+  the first scan flip-flop of stripe 0's output FIFO
+  (`u_stripe0/u_output_fifo.fifo_data[789]`): -7.4 ps in `shift` and
+  -1.2 ps in `func`, where sign-off with the stripe's views passes. Setup
+  passes flat at +5.0 ps (`flat_timing_hold`, not yet traced).
 - Clock skew misses the timing plan's 35 ps in every relation but `ring_clk`
-  within a stripe: 50.8 ps in the stripe (runs 22 and 23; three trees
-  tried), 199.5 ps within the top and 45.5 to 116.8 ps across the stripes'
-  ports (run 24). Three top trees were tried: runs 12 and 15, and the trial
-  of run 27 (`runs/015_bridge_tree_trial.rst`), which balances every branch
-  and reads 50.0 ps on global-route wires but 129.4 ps in `make
-  clock-report`'s placement estimate. It is not yet in the flow.
+  within a stripe: 50.8 ps in the stripe (runs 22, 23 and 28; three trees
+  tried), 141.8 ps within the top and 69.8 to 113.4 ps across the stripes'
+  ports, `ring_clk` 196.6 ps within the top (run 28, SS).
+  Three top trees were tried: runs 12 and 15, and the trial of run 27
+  (`runs/015_bridge_tree_trial.rst`). The top's worst setup paths launch from
+  the register tree at one end of the spread and capture under clock gate
+  `_39529_` at the other (run record 018); balancing every gated branch
+  (a trial through global route on run 29's placement) moved the miss to a
+  clock gate enable, so it is not in the flow.
 - Revision B's rule cannot act under legal traffic, so its bench shows no
   takeover and the rule is checked by proofs (`revb_rule_unreachable`).
-- The top's utilisation of its free area, 25.1% against 56% (review finding
+- The top's utilisation of its free area, 24.9% against 56% (review finding
   R13).
 - Seven mutants of the stripe's draw survive (28 of 30 and 15 of 20 caught,
   each argued in the verification chapter, none proved harmless). Top
   mutants 25 and 106 are proved to change no port of their module (`make
   equivalence`), and 98 is caught since the read schedule was settled.
 
-Known weaknesses: the top's tree step measures and changes its branches in
-one pass, so a branch measured after a sibling's change reads up to 100 ps
-early (run record 015); `make clock-report`'s placement estimate charges
-clock wire at the platform's resistance, about 2.7 times the tree step's M5
-figure, so the two disagree on the same tree; the stripe's tree step reads
-its constraints before estimating the built tree's wires; revision B's
-threshold-swap rounds print stale worst-slack figures; the routed repairs
-reroute every signal net (about an hour each on the top); the first
-repair's view of the nets it splits is stale, as the second's was (setting
-its parasitics source stopped it with `GRT-0703`); the threshold swaps stop
-the flow when they lower hold below 5 ps instead of undoing the swap; flat
-hold at FF is +0.7 ps on run 24.
+Known weaknesses: run 28 was resumed six times, so it is not one
+uninterrupted run, although every step that made its results ran on the
+files of commit 7aab419 or, for the stripe, on files equal to them; the
+top's tree step measures and changes its branches in one pass, so a branch
+measured after a sibling's change reads up to 100 ps early (run record
+015); `make clock-report`'s placement estimate charges clock wire at the
+platform's resistance, about 2.7 times the tree step's M5 figure, so the two
+disagree on the same tree; the stripe's tree step reads its constraints
+before estimating the built tree's wires; revision B's threshold-swap
+rounds print stale worst-slack figures; the routed repairs reroute every
+signal net (about an hour each on the top); the first repair's view of the
+nets it splits is stale, as the second's was (setting its parasitics source
+stopped it with `GRT-0703`); the threshold swaps stop the flow when they
+lower hold below 5 ps instead of undoing the swap; the top's hold margin at
+sign-off is 7.6 ps and its setup margin 5.7 ps.
 
-Release 1.0 is not made. It needs one `make signoff` from a clean checkout
-whose tops pass as well, then `signoff run --release` on the two top
-configurations.
+Release 1.0 is not made. `signoff run --release` has passed on `stripe` and
+`stripe_revb` with run 28's builds; on `bridge` and `bridge_revb` it was
+still running when this was written, and the release also waits on the
+misses above being closed or accepted.
