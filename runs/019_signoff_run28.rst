@@ -191,6 +191,8 @@ figures, slack within 2% of the period), so the file was not written again.
 Own checks and netlist checks
 -----------------------------
 
+``make signoff`` ended with ``signoff: 8 passed, 1 failed: own-checks``.
+
 .. list-table::
    :header-rows: 1
 
@@ -198,6 +200,8 @@ Own checks and netlist checks
      - Result
    * - ``scan-check``
      - pass (stripe 9 chains, top 47 chains with the stripes)
+   * - ``handoff``
+     - pass, 24 views for each revision with a manifest
    * - ``xcheck``, ``xcheck-gates``
      - pass
    * - ``check-final``

@@ -116,7 +116,7 @@ around revision B's stripe views and layout.
 | Equivalence | the final netlist to its synthesis and its RTL | pass | pass, against the revision B synthesis and RTL |
 | Static IR drop, stripe | 0.5% of the 3% | 0.24% (VSS), 0.25% (VDD) | sign-off, run 28; `runs/007_stripe_ir_drop.rst` |
 | DRC and LVS | pass at both levels | pass | pass |
-| Hand-off views | all present | 24 of 24 (`make handoff-reva`, on run 15's top; not yet written from run 24) | 24 of 24 (`make handoff-revb`, likewise) |
+| Hand-off views | all present | 24 of 24 (`make handoff`, run 28) | 24 of 24 (`make handoff`, run 28) |
 
 The top of revision B is the routed top, copied, with its GDS merged again
 with revision B's stripe (`make bridge-revb-final`), and signed off with
@@ -213,7 +213,9 @@ the resume on d8f1329, since no file that placement reads changed either.
 | `bridge` | SIGNOFF PASS, 29 passed (setup +5.7 ps at SS, hold +7.6 ps at FF, clock slew 35.5 ps, 27,927 cells) | not finished |
 | `bridge_revb` | SIGNOFF PASS, 29 passed (the same top around revision B's stripe) | not finished |
 
-The other steps of run 28: `scan-check`, `xcheck` and `xcheck-gates` pass.
+The other steps of run 28: `scan-check`, `xcheck`, `xcheck-gates` and
+`handoff` (24 views a revision, with manifests) pass, and `make signoff`
+ends with 8 passed and 1 failed, `own-checks`.
 Of the own checks, `check-final`, `ir-sum`, `cg-enables` and `report-pick`
 pass (the pick loop +8.3 ps into the bank pins), and `flat-timing` and
 `clock-report` fail (below).
