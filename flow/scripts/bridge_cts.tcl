@@ -627,8 +627,9 @@ if {![llength $register_roots]} {
 
 # Branch the stripes off the port
 # One root buffer beside the port feeds a west and an east trunk, each ending
-# midway between the clk pins of two stripes, so the four pins are reached
-# through the same three stages over about the same length of wire.
+# midway between the clk pins of two stripes, and a buffer beside each pin
+# ends its branch, so the four pins are reached through the same four stages
+# over about the same length of wire.
 set trunk_master BUFx12f_ASAP7_75t_R
 set stripe_pins {}
 set pin_points {}
@@ -650,7 +651,21 @@ foreach side {west east} pair {{0 1} {2 3}} {
   lassign [lindex $pin_points [lindex $pair 1]] second_x second_y
   set end [list [expr {($first_x + $second_x) / 2}] [expr {min($first_y, $second_y) - $below}]]
   set sinks [list [lindex $stripe_pins [lindex $pair 0]] [lindex $stripe_pins [lindex $pair 1]]]
-  bridge_drive clkbuf_stripe_$side $stripe_root_net $sinks $root_point $end 2 $trunk_master {}
+  set trunk [bridge_drive clkbuf_stripe_$side $stripe_root_net $sinks $root_point $end 2 $trunk_master {}]
+
+  # Give each clk pin a sharp edge
+  # The stripe's views are written with an ideal edge at its clk pin. With the
+  # trunk's last buffer driving both pins over about 69 um each, run 28 read
+  # 101.5 ps of slew at u_stripe0/clk at FF: the stripe's first tree buffer
+  # then took 37.5 ps in flat timing where the view counts 19.3, and a hold
+  # path from scan_in[3] into stripe 0 read +14.1 ps on the views and -7.4 ps
+  # flat. A buffer 4 um from each pin keeps the pin's edge near the view's.
+  set trunk_net [bridge_output_net [lindex $trunk end]]
+  foreach index $pair {
+    lassign [lindex $pin_points $index] pin_x pin_y
+    bridge_drive clkbuf_stripe_pin$index $trunk_net [list [lindex $stripe_pins $index]] $end \
+      [list $pin_x [expr {$pin_y - $below}]] 1 $trunk_master {}
+  }
 }
 
 # Give each memory the nearest clock gate's feed
