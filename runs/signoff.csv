@@ -2,7 +2,7 @@ name,figure,value
 bridge,bench_link_stall_cycles,0
 bridge,bench_workload_end_ns,47822
 bridge,bench_workload_start_ns,861
-bridge,cell_area_um2,4207.89
+bridge,cell_area_um2,4119.02
 bridge,core_area_um2,102818
 bridge,die_area_um2,104425
 bridge,excepted_endpoints,328
@@ -14,11 +14,11 @@ bridge,power_mw,333.191
 bridge,setup_slack_ns,0.014812
 bridge,synth_cells,23221
 bridge,timed_endpoints,20668
-bridge,wire_length_um,310247
+bridge,wire_length_um,308205
 bridge_revb,bench_link_stall_cycles,0
 bridge_revb,bench_workload_end_ns,47822
 bridge_revb,bench_workload_start_ns,861
-bridge_revb,cell_area_um2,4207.89
+bridge_revb,cell_area_um2,4119.02
 bridge_revb,core_area_um2,102818
 bridge_revb,die_area_um2,104425
 bridge_revb,excepted_endpoints,328
@@ -30,7 +30,7 @@ bridge_revb,power_mw,333.21
 bridge_revb,setup_slack_ns,0.014812
 bridge_revb,synth_cells,23221
 bridge_revb,timed_endpoints,20668
-bridge_revb,wire_length_um,310247
+bridge_revb,wire_length_um,308205
 stripe,bench_link_stall_cycles,0
 stripe,bench_workload_end_ns,47822
 stripe,bench_workload_start_ns,861
