@@ -1,6 +1,6 @@
 # Own checks of the final levels
 
-.PHONY: flat-timing clock-report cg-enables report-pick ir-sum check-final own-checks
+.PHONY: flat-timing flat-timing-revb clock-report cg-enables report-pick ir-sum check-final own-checks
 
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 3600
@@ -57,6 +57,14 @@ flat-timing:
 	@mkdir -p $(CHECK_DIR)/$@ $(ESTIMATE_DIR)
 	@$(top_estimate)
 	$(call timing_sessions,bridge,,flat_timing.tcl)
+
+# Time revision B's top flat, with revision B's stripes linked as modules
+# Revision B's top is revision A's top around revision B's stripe, so the
+# stripe's netlist and both levels' extractions are revision B's own.
+flat-timing-revb:
+	@$(MAKE) --no-print-directory flat-timing CHECK_DIR=$(CHECK_DIR)/revb \
+	  STRIPE_NETLIST=build/stripe_revb/final.v STRIPE_PARASITICS=build/signoff/stripe_revb/parasitics \
+	  BRIDGE_NETLIST=build/bridge_revb/final.v BRIDGE_PARASITICS=build/signoff/bridge_revb/parasitics
 
 # Latency and skew of each clock
 # The budget is what the timing plan leaves a flip-flop path for skew at the

@@ -150,6 +150,9 @@ revb_branch() {
   build bridge-revb-final make --no-print-directory bridge-revb-final NUM_CORES="$cores" || return 1
   step "sign-off of bridge, revision B"
   check bridge_revb signoff run signoff/bridge_revb.toml -j "$jobs" --out build/signoff/bridge_revb
+
+  step "flat timing of revision B's top"
+  check flat-timing-revb make --no-print-directory flat-timing-revb
 }
 
 # Run both beside the netlist checks
@@ -179,7 +182,7 @@ check handoff make --no-print-directory handoff
 # Count the outcomes
 passed=()
 failed=()
-for name in stripe bridge stripe_revb bridge_revb scan-check xcheck xcheck-gates own-checks handoff; do
+for name in stripe bridge stripe_revb bridge_revb scan-check xcheck xcheck-gates own-checks flat-timing-revb handoff; do
   if done_before "$name" "$check_print"; then
     passed+=("$name")
   else
