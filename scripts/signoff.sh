@@ -17,10 +17,17 @@ commit=$(git rev-parse HEAD)
 # The stripe's build steps read none of the top's own files (its RTL,
 # constraints, flow configuration and scripts, sign-off configurations), so a
 # change to the top alone leaves a finished stripe standing.
+# No build step reads the own checks and reports in scripts/ (every file there
+# but this one), so a change to a check leaves both builds standing; this
+# file, which runs the build steps, counts for both.
+check_scripts=(':!scripts/*.tcl' ':!scripts/*.py' ':!scripts/checks.mk' ':!scripts/ci.sh' ':!scripts/scan_check.sh'
+  ':!scripts/xcheck.sh' ':!scripts/fifo_depth_sweep.sh')
 fingerprint() {
   case $1 in
-    build) git ls-files -s -- . ':!doc' ':!README.md' ':!runs' ':!signoff/pending' ':!tests' ':!tb' ':!model' ':!.ci' ;;
+    build) git ls-files -s -- . ':!doc' ':!README.md' ':!runs' ':!signoff/pending' ':!tests' ':!tb' ':!model' ':!.ci' \
+      "${check_scripts[@]}" ;;
     stripe) git ls-files -s -- . ':!doc' ':!README.md' ':!runs' ':!signoff/pending' ':!tests' ':!tb' ':!model' ':!.ci' \
+      "${check_scripts[@]}" \
       ':!rtl/top' ':!constraints/bridge' ':!flow/bridge' ':!flow/scripts/bridge_*' ':!flow/handoff.mk' ':!signoff/bridge*' ;;
     check) git ls-files -s -- . ':!doc' ':!README.md' ':!runs/*.rst' ':!runs/*.png' ':!runs/*.patch' ;;
   esac | sha256sum | cut -c1-16
