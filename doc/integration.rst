@@ -8,12 +8,12 @@ along the south edge. It runs from one supply pair and two clocks. Both
 levels are delivered in two revisions, which differ only inside the stripe
 (see Revisions below).
 
-The figures here come from the final databases of run 13 (the stripe) and run
-15 (the top), as listed in the run records. The stripe of run 13 passes its
-sign-off. The top of run 15 is open on timing alone. Its setup misses by 41.7
-ps on two endpoints at SS and its hold by 20.1 ps on 16 endpoints at FF, and
-every other sign-off check passes. The views that you receive are written from
-those databases as they stand.
+The figures here come from the final databases of run 34, release 1.0 (the
+stripe built as in runs 22 and 28, the top of commit 69703d5), as listed in
+the run records. Both levels of both revisions pass sign-off, also with
+``signoff run --release``: the top with setup +5.8 ps at SS and hold +8.5 ps
+at FF, the stripe with +8.3 ps and +12.7 ps. The views that you receive are
+written from those databases by ``make handoff``.
 
 Pins and budgets
 ----------------
@@ -21,10 +21,10 @@ Pins and budgets
 Every top port is a pin on the die edge. Every input meets a register or a
 synchroniser inside, and every output is driven from a register. Each budget
 is the time that the outside of the block may use, counted from the mean clock
-arrival at the top's registers. That arrival lies 478.9 ps after the edge at
-the ``clk`` pin at SS and 277.7 ps after it at FF (sign-off of run 15). A link
-input must therefore arrive no later than 478.9 + 375 = 853.9 ps after the
-``clk`` edge at the pin at SS, and must not change before 277.7 ps after it at
+arrival at the top's registers. That arrival lies 489.5 ps after the edge at
+the ``clk`` pin at SS and 281.6 ps after it at FF (sign-off of run 34). A link
+input must therefore arrive no later than 489.5 + 375 = 864.5 ps after the
+``clk`` edge at the pin at SS, and must not change before 281.6 ps after it at
 FF.
 
 .. list-table::
@@ -147,7 +147,7 @@ handshake, so you need no relation between them.
 
 Each clock pin of the top drives its own tree, which reaches the stripes'
 clock pins and the top's own registers. The insertion delays below are from
-``make clock-report`` on the final netlists of runs 13 and 15 with sign-off's
+``make clock-report`` on the final netlists of run 34 with sign-off's
 extraction. They count from the top's clock pin to every flip-flop of the
 top and the four stripes, with the 5% derates and the driving cell of the
 functional constraints.
@@ -158,17 +158,18 @@ functional constraints.
    * - Clock
      - SS, earliest to latest flip-flop
      - FF, earliest to latest flip-flop
-     - Skew at SS
+     - Spread at SS
    * - ``clk``
-     - 426.0 to 623.9 ps
-     - 236.4 to 366.0 ps
-     - 197.9 ps
+     - 442.9 to 591.6 ps
+     - 253.2 to 348.1 ps
+     - 148.7 ps
    * - ``ring_clk``
-     - 458.4 to 604.0 ps
-     - 271.4 to 380.9 ps
-     - 145.6 ps
+     - 382.8 to 576.5 ps
+     - 227.6 to 363.7 ps
+     - 193.7 ps
 
-The skew passes the port checks of both sign-off runs, but it is far over
+Sign-off reads 181.6 ps of ``clk`` skew. The skew passes the port checks of
+sign-off, but it is far over
 the 35 ps that the timing plan leaves a flip-flop path, and the README lists
 it as open.
 
@@ -184,26 +185,34 @@ Your timer adds its own. The rising-edge values are:
      - SS
      - TT
      - FF
-   * - ``stripe`` (run 13)
+   * - ``stripe`` (run 34)
      - ``clk``
-     - 232.8 to 309.3 ps
-     - 169.2 to 235.1 ps
-     - 132.9 to 191.8 ps
-   * - ``stripe`` (run 13)
+     - 232.4 to 301.5 ps
+     - 169.1 to 227.7 ps
+     - 132.8 to 185.2 ps
+   * - ``stripe`` (run 34)
      - ``ring_clk``
-     - 155.9 to 177.3 ps
-     - 112.4 to 126.4 ps
-     - 87.2 to 97.6 ps
-   * - ``bridge`` (run 15)
+     - 155.9 to 177.4 ps
+     - 112.5 to 126.6 ps
+     - 87.2 to 97.9 ps
+   * - ``bridge`` (run 34)
      - ``clk``
-     - 348.6 to 563.3 ps
-     - 255.9 to 423.4 ps
-     - 201.6 to 341.0 ps
-   * - ``bridge`` (run 15)
+     - 347.8 and 212.4 ps
+     - 263.7 and 162.4 ps
+     - 213.3 and 132.5 ps
+   * - ``bridge`` (run 34)
      - ``ring_clk``
-     - 413.4 to 570.7 ps
-     - 311.7 to 444.4 ps
-     - 250.7 to 367.5 ps
+     - 354.2 to 381.4 ps
+     - 265.9 to 432.4 ps
+     - 213.4 to 358.4 ps
+
+In the top's views of run 34 the ``clk`` pin's ``max_clock_tree_path`` rise
+value lies below its ``min_clock_tree_path`` value, as ``write_timing_model``
+wrote it; the cause was not traced. Take the top's insertion from the
+flip-flop arrivals above, which flat timing measured, rather than from those
+two arcs. The stripe's views are written with an ideal edge at its clock
+pins, and the top drives each stripe's ``clk`` pin from a buffer beside it
+(11.5 to 11.9 ps of slew at FF, run record 020).
 
 Resets
 ------
@@ -256,22 +265,22 @@ taken at 3 mW.
      - Source
    * - ``stripe``
      - 0.5%
-     - 0.34%
-     - 0.30%
-     - sign-off, run 13
+     - 0.24%
+     - 0.25%
+     - sign-off, run 34
    * - ``bridge``
      - 2.5%
      - 2.21%
      - 2.33%
-     - sign-off, run 15
+     - sign-off, run 34
    * - both, added
      - 3%
-     - 2.55%
-     - 2.64%
-     - ``make ir-sum``, runs 13 and 15
+     - 2.44%
+     - 2.58%
+     - ``make ir-sum``, run 34
 
-Sign-off of run 15 reads 333.2 mW for the whole block on the bench's workload
-at TT, each stripe counted with the 74.9 mW of its own run 13. The memories'
+Sign-off of run 34 reads 333.0 mW for the whole block on the bench's workload
+at TT, each stripe counted with the 74.8 mW of its own sign-off. The memories'
 power is only the 3 mW a macro that the requirements assume, so both power
 and drop are estimates.
 
@@ -400,8 +409,8 @@ files have been read on the routed level at the slow corner. The port budgets
 then name their reference register (``-reference_pin``), the one nearest the
 mean clock arrival at SS, and the file needs nothing else of the repository.
 Sign-off picks that register again at each corner. At FF the ``func`` file's
-``clk`` register of run 15 lies 3.0 ps after the mean arrival, so its budgets
-are that much off there. The top's timing view is written from its clock and port
+``clk`` register of run 15 lay 3.0 ps after the mean arrival, so its budgets
+were that much off there; run 34's offset was not measured. The top's timing view is written from its clock and port
 constraints, without driving cells or derates, as the stripe's are (Floorplan
 chapter, Timing budgets).
 
@@ -447,28 +456,27 @@ allows. The ports, registers, resets and budgets above hold for both.
      - Revision A
      - Revision B
    * - Stripe database, netlist, GDS, SPEF
-     - run 13
-     - run 20, a functional ECO on run 13's routed database with 61 cells
+     - run 34 (the stripe of commit e23a446)
+     - run 34, a functional ECO on revision A's routed database with 54 cells
        added and none moved
    * - Stripe outline, pins, macros, clock tree
-     - run 13
+     - run 34
      - unchanged
    * - Stripe LEF
-     - run 13
+     - run 34
      - revision B's stripe view, with the same outline and pins
    * - Stripe Liberty
-     - run 13
+     - run 34
      - revision B's stripe views
    * - Stripe scan chains
      - as in Scan above
-     - the six new flip-flops join chains 1 and 2 (479 and 475 flip-flops),
-       and an odd number added to a chain turns its inversion
+     - the six new flip-flops join chains 1 and 2, and an odd number added
+       to a chain turns its inversion
    * - Top database, netlist, GDS
-     - run 15
-     - the same frozen top, with revision B's stripe views and layout
+     - run 34
+     - the same top, with revision B's stripe views and layout
    * - Top LEF and Liberty
-     - run 15
+     - run 34
      - rewritten from the top with revision B's stripe views
 
-Take the chain lengths and every figure of revision B from its own runs, once
-it is built.
+Take every figure of revision B from its own sign-off run (run 34).

@@ -364,6 +364,16 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc``)
      - 4,146.6 (27,927 cells)
+   * - 34
+     - 69703d5 (run 28's clone resumed, the top at 12 threads from its clock tree); sign-off on 74bb9b7
+     - bridge, bridge_revb
+     - top to GDS with a buffer at each stripe's clock pin, all three routed repairs, whole sign-off of both revisions, own checks; ``--release`` on all four configurations (SIGNOFF PASS each)
+     - +5.8 (sign-off)
+     - 0
+     - +8.5 ps (fast, sign-off); flat +1.6 ps
+     - 0
+     - 0 (sign-off ``drc``)
+     - 4,119.0 (27,565 cells)
 
 RTL freeze
 ----------
@@ -416,11 +426,14 @@ Records
   that the threshold swaps misjudged.
 - :doc:`019_signoff_run28`: run 28 to its end, both levels of both
   revisions signed off, and the own checks.
+- :doc:`020_bridge_stripe_pin_buffers`: the stripe's views against flat
+  timing on a scan input into stripe 0, and run 34, the top built again with
+  a buffer at each stripe's clock pin.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
 ``stripe_routed.png`` from the final stripe of run 23 (run 28's stripe has
-the same netlist), ``bridge_routed.png`` from run 28's final top, and
+the same netlist), ``bridge_routed.png`` from run 34's final top, and
 ``stripe_revb_routed.png`` from run 20's. The routed ones come from
 ``scripts/layout_image.tcl`` with ``IMAGE_DB`` set to the final database,
 reduced with ``convert`` as ``make images`` does.
