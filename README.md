@@ -33,7 +33,7 @@ them are estimates.
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | Core clock, stripe | 941.176 ps, both modes | setup +8.3 ps (`func`, SS), hold +12.7 ps (FF) | sign-off, run 34 (run 22 again) |
-| Core clock, top | 941.176 ps, both modes | setup +5.8 ps (`func`, SS), hold +8.5 ps (FF); flat timing across the stripes setup +5.8 ps, hold +1.6 ps at FF (revision B +5.5 ps and +1.8 ps) | sign-off, run 34; `make flat-timing`, `make flat-timing-revb` |
+| Core clock, top | 941.176 ps, both modes | setup +5.8 ps (`func`, SS), hold +8.5 ps (FF); flat timing across the stripes setup +5.8 ps, hold +1.6 ps at FF (revision B +5.5 ps and +1.8 ps) | sign-off, run 34; `make flat-timing` (revision B on its own files) |
 | Pick loop | closes in one cycle | +8.3 ps into the bank pins at SS (run 13 +14.7 ps; revision B +9.5 ps on run 13) | `make report-pick`, run 34; sign-off, run 20 |
 | Link throughput | no stall, full-width 16-line update | `link_stall_cycles` 0 | bench `workload` |
 | Throughput over FIFO depth | 8 to 24 words | 0 stall cycles at 8, 16 and 24 | `make sweep` |
