@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${JOBS:-8}
+# The tops' sign-offs run when no build is left, and may take more jobs (TOP_JOBS)
+top_jobs=${TOP_JOBS:-$jobs}
 cores=${NUM_CORES:-6}
 # The stripe may run at a thread count of its own (STRIPE_NUM_CORES)
 stripe_cores=${STRIPE_NUM_CORES:-$cores}
@@ -50,7 +52,7 @@ else
   rm -rf "$steps"
 fi
 mkdir -p "$steps"
-echo "signoff: $cores threads, $stripe_cores for the stripe"
+echo "signoff: $cores threads, $stripe_cores for the stripe; $jobs sign-off jobs, $top_jobs for each top"
 echo "signoff: commit $commit, build files $build_print (stripe $stripe_print), checked files $check_print"
 
 step() {
@@ -140,7 +142,7 @@ cat build/logs/signoff_stripe_branch.log
 # Sign off the top and then run the own checks that read its extraction
 top_branch() {
   step "sign-off of bridge"
-  check bridge signoff run signoff/bridge.toml -j "$jobs" --out build/signoff/bridge
+  check bridge signoff run signoff/bridge.toml -j "$top_jobs" --out build/signoff/bridge
 
   step "own checks: outline, IR sum, flat timing, clock gates, pick loop, clock tree"
   check own-checks make --no-print-directory own-checks
@@ -156,7 +158,7 @@ revb_branch() {
   fi
   build bridge-revb-final make --no-print-directory bridge-revb-final NUM_CORES="$cores" || return 1
   step "sign-off of bridge, revision B"
-  check bridge_revb signoff run signoff/bridge_revb.toml -j "$jobs" --out build/signoff/bridge_revb
+  check bridge_revb signoff run signoff/bridge_revb.toml -j "$top_jobs" --out build/signoff/bridge_revb
 
   step "flat timing of revision B's top"
   check flat-timing-revb make --no-print-directory flat-timing-revb

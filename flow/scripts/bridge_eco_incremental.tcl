@@ -35,6 +35,8 @@ report_worst_slack -min
 report_tns
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_nets.tcl]
+set snapshot [eco_snapshot $block]
 set status_of {}
 set master_of {}
 foreach inst [$block getInsts] {
@@ -144,20 +146,14 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental -allow_congestion
 
-# Remove the wires of every signal net
-# Routing only the touched nets stopped with DRT-1231 (a pin without access
-# point) on an untouched net that a later pass of the router tore up, and a
-# second route in the same session with DRT-0300. A detailed route of every
-# signal net from the kept guides starts from clean access points.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-utl::info FLW 942 "Routing $rerouted signal nets again"
+# Free the wires of the changed nets for the detailed route
+# The route runs in sessions of its own (flow/scripts/eco_route.tcl), which
+# frees the nets of any pin that the router finds without access point
+# (DRT-1231) and routes again; a second route in one session had stopped with
+# DRT-0300. Until run 35 every signal net was routed again here: 45 minutes at
+# 12 threads for 123 new cells in run 34.
+set freed [eco_free_changed $block $snapshot 1]
+utl::info FLW 942 "Routing $freed signal nets again"
 
 source [file join [file dirname [info script]] bridge_wire_sum.tcl]
 
@@ -190,14 +186,13 @@ proc bridge_hold_wire {net} {
   $net setSpecial
 }
 
-# Hold the clock nets' wires, or only note them
+# Hold the clock nets' wires, or leave them to the router
 # As special nets the router takes them as fixed obstacles, and their guides
 # go, since it finds no pin of a special net to join them to (DRT-0218). On
 # run 15's top such a route ended with 0 violations and then crashed (double
 # free) before it returned, so by default the clock nets stay ordinary nets
-# and the router may move them.
+# and the router may move them; the route counts those that it changed.
 set held {}
-set noted {}
 foreach net $clock_nets {
   if {[$net getWire] eq "NULL"} {
     continue
@@ -206,43 +201,15 @@ foreach net $clock_nets {
     lappend held [$net getName] [bridge_wire_sum $net]
     bridge_hold_wire $net
     $net clearGuides
-  } else {
-    lappend noted $net [bridge_wire_sum $net]
   }
 }
 utl::info FLW 936 "Holding the wires of [expr {[llength $held] / 2}] clock nets"
 
-# Route the signal nets
-set_thread_count $::env(NUM_CORES)
-set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-file delete -force $report
-detailed_route -output_drc $report -verbose 1
-
-# Count the clock nets that the router changed
-set changed 0
-foreach {net sum} $noted {
-  if {[bridge_wire_sum $net] ne $sum} {
-    incr changed
-  }
-}
-utl::info FLW 945 "The router changed $changed of [expr {[llength $noted] / 2}] clock nets that it was free to move"
-
-# Write the routed database and the held wires' sums
+# Write the placed database and the held wires' sums
 # The clock nets get their own wires back in a session of their own: the
 # session that had routed crashed while freeing them (double free).
-write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 set stream [open $::env(RESULTS_DIR)/6_0_eco_held.txt w]
 puts $stream $held
 close $stream
-
-# Stop on any router violation
-set violations 0
-if {[file exists $report]} {
-  set stream [open $report]
-  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-}
-if {$violations} {
-  utl::error FLW 923 "$violations router violations remain after the repair"
-}
-utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_0_eco_routed.odb"
+utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_0_eco_placed.odb"
