@@ -32,7 +32,7 @@ bridge-eco:
 	mkdir -p $(BRIDGE_ECO_RESULTS)
 	$(BRIDGE_ECO_FLOW) ECO_SOURCE=$(BRIDGE_RESULTS) RUN_SCRIPT=flow/scripts/bridge_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
-	$(call eco_route,$(BRIDGE_ECO_FLOW),$(BRIDGE_ECO_RESULTS),$(BRIDGE_ECO_LOGS),6_1_fill.odb,1,0)
+	$(call eco_route,$(BRIDGE_ECO_FLOW),$(BRIDGE_ECO_RESULTS),$(BRIDGE_ECO_LOGS),6_1_fill.odb,1,0,1)
 	$(BRIDGE_ECO_FLOW) do-6_report
 	cp -p $(BRIDGE_ECO_RESULTS)/6_1_fill.sdc $(BRIDGE_ECO_RESULTS)/6_final.sdc
 	$(BRIDGE_ECO_FLOW) do-gds
@@ -63,7 +63,7 @@ bridge-eco2:
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \
 	  ECO_SPEF_DIR=$(BRIDGE_ECO_PARASITICS)/parasitics \
 	  RUN_SCRIPT=flow/scripts/bridge_eco_incremental.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(call eco_route,$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2,$(BRIDGE_ECO2_RESULTS),$(BRIDGE_ECO2_LOGS),6_0_eco_routed.odb,0,1)
+	$(call eco_route,$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2,$(BRIDGE_ECO2_RESULTS),$(BRIDGE_ECO2_LOGS),6_0_eco_routed.odb,0,1,1)
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \
 	  RUN_SCRIPT=flow/scripts/bridge_eco_release.tcl RUN_LOG_NAME_STEM=6_0_release run
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 do-6_report

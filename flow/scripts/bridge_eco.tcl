@@ -98,9 +98,10 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -allow_congestion
 
 # Free the wires of the changed nets for the detailed route
-# The route runs in sessions of its own (flow/scripts/eco_route.tcl). Until
-# run 35 every signal net was routed again here: 31 minutes at 12 threads for
-# 456 new cells in run 34.
+# The route runs in sessions of its own (flow/scripts/eco_route.tcl), which
+# routes every signal net again along its guides: routing only the changed
+# nets stopped with DRT-1231 (a pin without access point) on nets that no new
+# cell touched (runs 15 and 35), and its passes took as long as a full route's.
 set freed [eco_free_changed $block $snapshot 0]
 utl::info FLW 925 "Rerouting $freed nets"
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb

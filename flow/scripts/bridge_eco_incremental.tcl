@@ -148,10 +148,10 @@ global_route -end_incremental -allow_congestion
 
 # Free the wires of the changed nets for the detailed route
 # The route runs in sessions of its own (flow/scripts/eco_route.tcl), which
-# frees the nets of any pin that the router finds without access point
-# (DRT-1231) and routes again; a second route in one session had stopped with
-# DRT-0300. Until run 35 every signal net was routed again here: 45 minutes at
-# 12 threads for 123 new cells in run 34.
+# routes every signal net but the clock nets again along its guides: routing
+# only the changed nets stopped with DRT-1231 (a pin without access point) on
+# an untouched net that a later pass of the router tore up, and a second route
+# in the same session with DRT-0300.
 set freed [eco_free_changed $block $snapshot 1]
 utl::info FLW 942 "Routing $freed signal nets again"
 

@@ -109,9 +109,10 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -allow_congestion
 
 # Free the wires of the changed nets for the detailed route
-# The route runs in sessions of its own (flow/scripts/eco_route.tcl). Until
-# run 35 every signal net was routed again here, which took as long as the
-# first detailed route for a repair of a few cells.
+# The route runs in sessions of its own (flow/scripts/eco_route.tcl), and
+# routes only these nets unless the router stops. Until run 35 every signal
+# net was routed again here, which took as long as the first detailed route
+# (80 minutes at 6 threads) for a repair of 4 new and 83 changed cells.
 set freed [eco_free_changed $block $snapshot 0]
 utl::info FLW 975 "Rerouting $freed nets"
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
