@@ -122,7 +122,9 @@ stripe_branch() {
   check stripe_revb signoff run signoff/stripe_revb.toml -j "$jobs" --out build/signoff/stripe_revb
 }
 mkdir -p build/logs
-stripe_branch > build/logs/signoff_stripe_branch.log 2>&1 &
+# The branch runs at a lower priority, so that the top, which every later step
+# waits for, keeps its cores; the thread counts, and so the results, stay.
+(renice -n 10 -p "$BASHPID" > /dev/null; stripe_branch) > build/logs/signoff_stripe_branch.log 2>&1 &
 stripe_pid=$!
 echo "signoff: stripe sign-off and revision B run beside the top (build/logs/signoff_stripe_branch.log)"
 
@@ -157,11 +159,20 @@ revb_branch() {
     return 1
   fi
   build bridge-revb-final make --no-print-directory bridge-revb-final NUM_CORES="$cores" || return 1
+
+  # The hand-off views read only the final files of both revisions
+  step "hand-off views of both revisions, beside the sign-offs (build/logs/signoff_handoff.log)"
+  check handoff make --no-print-directory handoff > build/logs/signoff_handoff.log 2>&1 &
+  local handoff_pid=$!
+
   step "sign-off of bridge, revision B"
   check bridge_revb signoff run signoff/bridge_revb.toml -j "$top_jobs" --out build/signoff/bridge_revb
 
   step "flat timing of revision B's top"
   check flat-timing-revb make --no-print-directory flat-timing-revb
+
+  wait $handoff_pid
+  cat build/logs/signoff_handoff.log
 }
 
 # Run both beside the netlist checks
@@ -183,10 +194,6 @@ wait $top_pid
 cat build/logs/signoff_top_branch.log
 wait $revb_pid
 cat build/logs/signoff_revb_branch.log
-
-# Write the hand-off views once revision B's top exists
-step "hand-off views of both revisions"
-check handoff make --no-print-directory handoff
 
 # Count the outcomes
 passed=()
