@@ -374,6 +374,26 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc``)
      - 4,119.0 (27,565 cells)
+   * - 35
+     - 76c6426, trials on run 34's routed databases (stripe 6 threads, top 8)
+     - stripe, bridge
+     - routed repairs routing only their changed nets: the stripe's clean after 5 router passes (33 min); the top's first repair stopped with DRT-1231 in its third pass; a clean run on the commit stopped in the stripe's global route
+     - +5.72 (stripe, flow's final report)
+     - 0 (stripe)
+     - not read
+     - not read
+     - 0 router violations (stripe)
+     - not read
+   * - 36
+     - 0578781 (clean ``make signoff``; stripe 14 threads, top 12)
+     - stripe
+     - stripe to GDS in 1 h 27 min with the repair routing its 202 changed nets, sign-off (SIGNOFF PASS, 28 passed)
+     - +5.7 (sign-off)
+     - 0
+     - +13.7 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 2,566.6 (13,258 cells)
 
 RTL freeze
 ----------
@@ -429,6 +449,9 @@ Records
 - :doc:`020_bridge_stripe_pin_buffers`: the stripe's views against flat
   timing on a scan input into stripe 0, and run 34, the top built again with
   a buffer at each stripe's clock pin.
+- :doc:`021_routed_repair_route`: run 35, the routed repairs routing only
+  their changed nets, as trials on run 34's databases, and run 36, a clean
+  ``make signoff`` of the result.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

@@ -65,7 +65,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations against revision A's, its bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below, flat timing of revision B's top and the hand-off; the stripe's sign-off and revision B run beside the top (in run 34 the stripe took 3 h 10 min at 6 threads, the top 2 h 30 min at 12 and the steps after it about 2 h, so a clean run spans more than one working session). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them, and neither level's build counts the own checks in `scripts/`); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES` |
+| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below, flat timing of revision B's top and the hand-off; the stripe's sign-off and revision B run beside the top at a lower priority, and the hand-off beside the tops' sign-offs. Run 36 (`NUM_CORES=12 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7`) built the stripe to its views in 1 h 27 min and signed it off in 16 min more; from run 34's steps and run 36's, a clean run takes about five hours on 15 cores (run record 021). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them, and neither level's build counts the own checks in `scripts/`); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES`, and `TOP_JOBS` the tops' sign-off jobs apart from `JOBS` |
 | `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result, one round a session, with a check that every wire is kept (`bridge-eco2-parasitics`, `bridge-eco3`) |
 | `make bridge-revb-final` | Revision B's top: the final top with its GDS merged again with revision B's stripe |
 | `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
@@ -282,8 +282,10 @@ up to 100 ps early (run record 015); `make clock-report`'s placement
 estimate charges clock wire at the platform's resistance, about 2.7 times
 the tree step's M5 figure; the stripe's tree step reads its constraints
 before estimating the built tree's wires; revision B's threshold-swap
-rounds print stale worst-slack figures; the routed repairs reroute every
-signal net (about 40 minutes each on the top); the first repair's view of
+rounds print stale worst-slack figures; the top's routed repairs and revision B's
+stripe patch reroute every signal net (about 40 minutes each on the top),
+since routing only the changed nets stopped with DRT-1231 on the top and
+took passes as long (run record 021); the first repair's view of
 the nets it splits is stale (setting its parasitics source stopped it with
 `GRT-0703`); the threshold swaps stop the flow when they lower hold below
 5 ps instead of undoing the swap.
