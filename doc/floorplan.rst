@@ -491,13 +491,11 @@ they are legalised away from the pins that they feed. The repair on the
 routed database (``flow/scripts/stripe_eco.tcl``, the last step of ``make
 stripe-final``) therefore repairs slew to 90% of the limit first, then setup
 to 10 ps by threshold swaps and sizing alone, and hold to 5 ps last, without
-giving up setup. It then frees the wires of the nets whose pins changed or
-moved, and a session of its own (``flow/scripts/eco_route.tcl``) routes them
-around the kept wires: on run 34's stripe 202 nets, clean after five router
-passes in 33 minutes at 6 threads, where routing every signal net again took
-80 (run record 021). A pin that the router finds without access point
-(DRT-1231) has its net freed too before the next session, and after four such
-sessions every signal net is routed again.
+giving up setup. Any change there routes every signal net again from the
+kept guides, which takes about as long as the first detailed route. Routing
+only the changed nets took 33 minutes against 80 on run 34's stripe, but the
+stripe so routed left revision B's patch 10.6 ps short of setup (run record
+021), so the flow keeps routing every net.
 
 Scan
 ----

@@ -96,52 +96,11 @@ stripe-final:
 	$(call keep_results,stripe)
 	$(MAKE) --no-print-directory stripe-eco
 
-# Route a routed repair's placed database in sessions of its own
-# $(1): the level's flow command with its variant, $(2): its results folder,
-# $(3): its log folder, $(4): the database to write, $(5): 1 to fill the rows,
-# $(6): 1 to leave the clock nets' wires when every net is routed again,
-# $(7): 1 to route every signal net again from the start.
-# The repair wrote 6_0_eco_placed.odb with the wires of its changed nets freed.
-# Pins that the router finds without access points (DRT-1231) go on a list
-# whose nets are freed too in the next session, up to four times; after that,
-# or on any other failure, every signal net is routed again along its guides.
-# Each session's log is 6_0_route_N.log.
-# The router's first pass takes as long either way, since it works over the
-# whole die. On run 34's stripe (16,400 cells, 202 nets freed) the route ended
-# clean after 5 passes and 33 minutes against 80 for every net; on run 34's
-# top (456 new cells, 1,783 nets) it read 8,781 and then 1,009 violations in
-# its first two passes, against 13,775 and 2,194 for every net, and stopped
-# with DRT-1231 in its third (run 35, trial). So the stripe routes its
-# changed nets, and the top every net.
-eco_route = pins=$(2)/6_0_eco_pins.txt; rm -f $$pins; touch $$pins; full=$(7); attempt=0; \
-  while :; do \
-    attempt=$$((attempt + 1)); \
-    if $(1) ECO_ROUTE_IN=$(2)/6_0_eco_placed.odb ECO_ROUTE_OUT=$(2)/$(4) ECO_ROUTE_PINS=$$pins \
-        ECO_ROUTE_FULL=$$full ECO_ROUTE_FILL=$(5) ECO_ROUTE_KEEP_CLOCKS=$(6) \
-        RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route_$$attempt run; then \
-      break; \
-    fi; \
-    new=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have.*access point.*/\1/p' \
-      $(3)/6_0_route_$$attempt.log | grep -vxF -f $$pins); \
-    if [ $$full = 0 ] && [ -n "$$new" ] && [ $$attempt -lt 5 ]; then \
-      echo "eco_route: $$(printf '%s\n' "$$new" | wc -l) more pins without access points"; \
-      printf '%s\n' "$$new" >> $$pins; \
-    elif [ $$full = 0 ]; then \
-      echo "eco_route: routing every signal net again"; \
-      full=1; \
-    else \
-      exit 1; \
-    fi; \
-  done
-
 # Repair setup and hold on the routed and extracted stripe, then extract, report and stream again
-STRIPE_ECO_LOGS = build/stripe/logs/asap7/stripe/eco
-
 stripe-eco:
 	mkdir -p $(STRIPE_ECO_RESULTS)
 	$(STRIPE_ECO_FLOW) ECO_SOURCE=$(STRIPE_RESULTS) RUN_SCRIPT=flow/scripts/stripe_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
-	$(call eco_route,$(STRIPE_ECO_FLOW),$(STRIPE_ECO_RESULTS),$(STRIPE_ECO_LOGS),6_1_fill.odb,1,0,0)
 	$(STRIPE_ECO_FLOW) do-6_report
 	cp -p $(STRIPE_ECO_RESULTS)/6_1_fill.sdc $(STRIPE_ECO_RESULTS)/6_final.sdc
 	$(STRIPE_ECO_FLOW) do-gds

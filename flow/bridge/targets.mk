@@ -26,13 +26,10 @@ bridge-final: bridge-route
 	$(MAKE) --no-print-directory bridge-eco3
 
 # Repair hold on the routed and extracted top, then extract, report and stream again
-BRIDGE_ECO_LOGS = build/bridge/logs/asap7/bridge/eco
-
 bridge-eco:
 	mkdir -p $(BRIDGE_ECO_RESULTS)
 	$(BRIDGE_ECO_FLOW) ECO_SOURCE=$(BRIDGE_RESULTS) RUN_SCRIPT=flow/scripts/bridge_eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
-	$(call eco_route,$(BRIDGE_ECO_FLOW),$(BRIDGE_ECO_RESULTS),$(BRIDGE_ECO_LOGS),6_1_fill.odb,1,0,1)
 	$(BRIDGE_ECO_FLOW) do-6_report
 	cp -p $(BRIDGE_ECO_RESULTS)/6_1_fill.sdc $(BRIDGE_ECO_RESULTS)/6_final.sdc
 	$(BRIDGE_ECO_FLOW) do-gds
@@ -43,7 +40,6 @@ bridge-eco:
 # Extract the repaired top as sign-off does
 # The second repair reads sign-off's own parasitics of the first one's result.
 BRIDGE_ECO2_RESULTS = build/bridge/results/asap7/bridge/eco2
-BRIDGE_ECO2_LOGS = build/bridge/logs/asap7/bridge/eco2
 BRIDGE_ECO_PARASITICS = build/bridge/eco_parasitics
 
 # Each extraction runs from a configuration of its own in build/bridge.
@@ -63,7 +59,6 @@ bridge-eco2:
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \
 	  ECO_SPEF_DIR=$(BRIDGE_ECO_PARASITICS)/parasitics \
 	  RUN_SCRIPT=flow/scripts/bridge_eco_incremental.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(call eco_route,$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2,$(BRIDGE_ECO2_RESULTS),$(BRIDGE_ECO2_LOGS),6_0_eco_routed.odb,0,1,1)
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \
 	  RUN_SCRIPT=flow/scripts/bridge_eco_release.tcl RUN_LOG_NAME_STEM=6_0_release run
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 do-6_report

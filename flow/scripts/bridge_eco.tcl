@@ -29,8 +29,6 @@ report_worst_slack -min
 report_tns
 
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] eco_nets.tcl]
-set snapshot [eco_snapshot $block]
 set status_of {}
 set master_of {}
 foreach inst [$block getInsts] {
@@ -76,13 +74,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 921 "Repair added $added cells and touched [dict size $touched] nets"
 
 # Place the new and resized cells around the others
-# Every cell that keeps its layout (a threshold swap keeps it) is locked, so
-# no untouched wire loses its pins.
-set vt_suffix {_ASAP7_75t_(R|L|SL)$}
+# Every cell that keeps its master is locked, so no untouched wire loses its pins.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $master_of $name]
-      && [regsub $vt_suffix [dict get $master_of $name] {}] eq [regsub $vt_suffix [[$inst getMaster] getName] {}]
+  if {[dict exists $master_of $name] && [dict get $master_of $name] eq [[$inst getMaster] getName]
       && ![$inst isFixed]} {
     $inst setPlacementStatus LOCKED
   }
@@ -95,15 +90,49 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $status_of $name]
   }
 }
-global_route -end_incremental -allow_congestion
 
-# Free the wires of the changed nets for the detailed route
-# The route runs in sessions of its own (flow/scripts/eco_route.tcl), which
-# routes every signal net again along its guides: routing only the changed
-# nets stopped with DRT-1231 (a pin without access point) on nets that no new
-# cell touched (runs 15 and 35), and its passes took as long as a full route's.
-set freed [eco_free_changed $block $snapshot 0]
-utl::info FLW 925 "Rerouting $freed nets"
-write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+# Route every signal net again along its guides
+# Rerouting only the touched nets stopped with DRT-1231 (a pin without access
+# point) on nets that no new cell was near. A detailed route of the whole top
+# from the kept guides starts from clean access points.
+# Leave what congestion remains to the detailed router: a fresh session's
+# incremental route counts every routed net against the guides, and stopped
+# with GRT-0116 on a 59-cell repair.
+global_route -end_incremental -allow_congestion
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 925 "Rerouting $rerouted nets"
+set_thread_count $::env(NUM_CORES)
+file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 922 "Nets are left unrouted after the repair"
+}
+
+# Stop on any router violation
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/6_0_eco_drc.rpt]} {
+  set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+if {$violations} {
+  utl::error FLW 923 "$violations router violations remain after the repair"
+}
+
+# Fill the rows again and write the database for the final report
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_0_eco_placed.odb"
+utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -35,8 +35,6 @@ report_worst_slack -min
 report_tns
 
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] eco_nets.tcl]
-set snapshot [eco_snapshot $block]
 set status_of {}
 set master_of {}
 foreach inst [$block getInsts] {
@@ -146,14 +144,20 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental -allow_congestion
 
-# Free the wires of the changed nets for the detailed route
-# The route runs in sessions of its own (flow/scripts/eco_route.tcl), which
-# routes every signal net but the clock nets again along its guides: routing
-# only the changed nets stopped with DRT-1231 (a pin without access point) on
-# an untouched net that a later pass of the router tore up, and a second route
-# in the same session with DRT-0300.
-set freed [eco_free_changed $block $snapshot 1]
-utl::info FLW 942 "Routing $freed signal nets again"
+# Remove the wires of every signal net
+# Routing only the touched nets stopped with DRT-1231 (a pin without access
+# point) on an untouched net that a later pass of the router tore up, and a
+# second route in the same session with DRT-0300. A detailed route of every
+# signal net from the kept guides starts from clean access points.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+utl::info FLW 942 "Routing $rerouted signal nets again"
 
 source [file join [file dirname [info script]] bridge_wire_sum.tcl]
 
@@ -186,13 +190,14 @@ proc bridge_hold_wire {net} {
   $net setSpecial
 }
 
-# Hold the clock nets' wires, or leave them to the router
+# Hold the clock nets' wires, or only note them
 # As special nets the router takes them as fixed obstacles, and their guides
 # go, since it finds no pin of a special net to join them to (DRT-0218). On
 # run 15's top such a route ended with 0 violations and then crashed (double
 # free) before it returned, so by default the clock nets stay ordinary nets
-# and the router may move them; the route counts those that it changed.
+# and the router may move them.
 set held {}
+set noted {}
 foreach net $clock_nets {
   if {[$net getWire] eq "NULL"} {
     continue
@@ -201,15 +206,43 @@ foreach net $clock_nets {
     lappend held [$net getName] [bridge_wire_sum $net]
     bridge_hold_wire $net
     $net clearGuides
+  } else {
+    lappend noted $net [bridge_wire_sum $net]
   }
 }
 utl::info FLW 936 "Holding the wires of [expr {[llength $held] / 2}] clock nets"
 
-# Write the placed database and the held wires' sums
+# Route the signal nets
+set_thread_count $::env(NUM_CORES)
+set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+file delete -force $report
+detailed_route -output_drc $report -verbose 1
+
+# Count the clock nets that the router changed
+set changed 0
+foreach {net sum} $noted {
+  if {[bridge_wire_sum $net] ne $sum} {
+    incr changed
+  }
+}
+utl::info FLW 945 "The router changed $changed of [expr {[llength $noted] / 2}] clock nets that it was free to move"
+
+# Write the routed database and the held wires' sums
 # The clock nets get their own wires back in a session of their own: the
 # session that had routed crashed while freeing them (double free).
-write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 set stream [open $::env(RESULTS_DIR)/6_0_eco_held.txt w]
 puts $stream $held
 close $stream
-utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_0_eco_placed.odb"
+
+# Stop on any router violation
+set violations 0
+if {[file exists $report]} {
+  set stream [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+}
+if {$violations} {
+  utl::error FLW 923 "$violations router violations remain after the repair"
+}
+utl::info FLW 924 "Wrote $::env(RESULTS_DIR)/6_0_eco_routed.odb"

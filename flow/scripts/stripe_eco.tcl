@@ -29,8 +29,6 @@ report_worst_slack -min
 report_tns
 
 set block [ord::get_db_block]
-source [file join [file dirname [info script]] eco_nets.tcl]
-set snapshot [eco_snapshot $block]
 set status_of {}
 set master_of {}
 foreach inst [$block getInsts] {
@@ -86,35 +84,56 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 971 "Repair added $added cells, changed $resized and touched [dict size $touched] nets"
 
-# Place the repair around the routed cells
-# Every cell that keeps its layout (a threshold swap keeps it) is locked, so
-# only new and resized cells move and no untouched wire loses its pins.
-set vt_suffix {_ASAP7_75t_(R|L|SL)$}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $master_of $name]
-      && [regsub $vt_suffix [dict get $master_of $name] {}] eq [regsub $vt_suffix [[$inst getMaster] getName] {}]
-      && ![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
+# Place and route the repair, unless it changed nothing
+if {[dict size $touched]} {
+  # Place the new and resized cells around the routed ones
+  # Every unchanged cell is locked, so only new and resized cells move and no
+  # untouched wire loses its pins.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $master_of $name] && [dict get $master_of $name] eq [[$inst getMaster] getName]
+        && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $status_of $name]} {
-    $inst setPlacementStatus [dict get $status_of $name]
+  detailed_placement
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $status_of $name]} {
+      $inst setPlacementStatus [dict get $status_of $name]
+    }
   }
-}
-global_route -end_incremental -allow_congestion
 
-# Free the wires of the changed nets for the detailed route
-# The route runs in sessions of its own (flow/scripts/eco_route.tcl), and
-# routes only these nets unless the router stops. Until run 35 every signal
-# net was routed again here, which took as long as the first detailed route
-# (80 minutes at 6 threads) for a repair of 4 new and 83 changed cells.
-set freed [eco_free_changed $block $snapshot 0]
-utl::info FLW 975 "Rerouting $freed nets"
-write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+  # Route every signal net again along its guides
+  # Rerouting only the touched nets stopped twice with DRT-1231 on the scan
+  # enable pin of a flip-flop that no new cell was near, on a net that was not
+  # touched. A detailed route of the whole block from the kept guides takes
+  # about as long as the first one but starts from clean access points.
+  global_route -end_incremental -allow_congestion
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  utl::info FLW 975 "Rerouting $rerouted nets"
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 972 "Nets are left unrouted after the repair"
+  }
+}
+
+# Fill the rows again and write the database for the final report
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 974 "Wrote $::env(RESULTS_DIR)/6_0_eco_placed.odb"
+utl::info FLW 974 "Wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -282,10 +282,10 @@ up to 100 ps early (run record 015); `make clock-report`'s placement
 estimate charges clock wire at the platform's resistance, about 2.7 times
 the tree step's M5 figure; the stripe's tree step reads its constraints
 before estimating the built tree's wires; revision B's threshold-swap
-rounds print stale worst-slack figures; the top's routed repairs and revision B's
-stripe patch reroute every signal net (about 40 minutes each on the top),
-since routing only the changed nets stopped with DRT-1231 on the top and
-took passes as long (run record 021); the first repair's view of
+rounds print stale worst-slack figures; the routed repairs and revision B's patch
+reroute every signal net (about 40 minutes each on the top); routing only
+the changed nets stopped with DRT-1231 on the top, and on the stripe left
+revision B's patch short of setup (run record 021); the first repair's view of
 the nets it splits is stale (setting its parasitics source stopped it with
 `GRT-0703`); the threshold swaps stop the flow when they lower hold below
 5 ps instead of undoing the swap.
