@@ -12,19 +12,22 @@ names the thread counts of run 36, the clean run on the result.
 The route of a routed repair
 ----------------------------
 
-Each repair (``flow/scripts/stripe_eco.tcl``, ``bridge_eco.tcl`` and
-``bridge_eco_incremental.tcl``) now notes every signal net's pins and every
-cell's master and place before it repairs (``flow/scripts/eco_nets.tcl``),
-and afterwards frees the wires of each net whose pins changed or whose cells
-moved or took another layout; a threshold swap keeps the layout. It writes
-``6_0_eco_placed.odb``, and ``flow/scripts/eco_route.tcl`` routes it in a
-session of its own. The ``eco_route`` function of ``flow/flow.mk`` drives
-it: a pin that the router finds without access point (DRT-1231) goes on a
-list whose nets are freed too in the next session, up to four times, and after
-that, or on any other failure, every signal net is routed again. The
-sign-off tool's notes on routed repairs (section "ECOs") describe the
-freeing and the retry; a second route in one session had stopped with
-DRT-0300 (run record 017).
+Commit 76c6426 made each repair (``flow/scripts/stripe_eco.tcl``,
+``bridge_eco.tcl`` and ``bridge_eco_incremental.tcl``) note every signal
+net's pins and every cell's master and place before it repaired
+(``flow/scripts/eco_nets.tcl``), and afterwards free the wires of each net
+whose pins changed or whose cells moved or took another layout (a threshold
+swap keeps the layout). It wrote ``6_0_eco_placed.odb``, and
+``flow/scripts/eco_route.tcl`` routed it in a session of its own, driven by
+an ``eco_route`` function in ``flow/flow.mk``: a pin that the router found
+without access point (DRT-1231) went on a list whose nets were freed too in
+the next session, up to four times, and after that, or on any other failure,
+every signal net was routed again. The sign-off tool's notes on routed
+repairs (section "ECOs") describe the freeing and the retry; a second route
+in one session had stopped with DRT-0300 (run record 017). Commit 0578781
+kept routing only the changed nets for the stripe and routed every signal
+net in the route session for the top, and commit 015a7af took the whole
+change back out (below); the scripts remain in commit 0578781.
 
 Run 35, trials on run 34's routed databases
 -------------------------------------------
@@ -69,10 +72,9 @@ route ended clean after five passes. On the top the passes took as long as a
 full route's, and the third stopped with DRT-1231 on
 ``u_dispatcher.hold1[80]``'s scan enable pin, an untouched net of 41 pins,
 with 41 cells on freed nets within 3 um of the flip-flop. The retry found
-the pin and started a second session, which was stopped with the trial. So
-the stripe's repair routes its changed nets, and both of the top's repairs
-route every signal net again in the route session (commit 0578781), as
-before.
+the pin and started a second session, which was stopped with the trial.
+Commit 0578781 therefore kept routing only the changed nets for the stripe
+alone.
 
 A third trial held every kept wire as the sign-off tool's notes on routed
 repairs describe (section "ECOs"): on the stripe's placed repair, each of the
@@ -94,4 +96,81 @@ Run 36
 Run 36 is ``make signoff`` from a clean clone of commit 0578781, with the
 stripe at 14 threads (``STRIPE_NUM_CORES=14``: nothing else runs while the
 stripe builds), the top at 12, 4 sign-off jobs beside the top's build and 7
-for each top's sign-off (``TOP_JOBS=7``), which run side by side.
+for each top's sign-off (``TOP_JOBS=7``). The stripe's branch (its sign-off
+and revision B) was set to a lower priority by hand (``renice``) once the top
+started; commit 923a51c makes that part of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Wall time
+     - Result
+   * - Stripe to its views (14 threads)
+     - 02:48
+     - 1 h 27 min (detailed route 41 min 50 s; the repair's route 202 nets)
+     - final report: setup +5.72 ps
+   * - Stripe sign-off (4 jobs)
+     - 04:15
+     - 16 min
+     - SIGNOFF PASS, 28 passed: setup +5.7 ps, hold +13.7 ps, 13,258 cells,
+       2,566.6 um2, 57.7%, static drop 0.245%
+   * - Revision B of the stripe, patch and full reroute (14 threads, lowered
+       priority)
+     - 04:31
+     - 1 h 37 min
+     - routed clean; 49 cells added, 56 removed
+   * - Revision B's sign-off
+     - 06:08
+     - 17 min
+     - SIGNOFF FAIL, 28 passed, ``slack`` failed: setup -10.6 ps at SS in
+       ``func``, 3 of 8,694 endpoints, from ``read_band[1]`` into
+       ``u_bank_array.store[5].u_bank.u_macro/wd_in[47]``
+   * - Top: synthesis to global route (12 threads)
+     - 04:15
+     - 26 min (clock tree 8 min 30 s)
+     -
+   * - Top: detailed route and report
+     - 04:41
+     - 43 min (route 38 min)
+     - clean
+   * - Top: first routed repair, every net routed in a session of its own
+     - 05:24
+     - 45 min (repair 3 min, route 37 min, report 5 min)
+     - 776 cells added (run 34: 456); routed clean
+   * - Top: second routed repair
+     - 06:09
+     - stopped at 06:52, 40 min into its route, in the third pass
+     - 144 cells added
+
+The stripe's repair reads the same routed stripe as run 34's: at 14 threads
+the stripe's detailed route passed through the same violation counts as run
+34's at 6 (8,310, 1,625, 1,378, 61, 8, 8, 1, 1, 0), and the repair read the
+same slack before it (-22.16 ps) and made the same changes (4 cells added,
+83 changed). Its route of the changed nets then matched run 35's trial pass
+for pass.
+
+Revision B's patch starts from revision A's routed stripe and routes every
+signal net again (``STRIPE_REVB_REROUTE=all``). After that route its own
+session read -72.7 ps of setup, against -41.0 ps on run 34's stripe, and its
+threshold swaps left -10.6 ps at sign-off where run 34's left +6.6 ps. The
+patch's setup thus rests on wires that the reroute draws afresh, and run
+36's stripe left it 31.7 ps further behind before the swaps.
+
+Run 36 was stopped at 06:52 during the top's second repair, since its
+revision B could no longer pass and the top's sign-off could not end before
+the landing. Commit 015a7af takes the flow back to run 34's routed repairs,
+which route every signal net in the repair's own session (commit 185ba9f),
+so that ``make signoff`` again builds the stripe from which revision B passed.
+
+Time of a clean run
+-------------------
+
+From run 34's steps and run 36's, a clean ``make signoff`` with the flow of
+commit 015a7af takes about 5 h 30 min on 15 cores: the stripe about 1 h 50 min
+at 14 threads (its two detailed routes 42 and about 41 minutes), the top
+about 3 h at 12 to 14 threads (its three detailed routes 38, 37 and about
+45 minutes), and about 50 minutes of the top's sign-off and own checks after it.
+Run 36 ran no step of the top's sign-off, so the last figure comes from run
+34 at 4 jobs and is not measured at 7.

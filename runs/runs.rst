@@ -394,6 +394,26 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc``)
      - 2,566.6 (13,258 cells)
+   * - 36
+     - 0578781, as above
+     - stripe_revb
+     - patch and full reroute on run 36's stripe, sign-off (SIGNOFF FAIL on ``slack`` alone, 28 passed)
+     - -10.6 (sign-off, 3 endpoints into a bank's write data)
+     - -19.3
+     - +9.4 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - not read
+   * - 36
+     - 0578781, as above
+     - bridge
+     - top routed and its first routed repair (776 cells) routed clean in a session of its own; stopped in the second repair's route, since revision B had failed; the flow then went back to run 34's repairs (015a7af)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 router violations after the first repair
+     - not read
 
 RTL freeze
 ----------

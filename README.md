@@ -23,6 +23,11 @@ miss the timing plan's clock skew at both levels and the top's free-area
 utilisation (review finding R13), each in `signoff/pending` with its
 figures (see Status). The RTL is frozen at commit f8ccf23.
 
+No uninterrupted clean `make signoff` has finished yet (see Status). Run 36,
+a clean run of a flow whose stripe repair routed only the nets it changed,
+signed the stripe off again but left revision B's patch 10.6 ps short of
+setup, so the flow went back to run 34's routed repairs (run record 021).
+
 ## Targets and results
 
 Figures come from run 34 (the stripe of commit e23a446, the same as runs
@@ -65,7 +70,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations against revision A's, its bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below, flat timing of revision B's top and the hand-off; the stripe's sign-off and revision B run beside the top at a lower priority, and the hand-off beside the tops' sign-offs. Run 36 (`NUM_CORES=12 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7`) built the stripe to its views in 1 h 27 min and signed it off in 16 min more; from run 34's steps and run 36's, a clean run takes about five hours on 15 cores (run record 021). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them, and neither level's build counts the own checks in `scripts/`); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES`, and `TOP_JOBS` the tops' sign-off jobs apart from `JOBS` |
+| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below, flat timing of revision B's top and the hand-off; the stripe's sign-off and revision B run beside the top at a lower priority, and the hand-off beside the tops' sign-offs. With `NUM_CORES=14 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7` a clean run takes about 5 h 30 min on 15 cores, an estimate from the steps of runs 34 and 36 (run record 021); in run 36 the stripe's detailed route and repair at 14 threads repeated run 34's at 6 pass for pass. `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them, and neither level's build counts the own checks in `scripts/`); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES`, and `TOP_JOBS` the tops' sign-off jobs apart from `JOBS` |
 | `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result, one round a session, with a check that every wire is kept (`bridge-eco2-parasitics`, `bridge-eco3`) |
 | `make bridge-revb-final` | Revision B's top: the final top with its GDS merged again with revision B's stripe |
 | `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
@@ -264,8 +269,10 @@ Open (each in `signoff/pending` with its figure):
   e23a446 and the top's placement from d8f1329, kept because their inputs
   did not change (by the stripe's fingerprint, and for the placement by the
   flow's file targets and a reading of the commits). A clean `make signoff`
-  takes about seven hours at these thread counts, more than one working
-  session.
+  takes about 5 h 30 min with the stripe at 14 threads (estimate, run record
+  021); run 36, the last clean run, was stopped in the top's second repair
+  after revision B's sign-off failed on a stripe repair that has since left
+  the flow.
 - Flat timing of revision B's top was run with `make flat-timing` on run
   34's revision B files; `make flat-timing-revb`, which commit 0a6f0b7 adds
   to `make signoff` with the same settings, did not run in run 34.
