@@ -163,6 +163,9 @@ revision B could no longer pass and the top's sign-off could not end before
 the landing. Commit 015a7af takes the flow back to run 34's routed repairs,
 which route every signal net in the repair's own session (commit 185ba9f),
 so that ``make signoff`` again builds the stripe from which revision B passed.
+A trial of that commit's ``make stripe-eco`` at 11 threads on run 34's routed
+stripe passed through the same violation counts as run 34's repair at 6
+threads in its router's first two passes (8,430 and 1,733).
 
 Time of a clean run
 -------------------

@@ -70,7 +70,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations against revision A's, its bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below, flat timing of revision B's top and the hand-off; the stripe's sign-off and revision B run beside the top at a lower priority, and the hand-off beside the tops' sign-offs. With `NUM_CORES=14 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7` a clean run takes about 5 h 30 min on 15 cores, an estimate from the steps of runs 34 and 36 (run record 021); in run 36 the stripe's detailed route and repair at 14 threads repeated run 34's at 6 pass for pass. `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them, and neither level's build counts the own checks in `scripts/`); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES`, and `TOP_JOBS` the tops' sign-off jobs apart from `JOBS` |
+| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below, flat timing of revision B's top and the hand-off; the stripe's sign-off and revision B run beside the top at a lower priority, and the hand-off beside the tops' sign-offs. With `NUM_CORES=14 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7` a clean run takes about 5 h 30 min on 15 cores, an estimate from the steps of runs 34 and 36 (run record 021); in run 36 the stripe's detailed route and repair at 14 threads repeated run 34's at 6 pass for pass (the top's results at 14 threads against 12 are not compared). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them, and neither level's build counts the own checks in `scripts/`); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES`, and `TOP_JOBS` the tops' sign-off jobs apart from `JOBS` |
 | `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result, one round a session, with a check that every wire is kept (`bridge-eco2-parasitics`, `bridge-eco3`) |
 | `make bridge-revb-final` | Revision B's top: the final top with its GDS merged again with revision B's stripe |
 | `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
