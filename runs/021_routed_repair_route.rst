@@ -165,7 +165,8 @@ which route every signal net in the repair's own session (commit 185ba9f),
 so that ``make signoff`` again builds the stripe from which revision B passed.
 A trial of that commit's ``make stripe-eco`` at 11 threads on run 34's routed
 stripe passed through the same violation counts as run 34's repair at 6
-threads in its router's first two passes (8,430 and 1,733).
+threads in all seven router passes (8,430, 1,733, 1,380, 70, 15, 15, 0), in
+41 min 43 s, and its final report reads the same worst setup slack, +8.28 ps.
 
 Time of a clean run
 -------------------
