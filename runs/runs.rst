@@ -414,6 +414,26 @@ the clock tree and routing.
      - not read
      - 0 router violations after the first repair
      - not read
+   * - 37
+     - 0f0956b (clean ``make signoff``, uninterrupted; 14 threads at both levels)
+     - stripe, stripe_revb
+     - stripe to GDS in 1 h 43 min, revision B's patch, both sign-offs (SIGNOFF PASS, 28 and 29 passed)
+     - +8.3 (sign-off); revision B +6.6
+     - 0
+     - +12.7 ps (fast, sign-off); revision B +10.9 ps
+     - 0
+     - 0 (sign-off ``drc``)
+     - 2,566.6 (13,258 cells)
+   * - 37
+     - 0f0956b, as above
+     - bridge, bridge_revb
+     - top to GDS in 2 h 59 min with all three routed repairs, both sign-offs (SIGNOFF PASS, 29 passed each), own checks (fail on ``clock-report`` alone), hand-off; 5 h 34 min in all
+     - +5.8 (sign-off)
+     - 0
+     - +8.5 ps (fast, sign-off); flat +1.6 ps
+     - 0
+     - 0 (sign-off ``drc``)
+     - 4,119.0 (27,565 cells)
 
 RTL freeze
 ----------
@@ -472,6 +492,9 @@ Records
 - :doc:`021_routed_repair_route`: run 35, the routed repairs routing only
   their changed nets, as trials on run 34's databases, and run 36, a clean
   ``make signoff`` of the result.
+- :doc:`022_clean_signoff_run37`: run 37, one uninterrupted clean
+  ``make signoff`` on a single commit, which signs off both levels of both
+  revisions.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

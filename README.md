@@ -23,15 +23,19 @@ miss the timing plan's clock skew at both levels and the top's free-area
 utilisation (review finding R13), each in `signoff/pending` with its
 figures (see Status). The RTL is frozen at commit f8ccf23.
 
-No uninterrupted clean `make signoff` has finished yet (see Status). Run 36,
-a clean run of a flow whose stripe repair routed only the nets it changed,
-signed the stripe off again but left revision B's patch 10.6 ps short of
-setup, so the flow went back to run 34's routed repairs (run record 021).
+Run 37 is one uninterrupted `make signoff` from a clean clone of commit
+0f0956b, every step on that one commit: SIGNOFF PASS for `stripe`,
+`stripe_revb`, `bridge` and `bridge_revb`, the hand-off, and the own checks
+with only the pending clock skew misses failing, in 5 h 34 min on 15 cores
+(run record 022). It repeats run 34's figures figure for figure.
 
 ## Targets and results
 
 Figures come from run 34 (the stripe of commit e23a446, the same as runs
 22 and 28, and the top of commit 69703d5), or from the run named in the row.
+Run 37, the clean run on commit 0f0956b, reads the same figure in every row
+marked run 34 that it measures (sign-off, `make check-final`, `make ir-sum`,
+`make flat-timing`, `make report-pick`, `make clock-report`; run record 022).
 SRAM timing rests on typical-only views with a 10% derate, so paths through
 them are estimates.
 
@@ -70,7 +74,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations against revision A's, its bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below, flat timing of revision B's top and the hand-off; the stripe's sign-off and revision B run beside the top at a lower priority, and the hand-off beside the tops' sign-offs. With `NUM_CORES=14 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7` a clean run takes about 5 h 30 min on 15 cores, an estimate from the steps of runs 34 and 36 (run record 021); in run 36 the stripe's detailed route and repair at 14 threads repeated run 34's at 6 pass for pass (the top's results at 14 threads against 12 are not compared). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them, and neither level's build counts the own checks in `scripts/`); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES`, and `TOP_JOBS` the tops' sign-off jobs apart from `JOBS` |
+| `make signoff` | Rebuilds both levels of both revisions to GDS, runs `signoff` on each, the own checks below, flat timing of revision B's top and the hand-off; the stripe's sign-off and revision B run beside the top at a lower priority, and the hand-off beside the tops' sign-offs. With `NUM_CORES=14 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7` a clean run took 5 h 34 min on 15 cores (run 37, run record 022); in runs 36 and 37 the stripe's detailed route and repair at 14 threads repeated run 34's at 6 pass for pass, and in run 37 the top's at 14 repeated run 34's at 12 (one comparison each). `SIGNOFF_RESUME=1` goes on after a stop, skipping the steps that passed with the same files (the stripe's build steps count only the files that the stripe reads, so a change to the top alone keeps them, and neither level's build counts the own checks in `scripts/`); `STRIPE_NUM_CORES` pins the stripe's thread count apart from `NUM_CORES`, and `TOP_JOBS` the tops' sign-off jobs apart from `JOBS` |
 | `make stripe-final`, `make bridge-final` | A level from placement to its routed and repaired database and GDS (`build/LEVEL/final.*`); the top's includes the second repair on sign-off's extraction (`bridge-eco-parasitics`, `bridge-eco2`) and the threshold swaps on sign-off's extraction of its result, one round a session, with a check that every wire is kept (`bridge-eco2-parasitics`, `bridge-eco3`) |
 | `make bridge-revb-final` | Revision B's top: the final top with its GDS merged again with revision B's stripe |
 | `make stripe-views` | The stripe's LEF and Liberty for the top, one corner a session, from the routed stripe when it exists |
@@ -191,7 +195,8 @@ Closed: the specification, interface and review table; the Murphi models; the
 reference model and the self-checking bench; the RTL of both levels; full
 scan and clock gating; both levels through clock tree, routing, repair on the
 routed database and GDS; a whole sign-off run of each level and revision in
-both modes, each SIGNOFF PASS, also with `--release`; revision B's patch,
+both modes, each SIGNOFF PASS, also with `--release`; one uninterrupted
+clean `make signoff` on one commit (run 37); revision B's patch,
 proofs, bench runs and functional ECO; the lockstep match with the frozen
 RTL; the scan shift and four-state reset simulations; flat timing of both
 revisions' tops, clock-gate, pick-loop, IR-sum and outline checks; the
@@ -265,17 +270,13 @@ Open (each in `signoff/pending` with its figure):
   each argued in the verification chapter, none proved harmless). Top
   mutants 25 and 106 are proved to change no port of their module (`make
   equivalence`), and 98 is caught since the read schedule was settled.
-- Run 34 is not one uninterrupted run: the stripe's steps come from commit
-  e23a446 and the top's placement from d8f1329, kept because their inputs
-  did not change (by the stripe's fingerprint, and for the placement by the
-  flow's file targets and a reading of the commits). A clean `make signoff`
-  takes about 5 h 30 min with the stripe at 14 threads (estimate, run record
-  021); run 36, the last clean run, was stopped in the top's second repair
-  after revision B's sign-off failed on a stripe repair that has since left
-  the flow.
-- Flat timing of revision B's top was run with `make flat-timing` on run
-  34's revision B files; `make flat-timing-revb`, which commit 0a6f0b7 adds
-  to `make signoff` with the same settings, did not run in run 34.
+- Run 34, release 1.0's run, is not one uninterrupted run: the stripe's
+  steps come from commit e23a446 and the top's placement from d8f1329, kept
+  because their inputs did not change. Run 37, one uninterrupted clean
+  `make signoff` on commit 0f0956b, gives the same figures and SIGNOFF PASS
+  on all four configurations, including `make flat-timing-revb` (setup
+  +5.5 ps, hold +1.8 ps at FF); it was not rerun with `--release`, and
+  release 1.0 stays commit 74bb9b7 (run record 022).
 
 Known weaknesses: the top's hold margin on paths out of the stripes is
 1.6 ps in flat timing (the views read more), and its setup margin 5.8 ps;
@@ -288,7 +289,9 @@ branches in one pass, so a branch measured after a sibling's change reads
 up to 100 ps early (run record 015); `make clock-report`'s placement
 estimate charges clock wire at the platform's resistance, about 2.7 times
 the tree step's M5 figure; the stripe's tree step reads its constraints
-before estimating the built tree's wires; revision B's threshold-swap
+before estimating the built tree's wires; thread invariance of the builds
+rests on runs 34, 36 and 37 reading the same router counts and slack at 6,
+12 and 14 threads, not on a proof; revision B's threshold-swap
 rounds print stale worst-slack figures; the routed repairs and revision B's patch
 reroute every signal net (about 40 minutes each on the top); routing only
 the changed nets stopped with DRT-1231 on the top, and on the stripe left
