@@ -1,33 +1,24 @@
 # Bridge clock tree, routing and finishing
 
 # Clock tree
-# Timing is repaired in the tree step's own hook, once the stripes' branch,
-# the memories' chains and the register tree's delay are in place and the port
-# budgets have been measured again against them.
+# Timing is repaired in the tree step's own hook, once the structure is
+# balanced, the memories' chains are in place and the port budgets have been
+# measured again against them.
 export PRE_CTS_TCL = flow/scripts/bridge_cts_prepare.tcl
 export POST_CTS_TCL = flow/scripts/bridge_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRIDGE_SDC = constraints/bridge/flow.sdc
 
-# Tree builder settings
-# The tree is built without the builder's long-wire repair, which left a far
-# register behind an extra buffer. The tree step splits wide nets itself and
-# repairs long wires after that.
-export CTS_ARGS = -sink_clustering_enable
-
-# Leaf splitting and branch balance
-# A clock net whose slew at the slow corner passes 50 ps, against the 60 ps
-# held at TT, is split into groups whose loads lie within 25 um of each other.
-# Branches of port registers are brought within 20 ps of the mean arrival,
-# against the window of 5% of the period.
-export BRIDGE_CLOCK_SLEW = 50
-export BRIDGE_CLOCK_GROUP_GAP = 25
-export BRIDGE_BRANCH_SKEW = 20
-# A leaf's driver stands within this many um of the centre of its
-# flip-flops. Run 23's leaves 32 and 67 um away missed the slew limit once
-# routed. With 15 um, run 29 moved 44 drivers and the flip-flop leaves read
-# at most 42.6 ps at SS on global-route wires, against 96.2 ps in run 23.
-export BRIDGE_CLOCK_DRIVER_REACH = 15
+# Clock structure
+# The spine runs along the middle of the south strip, and its nodes stand at
+# the stripe pitch under the stripes' clock pins. The balance chooses pad
+# chains for up to eight rounds and the stripes' lag among the chains of up
+# to two cells.
+export BRIDGE_SPINE_Y = 15.0
+export BRIDGE_SPINE_MASTER = BUFx24_ASAP7_75t_R
+export BRIDGE_STRIPE_PITCH = 138.24
+export BRIDGE_BALANCE_ROUNDS = 8
+export BRIDGE_BALANCE_LAGS = 27
 
 # Repair margins in ps
 # The tree step repairs hold to 10 ps. At 20 ps its repair gave up on one

@@ -10,3 +10,6 @@ report_worst_slack -min
 report_tns
 report_clock_skew -setup
 report_clock_skew -hold
+
+set ::enable_stage "global route"
+source flow/scripts/bridge_enable_check.tcl

@@ -247,6 +247,9 @@ report_tns
 # synthesis and placement with the other weak cells.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Keep the tree before its repair for the clock checks
+write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
+
 # Repair setup and hold against the tree
 # The resizer stops at a fifth of the cell count in new buffers, which the
 # hold repair of about 2,100 endpoints reached once, so the bound is raised.
