@@ -66,19 +66,62 @@ flat-timing-revb:
 	  STRIPE_NETLIST=build/stripe_revb/final.v STRIPE_PARASITICS=build/signoff/stripe_revb/parasitics \
 	  BRIDGE_NETLIST=build/bridge_revb/final.v BRIDGE_PARASITICS=build/signoff/bridge_revb/parasitics
 
-# Latency and skew of each clock
-# The budget is what the timing plan leaves a flip-flop path for skew at the
-# slow corner: 941 ps less 690 ps of logic, 100 ps of clock-to-output, about
-# 50 ps of setup, 28 ps of uncertainty and 5% derate on 790 ps, or about 34 ps.
-# The views level times the top alone on the stripe's Liberty views and prints
-# the top's arrival at each stripe's clock pins.
+# Skew of launch and capture pairs, and latency, of each clock
+# Setup pairs are judged at SS against what the timing plan leaves a flip-flop
+# path for skew, and hold pairs at FF against the skew that a link without
+# logic from a flip-flop, or from a memory, survives. The Verification chapter
+# derives the limits. The views level times the top alone on the stripe's
+# Liberty views and prints the top's arrival at each stripe's clock pins. The
+# tree stage times the clock tree step's databases before hold repair on
+# parasitics estimated from placement, the top flat with the final stripes.
 CLOCK_LEVELS ?= stripe bridge views
+CLOCK_TREE_LEVELS ?= stripe bridge
+CLOCK_STAGES ?= final tree
 CLOCK_SKEW_BUDGET ?= 35
+CLOCK_HOLD_LIMIT ?= 24
+CLOCK_MEMORY_HOLD_LIMIT ?= 184
+STRIPE_TREE_DB ?= build/stripe/results/asap7/stripe/base/4_0_cts_tree.odb
+BRIDGE_TREE_DB ?= build/bridge/results/asap7/bridge/base/4_0_cts_tree.odb
+CLOCK_STAGE ?=
+CLOCK_DATABASE ?= final
+CLOCK_TREE_DIR = $(CHECK_DIR)/tree
+CLOCK_SETTINGS = CLOCK_SKEW_BUDGET=$(CLOCK_SKEW_BUDGET) CLOCK_HOLD_LIMIT=$(CLOCK_HOLD_LIMIT) \
+  CLOCK_MEMORY_HOLD_LIMIT=$(CLOCK_MEMORY_HOLD_LIMIT) CLOCK_STAGE=$(CLOCK_DATABASE)
 
 clock-report:
+ifeq ($(CLOCK_STAGE),)
+	@status=0; failed=""; \
+	for stage in $(CLOCK_STAGES); do \
+	  echo "$@: $$stage databases"; \
+	  $(MAKE) --no-print-directory $@ CLOCK_STAGE=$$stage || { status=1; failed="$$failed $$stage"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: failed:$$failed"; echo "$@: FAIL"; fi; \
+	exit $$status
+else ifeq ($(CLOCK_STAGE),final)
 	@mkdir -p $(CHECK_DIR)/$@ $(ESTIMATE_DIR)
 	@$(if $(filter bridge views,$(CLOCK_LEVELS)),$(top_estimate),true)
-	$(call timing_sessions,$(CLOCK_LEVELS),CLOCK_SKEW_BUDGET=$(CLOCK_SKEW_BUDGET),clock_report.tcl)
+	$(call timing_sessions,$(CLOCK_LEVELS),$(CLOCK_SETTINGS),clock_report.tcl)
+else ifeq ($(CLOCK_STAGE),tree)
+	@mkdir -p $(CLOCK_TREE_DIR)/estimate
+	@status=0; \
+	for level in $(CLOCK_TREE_LEVELS); do \
+	  case $$level in \
+	    stripe) database=$(STRIPE_TREE_DB); files="STRIPE_NETLIST=$(CLOCK_TREE_DIR)/estimate/stripe.v STRIPE_PARASITICS=$(CLOCK_TREE_DIR)/estimate/stripe" ;; \
+	    bridge) database=$(BRIDGE_TREE_DB); files="BRIDGE_NETLIST=$(CLOCK_TREE_DIR)/estimate/bridge.v BRIDGE_PARASITICS=$(CLOCK_TREE_DIR)/estimate/bridge" ;; \
+	    *) echo "$@: tree: unknown level $$level: FAIL"; status=1; continue ;; \
+	  esac; \
+	  echo "$@: tree: estimating $$database"; \
+	  if ! ESTIMATE_DB=$$database ESTIMATE_NAME=$$level CHECK_OUT=$(CLOCK_TREE_DIR)/estimate $(CHECK_RUN) \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/tree_estimate.tcl > $(CLOCK_TREE_DIR)/estimate/$$level.log 2>&1; then \
+	    tail -3 $(CLOCK_TREE_DIR)/estimate/$$level.log | sed "s/^/$@: tree: /"; echo "$@: tree: $$level estimate: FAIL"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory $@ CLOCK_STAGE=final CLOCK_DATABASE=tree CLOCK_LEVELS=$$level \
+	    CHECK_DIR=$(CLOCK_TREE_DIR) TOP_PLACED= $$files || status=1; \
+	done; \
+	exit $$status
+else
+	@echo "$@: unknown stage $(CLOCK_STAGE): FAIL"; exit 1
+endif
 
 # Worst setup paths into the clock gates' enables at SS
 CG_LEVELS ?= stripe views bridge
