@@ -37,10 +37,36 @@ handoff: handoff-reva handoff-revb
 
 handoff-reva handoff-revb: handoff-%: $(HANDOFF_DIR)/%/manifest.txt
 
-# Check the views of each revision in HANDOFF_REVISIONS as they stand
-HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) tclsh flow/scripts/handoff_check.tcl
+# Constraints of each level's timing views
+handoff_view_sdc_stripe = constraints/stripe/abstract.sdc
+handoff_view_sdc_bridge = constraints/bridge/clocks.sdc constraints/bridge/ports.sdc
 
+# Measure the flip-flop clock arrivals of a revision's views, flat
+# One session a level and corner, in sta, which links the stripe's netlist below
+# the top. A session that fails leaves no record, and the check then fails.
+HANDOFF_STA = $(abspath $(FLOW_HOME)/../tools/install/OpenROAD/bin/sta)
+HANDOFF_SRAM_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_64x64.lib fakeram7_128x64.lib fakeram_256x64.lib)
+handoff_arrivals = $(HANDOFF_DIR)/work/$(1)/arrivals
+handoff_measure = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_ORFS) DESIGN_CONFIG=flow/$(level)/config.mk WORK_HOME=$(HANDOFF_DIR)/work/$(1) OPENROAD_EXE=$(HANDOFF_STA) \
+    HANDOFF_LEVEL=$(level) HANDOFF_CORNER=$(corner) HANDOFF_VIEWS=$(HANDOFF_DIR)/$(1) \
+    HANDOFF_SRAM_LIBS='$(HANDOFF_SRAM_LIBS)' HANDOFF_VIEW_SDC='$(handoff_view_sdc_$(level))' \
+    HANDOFF_ARRIVALS=$(call handoff_arrivals,$(1))/$(level)_$(corner).txt \
+    RUN_SCRIPT=flow/scripts/handoff_arrivals.tcl RUN_LOG_NAME_STEM=$(level)_arrivals_$(corner) run;)) true;
+
+# Check the views against each other and against the measured arrivals
+# The tolerance of the clock tree path arcs is in ps, derived in the Integration
+# chapter (Clock tree path arcs).
+HANDOFF_ARC_TOLERANCE = 10
+HANDOFF_CHECK = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ARC_TOLERANCE=$(HANDOFF_ARC_TOLERANCE) \
+  tclsh flow/scripts/handoff_check.tcl
+handoff_check_inputs = flow/scripts/handoff_check.tcl flow/scripts/handoff_arrivals.tcl flow/scripts/handoff_arcs.tcl \
+  $(handoff_view_sdc_stripe) $(handoff_view_sdc_bridge)
+
+# Check the views of each revision in HANDOFF_REVISIONS as they stand
 handoff-check:
+	rm -rf $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_arrivals,$(revision)))
+	$(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_measure,$(revision)))
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
 	  HANDOFF_REVISION=$$revision HANDOFF_FILES='$(handoff_revision_files)' $(HANDOFF_CHECK) || status=1; \
@@ -49,7 +75,9 @@ handoff-check:
 
 # One revision: its manifest after every view
 define handoff_revision
-$(HANDOFF_DIR)/$(1)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(handoff_revision_files)) flow/scripts/handoff_check.tcl
+$(HANDOFF_DIR)/$(1)/manifest.txt: $(addprefix $(HANDOFF_DIR)/$(1)/,$(handoff_revision_files)) $(handoff_check_inputs)
+	rm -rf $$@ $(call handoff_arrivals,$(1))
+	$$(call handoff_measure,$(1))
 	HANDOFF_REVISION=$(1) HANDOFF_FILES='$(handoff_revision_files)' $$(HANDOFF_CHECK)
 endef
 
@@ -91,13 +119,13 @@ endef
 # given here, with the stripe's typical view.
 define handoff_top
 $(HANDOFF_DIR)/$(1)/bridge/bridge_%.lib: $(handoff_source_$(1)_bridge)/final.odb $(handoff_source_$(1)_bridge)/final.spef \
-    $(call handoff_stripe_views,$(1)) flow/scripts/handoff_liberty.tcl constraints/bridge/clocks.sdc constraints/bridge/ports.sdc
+    $(call handoff_stripe_views,$(1)) flow/scripts/handoff_liberty.tcl flow/scripts/handoff_arcs.tcl $(handoff_view_sdc_bridge)
 	mkdir -p $$(@D)
 	$$(HANDOFF_ORFS) DESIGN_CONFIG=flow/bridge/config.mk WORK_HOME=$(HANDOFF_DIR)/work/$(1) \
 	  STRIPE_VIEWS=$(handoff_views_$(1)) \
 	  TYPICAL_LIB_FILES='$$$$(TC_NLDM_LIB_FILES) $$$$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $$$$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(handoff_views_$(1))/stripe_typical.lib' \
 	  HANDOFF_DB=$(handoff_source_$(1)_bridge)/final.odb HANDOFF_PARASITICS=$(handoff_source_$(1)_bridge)/final.spef \
-	  HANDOFF_VIEW_SDC='constraints/bridge/clocks.sdc constraints/bridge/ports.sdc' \
+	  HANDOFF_VIEW_SDC='$(handoff_view_sdc_bridge)' \
 	  HANDOFF_CORNER=$$* HANDOFF_VIEWS=$$(@D) \
 	  RUN_SCRIPT=flow/scripts/handoff_liberty.tcl RUN_LOG_NAME_STEM=bridge_liberty_$$* run
 

@@ -103,11 +103,128 @@ foreach name $files {
   lappend entries [format "%-28s %12d  %s" $name $size $sum]
 }
 
+# Check the clock tree path arcs of every timing view
+# Each arc must be there, min at most max, FF at most TT at most SS, and within
+# the tolerance of the flip-flop arrivals measured flat under the view's own
+# constraints.
+source [file dirname [info script]]/handoff_arcs.tcl
+set tolerance $::env(HANDOFF_ARC_TOLERANCE)
+set arrivals $::env(HANDOFF_DIR)/work/$revision/arrivals
+set corners {fast typical slow}
+set levels {}
+foreach name $files {
+  if {[regexp {^(\w+)/(\w+)_(fast|typical|slow)\.lib$} $name -> level design] && $level eq $design
+      && $level ni $levels} {
+    lappend levels $level
+  }
+}
+if {[llength $levels] == 0} {
+  fail "no timing views listed"
+}
+foreach level $levels {
+  set arcs {}
+  foreach corner $corners {
+    set name $level/${level}_$corner.lib
+    set path $folder/$name
+    if {![file exists $path]} {
+      fail "$name: no arcs to check"
+      continue
+    }
+    if {[catch {liberty_clock_arcs $path} cells]} {
+      fail "$name: $cells"
+      continue
+    }
+
+    # Read the measured arrivals
+    set record $arrivals/${level}_$corner.txt
+    if {![file exists $record]} {
+      fail "$name: no flip-flop arrivals measured (no $record)"
+      continue
+    }
+    set measured {}
+    set file [open $record]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*(#|$)} $line]} continue
+      if {![regexp {^(\S+) (rise|fall) (min|max) ([-0-9.]+) (\S+)$} $line -> pin edge side time sink]} {
+        fail "$record: unparsed line: $line"
+        continue
+      }
+      dict set measured $pin $edge $side [list $time $sink]
+    }
+    close $file
+
+    # Compare every clock pin of the view with the flip-flops
+    set pins {}
+    if {[dict exists $cells $level]} {
+      dict for {pin entry} [dict get $cells $level] {
+        if {[dict get $entry clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+    foreach pin [dict keys $measured] {
+      if {$pin ni $pins} {
+        fail "$name: $pin drives flip-flops but is not a clock pin of the view"
+      }
+    }
+    foreach pin $pins {
+      if {![dict exists $measured $pin]} {
+        fail "$name: clock pin $pin: no flip-flop arrivals measured"
+        continue
+      }
+      set entry [dict get $cells $level $pin]
+      foreach edge {rise fall} {
+        set found 1
+        foreach side {min max} {
+          if {![dict exists $entry $side $edge] || ![dict exists $measured $pin $edge $side]} {
+            fail "$name: clock pin $pin: no $side clock tree path arc or arrival ($edge)"
+            set found 0
+            continue
+          }
+          set arc [dict get $entry $side $edge]
+          lassign [dict get $measured $pin $edge $side] time sink
+          dict set arcs $pin $side $edge $corner $arc
+          if {abs($arc - $time) > $tolerance} {
+            fail [format "%s: clock pin %s: %s arc (%s) %.1f ps, flip-flops %.1f ps (%s), more than %s ps apart" \
+              $name $pin $side $edge $arc $time $sink $tolerance]
+          }
+        }
+        if {!$found} continue
+        set low [dict get $entry min $edge]
+        set high [dict get $entry max $edge]
+        puts [format "handoff-check: %s: %s: %s %s: arcs %.1f to %.1f ps, flip-flops %.1f to %.1f ps" \
+          $revision $name $pin $edge $low $high \
+          [lindex [dict get $measured $pin $edge min] 0] [lindex [dict get $measured $pin $edge max] 0]]
+        if {$low > $high} {
+          fail [format "%s: clock pin %s: min arc %.1f ps above max arc %.1f ps (%s)" $name $pin $low $high $edge]
+        }
+      }
+    }
+  }
+
+  # Require each arc to grow from FF to TT to SS
+  dict for {pin sides} $arcs {
+    dict for {side edges} $sides {
+      dict for {edge values} $edges {
+        set faster ""
+        foreach corner $corners {
+          if {![dict exists $values $corner]} continue
+          if {$faster ne "" && [dict get $values $faster] > [dict get $values $corner]} {
+            fail [format "%s: clock pin %s: %s arc (%s) %.1f ps at %s above %.1f ps at %s" \
+              $level $pin $side $edge [dict get $values $faster] $faster [dict get $values $corner] $corner]
+          }
+          set faster $corner
+        }
+      }
+    }
+  }
+}
+
 # Write the manifest only for a complete revision
 # A stale one is removed, so that it never stands for views that failed.
 file delete $manifest
 if {$failures > 0} {
-  puts "handoff-check: $revision: $failures of [llength $files] views failed: FAIL"
+  puts "handoff-check: $revision: $failures failures in [llength $files] views: FAIL"
   exit 1
 }
 set file [open $manifest w]
