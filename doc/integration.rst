@@ -174,8 +174,12 @@ the 35 ps that the timing plan leaves a flip-flop path, and the README lists
 it as open.
 
 The timing views carry the insertion as the clock pins' ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs, measured without derates or driving cells.
-Your timer adds its own. The rising-edge values are:
+and ``max_clock_tree_path`` arcs, which give the earliest and the latest clock
+arrival at a flip-flop or SRAM behind the pin, without derates or driving
+cells. Your timer adds its own. In the top's views the stripes' flip-flops
+count with the stripe's own tree, taken from its views. The rising-edge values
+of revision A below are from views written by this hand-off from run 37's
+final databases, which repeat run 34's figures.
 
 .. list-table::
    :header-rows: 1
@@ -185,32 +189,35 @@ Your timer adds its own. The rising-edge values are:
      - SS
      - TT
      - FF
-   * - ``stripe`` (run 34)
+   * - ``stripe``
      - ``clk``
      - 232.4 to 301.5 ps
      - 169.1 to 227.7 ps
      - 132.8 to 185.2 ps
-   * - ``stripe`` (run 34)
+   * - ``stripe``
      - ``ring_clk``
      - 155.9 to 177.4 ps
      - 112.5 to 126.6 ps
      - 87.2 to 97.9 ps
-   * - ``bridge`` (run 34)
+   * - ``bridge``
      - ``clk``
-     - 347.8 and 212.4 ps
-     - 263.7 and 162.4 ps
-     - 213.3 and 132.5 ps
-   * - ``bridge`` (run 34)
+     - 347.8 to 514.0 ps
+     - 263.7 to 390.1 ps
+     - 213.3 to 317.8 ps
+   * - ``bridge``
      - ``ring_clk``
-     - 354.2 to 381.4 ps
+     - 354.2 to 558.8 ps
      - 265.9 to 432.4 ps
      - 213.4 to 358.4 ps
 
-In the top's views of run 34 the ``clk`` pin's ``max_clock_tree_path`` rise
-value lies below its ``min_clock_tree_path`` value, as ``write_timing_model``
-wrote it; the cause was not traced. Take the top's insertion from the
-flip-flop arrivals above, which flat timing measured, rather than from those
-two arcs. The stripe's views are written with an ideal edge at its clock
+The top's views of release 1.0 (run 34) carry wrong max arcs. Their ``clk``
+max arc reads 212.4 ps at SS, below the min arc, and their ``ring_clk`` max
+arc 381.4 ps at SS, below the 432.4 ps at TT. ``write_timing_model`` picks the
+latest sink with the stripe's own tree added, but writes only the delay to the
+stripe's pin, so the arc is short wherever the latest flip-flop lies in a
+stripe. Take no clock tree path arcs from those views.
+
+The stripe's views are written with an ideal edge at its clock
 pins, and the top drives each stripe's ``clk`` pin from a buffer beside it
 (11.5 to 11.9 ps of slew at FF, run record 020).
 
@@ -389,7 +396,8 @@ and ``make handoff-revb`` write one revision. None of it is committed.
    * - Timing, one a corner
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - the stripe's views that the top was built on, or the top's own
-       (``write_timing_model``, one corner a session)
+       (``write_timing_model``, one corner a session, with the clock tree
+       path arcs written again from the flip-flop arrivals)
    * - Parasitics, one a corner
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - extraction of the final database, one corner a session
@@ -420,22 +428,85 @@ instances.
 
 After the views, the hand-off checks that every one of them is there, is not
 empty and is of its kind (a ``MACRO``, ``cell``, ``module`` or ``*DESIGN`` of
-its level, a GDSII or database header, a ``create_clock``), and writes
-``build/handoff/REVISION/manifest.txt`` with the size and SHA-256 of each
-file. It removes the manifest and fails when a view fails. ``make
-handoff-check`` runs the same check on what stands in ``HANDOFF_DIR``
-(``build/handoff`` by default) for the revisions in ``HANDOFF_REVISIONS``.
+its level, a GDSII or database header, a ``create_clock``), and checks the
+clock tree path arcs of every timing view against the flip-flops (below). It
+then writes ``build/handoff/REVISION/manifest.txt`` with the size and SHA-256
+of each file. It removes the manifest and fails when a view or an arc fails.
+``make handoff-check`` measures the arrivals and runs the same checks on what
+stands in ``HANDOFF_DIR`` (``build/handoff`` by default) for the revisions in
+``HANDOFF_REVISIONS``.
 
 .. code-block:: sh
 
-   make -j 2 handoff-reva
+   make handoff HANDOFF_THREADS=2
    make handoff-check HANDOFF_REVISIONS=reva
 
-Revision A took 1 min 56 s and 1 min 58 s in two runs with two jobs, on the
-final databases of runs 13 and 15. The hand-off never rebuilds revision A,
+A full hand-off of both revisions from run 37's final databases took
+17 min 46 s with one job and ``HANDOFF_THREADS=2``. Each revision's views took
+about 4 min 20 s, and its arrival sessions and check 4 min 0 s (revision A) and
+5 min 11 s (revision B). ``make -j 2`` writes the revisions side by side. The
+hand-off never rebuilds revision A,
 which must exist from ``make signoff``, and a missing file of it stops the
 hand-off. Revision B's files are built by ``make stripe-revb-final`` and
 ``make bridge-revb-final`` when they are missing.
+
+Clock tree path arcs
+^^^^^^^^^^^^^^^^^^^^
+
+For each level and corner the hand-off measures the clock arrival at every
+flip-flop and SRAM in a session of its own. The session runs in ``sta`` and
+links the level flat from the hand-off's netlists, the top with the stripe's
+netlist in each of its four instances. Each netlist is annotated with the
+hand-off's extraction of that corner. The session reads the view's own
+constraints (the top's clocks and port budgets, the stripe's
+``abstract.sdc``) with propagated clocks, no driving cell and no derate. The
+earliest and latest arrival of each clock and edge go to
+``HANDOFF_DIR/work/REVISION/arrivals/LEVEL_CORNER.txt``. A session that fails
+leaves no record. The check fails on a clock pin of a timing view when:
+
+- a min or max arc of either edge is missing, or no arrival was measured
+  (a pin with flip-flops behind it must also be a clock pin of the view),
+- its min arc lies above its max arc,
+- an arc at FF lies above the same arc at TT, or at TT above the one at SS,
+- an arc lies more than 10 ps from the measured arrival.
+
+The 10 ps cover what the top's views cannot see. They are written with the
+stripes' views, which start the stripe's tree at an ideal edge on its pin,
+while flat timing gives the pin the slew of the top's last buffer. The
+stripe's flip-flops then arrive later by about 0.36 ps for each ps of slew at
+the pin at SS (0.35 at TT, 0.30 at FF), as measured on run 37's stripe with
+10 and 20 ps set at its clock pins. A buffer beside the pin gives about 20 ps
+at SS, which makes 7.3 ps, and the other 2.7 ps cover the pin's load, which
+the stripe's view gives as one capacitance. If the earliest or latest
+flip-flop lies behind a stripe pin with more than about 27 ps of slew at SS,
+the check fails. The stripe's own views are written under the same conditions
+as the measurement and agree with it to 0.1 ps.
+
+On run 37's databases the min arcs of the top agree with the measurement to
+0.1 ps, since the top's own flip-flops are the earliest. The max arcs (rising
+edge, revision A) compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top clock pin
+     - SS, arc and flip-flops
+     - TT, arc and flip-flops
+     - FF, arc and flip-flops
+   * - ``clk``
+     - 514.0 and 520.0 ps
+     - 390.1 and 394.0 ps
+     - 317.8 and 320.2 ps
+   * - ``ring_clk``
+     - 558.8 and 564.5 ps
+     - 432.4 and 432.4 ps
+     - 358.4 and 358.4 ps
+
+Run 34's views of revision A fail the check 12 times. The ``clk`` max arc lies
+below the min arc at every corner and 188 to 308 ps short of the flip-flops,
+the ``ring_clk`` max arc at SS is 183 ps short, and that arc at TT
+(432.4 ps) lies above the one at SS (381.4 ps). ``tests/faults/`` holds
+this case.
 
 Revisions
 ---------

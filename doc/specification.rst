@@ -174,6 +174,32 @@ the sign-off modes. The implementation constraints leave ``scan_en`` free,
 because an ICG with ``SE`` held at 1 passes no edge in the timer and its
 registers would go untimed and unrepaired.
 
+Ring access timing
+^^^^^^^^^^^^^^^^^^
+
+A node carries out each ring access in exactly one ``clk`` cycle, the access
+cycle. A read returns the register's value in that cycle. A write sets the
+register at the end of it, so a count that falls in the access cycle is lost
+and the count of the next cycle is added to the written value.
+
+At a stripe the access cycle follows from the ring edges. Take the rising
+``ring_clk`` edge at which the stripe's ring input register takes the
+packet's last byte, which ends the ring cycle in which that byte is at the
+stripe's ``ring_in_data``. The node raises its request two ring edges later.
+The core sees the request from the second rising ``clk`` edge after that ring
+edge, behind two synchroniser flops, and carries out the access in the cycle
+that begins at the third. This count holds where a synchroniser flop takes
+its input at the first ``clk`` edge after the input changes, as in a
+simulation whose edges never meet. In silicon a request that changes close to
+a ``clk`` edge can be seen one cycle later, so software must not rely on the
+exact cycle.
+
+A counter's value is then exact. A write presented at a stripe's ``wr_*``
+ports in cycle p becomes a queue entry in cycle p + 2 (the Stripe partition
+chapter, section Write path). If it is the oldest entry and fails the band
+hold from then on, and ``BAND_HOLD`` held 0, a read whose access cycle is A
+returns A - p - 3, because each held cycle is counted two cycles after it.
+
 Timing budgets
 --------------
 

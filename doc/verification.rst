@@ -113,13 +113,12 @@ and inversion, not shift timing, which sign-off's ``shift`` mode covers.
 Mutants that no port shows
 --------------------------
 
-``signoff`` leaves a mutant standing when the bench does not catch it. Two of
-the top's draw change no port, and ``make equivalence`` proves it with SBY
-(k-induction, so the results hold for every cycle from a reset). The FIFO
-proof takes the stripe's inputs as the top drives them: read requests of
-whole groups, as the Interface chapter states, and grants of whole parts,
-which are an even number of pixel words. The second is a property of the
-top's merge that the proof does not cover.
+``signoff`` leaves a mutant standing when no bench catches it. Two of the
+top's draw and one of the stripe's change no port, and ``make equivalence``
+proves it with SBY. The FIFO proof takes the stripe's inputs as the top drives
+them: read requests of whole groups, as the Interface chapter states, and
+grants of whole parts, which are an even number of pixel words. The second is
+a property of the top's merge that the proof does not cover.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +141,30 @@ top's merge that the proof does not cover.
        falling edge inside its own cycle, because address, data and enable
        come from ``clk`` registers, so the read data can differ only on such
        a clash. That step is argued here, not proved.
+   * - 93 of the stripe's draw, the node's ``access_address`` loaded in every
+       cycle except the start of an access
+     - ``tb/equivalence/ring_address.sv``: the stripe's node against the
+       node with the mutant, from both resets and all registers at zero. The
+       address is written a ring cycle before the request rises and held
+       until the acknowledge returns, so it is the same in the cycle before
+       the start and in the start cycle.
+     - The ring output, ``access``, ``access_write`` and the write data are
+       equal in every cycle, and the address in every access cycle, proved
+       with ``abc pdr`` in about 40 s. One free input gives both copies
+       their read data. That is sound because the registers act on the
+       address only in an access cycle and the node takes the read data only
+       then, which is argued here, not proved.
+
+The node proof assumes at least three rising ``clk`` edges between two rising
+``ring_clk`` edges (``func`` has 10.6). Without it the proof fails: a packet
+that follows a one-cycle ring reset at once can start while the earlier
+request is still in the core's synchroniser, which needs a ring clock nearly
+as fast as the core clock. The proof does not cover ``shift``, where both
+clocks run at 10 ns and no register access is made.
 
 The proofs were seen to fail on mutants that do change the ports
-(``make equivalence-fault``, see ``tests/faults``).
+(``make equivalence-fault``, see ``tests/faults``). For the node, that is an
+address loaded in the access cycle, one cycle late.
 
 ``make queue-depth`` prints when each stripe's write queue reaches seven and
 eight entries in a bench run (``QUEUE_TEST``, ``ring`` by default). Only the
@@ -155,34 +175,96 @@ holds at most two.
 Stripe mutants that survive
 ---------------------------
 
-Seven mutants of the stripe's draw survive the bench (mutant check with the bench
-of commit 637416f: 28 of 30 and 15 of 20, above the 85% and 70% that sign-off
-asks). Each was read against the RTL, and none is shown to be harmless by a
-proof.
+Seven mutants of the stripe's draw (1, 26, 93, 94, 97, 100 and 104) survive
+the top's bench. The top cannot drive the stripe into the states where
+most of them act, so ``tb/stripe_tb.sv`` drives the stripe's ports directly,
+within the partition ports' rules of the Interface chapter. It keeps eight
+write credits and two request credits, reads back every word it writes and
+checks ``part_done`` in every cycle. Without reads the queue retires in
+arrival order, so the bench knows which credit completes which part, and
+``part_done`` must count exactly those parts from the cycle after that credit.
+You run it with ``make stripe-bench`` (about 15 s, most of it the build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - ``held``
+     - Band 2 held from word 3 in all eight slots, three parts queued. The
+       top starts every band at word 0, but the stripe's ports take any
+       word. A seam releases the band while its next words arrive behind the
+       last slots. Then band 0 held in seven slots, and band 1, two bands
+       ahead, sent right behind the seam that releases band 0. Every word is
+       read back.
+   * - ``ring``
+     - One write of band 2 held, and ``BAND_HOLD`` read four times while it
+       counts. The value must be exactly the one that the Specification's
+       section Ring access timing gives. ``BAND_HOLD`` is then written while
+       it counts and read back.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why the bench does not show it
-   * - 97, 100
-     - They change queue slots 6 and 7. The next frame's first word reaches
-       the stripe one or two cycles after those slots are written, and a held
-       band always starts at address 0, so the earlier words are in the same
-       row.
-   * - 1
-     - It needs slot 5 refilled while slot 7 is still queued, which takes five
-       refusals in a row. A read refuses a write at most twice in a row.
-   * - 26, 94
-     - They upset ``part_done`` for one or two cycles. The timing generator
-       checks it again before it requests a part, so a wrong request never
-       follows.
+     - What it changes
+     - Caught by
+   * - 100
+     - Queue slot 7 takes the row of every word that reaches the queue
+     - ``held``: word 10 waits in slot 7 while word 12, one row on, arrives,
+       so it is written to the wrong row and reads back wrong
+   * - 97
+     - Slot 6 takes the band of every word that reaches the queue
+     - ``held``: the first band 1 word reaches the queue while slot 6 still
+       holds band 0, which is then held behind the next seam and its credit
+       is missing
+   * - 94
+     - Every valid entry counts as the oldest
+     - ``held``: the tags of three queued parts are combined, so
+       ``part_done`` reads 1 with no part complete
+   * - 26
+     - Slot 6 sets bit 2 of its part tag one cycle after it is filled
+     - ``held``: when slot 6 is the oldest entry, ``part_done`` reads 4086
+       in place of 2
    * - 104
-     - A ring access done twice changes a counter by one at cycle level, which
-       no check at the specification's level can see.
+     - The core carries out a ring access twice, in two cycles running
+     - ``ring``: ``BAND_HOLD`` reads one more than its exact value
    * - 93
-     - The register address is stable long before the access starts, so no
-       legal traffic shows it.
+     - See the previous section
+     - Proof
+   * - 1
+     - Slot 7 never counts as older than slot 5
+     - Nothing. It acts only when slot 5 is filled again while an older
+       entry waits in slot 7.
+
+The top's bench cannot show 97 and 100. A band's words in a stripe start at
+word 0 (rule 3 of the Interface chapter's band store), so eight held words
+are words 0 to 7, and the words that arrive while slots 6 and 7 wait are words
+8 and 9, in the same row and band. In the ``ring`` run of ``tb/bridge_tb.sv``
+the first word after the release reaches the queue five cycles after the
+first held word is written, and slot 7 is written two cycles later. The band
+after the held one waits in the dispatcher until every stripe's seam credit is
+back, later still. The stripe bench sends a word as soon as a credit returns,
+so the word reaches the queue three cycles after the write that freed its
+slot, and it may start a band at any word. Both mutants act there.
+
+Mutant 1 needs slot 5 filled again while an older entry waits in slot 7. The
+lowest free slot takes each new word, so slots 0 to 4 must be full again
+first. With credits equal to the queue's eight entries, a held queue drains
+before five new words arrive, and bank refusals queue at most three words.
+A monitor of that state found it in none of the eight runs of the top's bench
+and in neither run of the stripe bench, and it stays listed here.
+
+Sign-off counts the stripe bench when the stripe's configuration lists it as
+an extra bench (``[[extra_bench]]``, top ``stripe_tb``, runs ``+test=held``
+and ``+test=ring``). Measured on the tree that adds it, the stripe's draw is
+caught 28 of 30 and 15 of 20 with the top's bench alone, and 29 of 30 and
+19 of 20 with the stripe bench as well. An extra bench does not count at a
+release, where the first figures bind. 93 stays a survivor in both counts,
+since ``signoff``'s own proof does not decide it.
+
+The bench was seen to fail on mutant 100 as sign-off writes it
+(``make stripe-bench-fault``, see ``tests/faults``).
 
 Lockstep run against the frozen RTL
 -----------------------------------
@@ -288,9 +370,10 @@ two sign-off runs.
        both modes. Sign-off times each level alone.
      - No negative slack, no unconstrained endpoint
    * - ``clock-report``
-     - Insertion delay and skew of each clock at register and SRAM clock
-       pins, at each corner and mode
-     - 35 ps of skew a clock and level (derived below)
+     - Clock skew of every launch and capture register pair of each clock,
+       on the final levels and on the clock tree step's databases before
+       hold repair, in both modes. Insertion delay and spread are printed.
+     - 35 ps for setup at SS, 24 ps for hold at FF (derived below)
    * - ``ir-sum``
      - The stripe's and the top's static drop, added rail by rail
      - 3% of the supply
@@ -299,12 +382,187 @@ two sign-off runs.
        pin edges and the SLVT share
      - 56%, 1.2:1 and 3:1, 10 um, the edges of the Interface chapter, 28%
 
-The skew budget is what the timing plan leaves a flip-flop path at the slow
-corner. Of the 941 ps period, 690 ps go to logic, about 100 ps to
-clock-to-output, about 50 ps to setup, 28 ps to uncertainty and 5% of 790 ps
-to derate, which leaves about 34 ps. The constraints set no limit on slew in
-the clock paths, so no clock slew script is needed. Sign-off itself holds the
-slew at register clock pins to 60 ps at the typical corner.
+The constraints set no limit on slew in the clock paths, so no clock slew
+script is needed. Sign-off itself holds the slew at register clock pins to
+60 ps at the typical corner.
 
 Each own check has a bad input in ``tests/faults/`` on which it must fail.
 The README there gives the commands.
+
+Clock skew
+^^^^^^^^^^
+
+``make clock-report`` judges the skew between the launch and capture clocks
+of every register pair that a timing check joins. Each session reads the
+clock arrival of every flip-flop and memory once, late and early, with the
+derates of the mode's constraints, and traces each clock path back to its
+port. One fan-in search from each register's data, scan and enable pins then
+finds every register that launches into it. A pair behind hold buffers, or
+beside a port path that is the worst into its endpoint, is therefore judged
+like any other. Pairs between ``clk`` and ``ring_clk`` are left out, because
+the two clocks are asynchronous. Clock gates are not registers here, since
+``cg-enables`` times their enables.
+
+The skew of a pair is the one that the timer uses in its checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Skew of a pair
+     - Judged at
+     - Limit
+   * - Setup
+     - Late launch arrival less early capture arrival, less the common path
+       credit
+     - SS, both modes
+     - 35 ps
+   * - Hold
+     - Late capture arrival less early launch arrival, less the common path
+       credit
+     - FF, both modes
+     - 24 ps, or 184 ps from a memory
+
+The common path credit is the late less the early arrival at the last pin
+that both clock paths pass. Two registers whose paths part at the clock port
+get no credit, so at about 550 ps of insertion the 5% derates cost them about
+55 ps before their trees differ at all. Each session also prints the skew of
+the other check, marked as not judged.
+
+The setup limit is what the timing plan leaves a flip-flop path for its
+clocks at the slow corner. Of the 941 ps period, 690 ps go to logic, about
+100 ps to clock-to-output, about 50 ps to setup, 28 ps to uncertainty and 5%
+of 790 ps to the data path's derate, which leaves about 34 ps.
+
+The hold limit is the skew that a flip-flop output wired straight to the next
+flip-flop's ``SI`` or ``D`` pin survives at the fast corner, as on every scan
+link. Every flip-flop of both levels is an ``SDFHx1_ASAP7_75t_R``. The terms
+below come from the fast corner's RVT sequential Liberty of ASAP7 and from
+the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Value
+     - Taken at
+   * - Clock to ``QN``
+     - 38.4 ps
+     - Falling ``QN``, 10 ps clock slew, 1.44 fF (an ``SI`` pin of 0.64 fF
+       and a short wire)
+   * - Early derate
+     - 0.95
+     - Constraints, so 36.5 ps of clock-to-output
+   * - Hold time
+     - 4.3 ps
+     - ``SI`` with falling data of 20 ps slew, 10 ps clock slew, the
+       largest of the ``SI`` and ``D`` tables there
+   * - Hold uncertainty
+     - 8 ps
+     - Constraints
+   * - Limit
+     - 24 ps
+     - 36.5 - 4.3 - 8 = 24.2 ps
+
+At 20 ps of clock slew the clock-to-output and the hold time both rise by
+about 2.7 ps, so the limit stays at 24 ps over the leaf slews of the trees
+(the median is 15 ps at FF in run 37's stripe). More load or wire on the link
+only adds to its delay. A memory launches its read data 218 ps after its
+clock in the typical view that the memories have, or 196.2 ps with the 10%
+early derate of the constraints, so a pair from a memory into a flip-flop
+has a limit of 196.2 - 4.3 - 8 = 184 ps. Note that the limits ignore the
+logic of a path, so a pair with logic between its registers can miss them
+and still meet hold. In run 37, ``read_addr0[4]`` to
+``u_stripe0/request_address[4]`` reads 89.0 ps of skew and 207.4 ps of hold
+slack.
+
+Hold pairs into a memory are printed and not judged. A bank's hold time with
+its 10% derate is 55 ps, which leaves such a link a negative limit with any
+tree, and those pins are held by the delay cells on the address and data
+branches instead (Floorplan chapter, section Clocking the banks and hold).
+Setup pairs into memories are judged like any other.
+
+The check runs in two stages, and you can run one alone with
+``CLOCK_STAGES=final`` or ``CLOCK_STAGES=tree``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Databases
+     - Levels and relations
+   * - ``final``
+     - Final netlists with the parasitics that sign-off extracts
+     - ``stripe`` (within the stripe), ``bridge`` (the top flat with its four
+       stripes: within the top, within each stripe and across each stripe's
+       edge) and ``views`` (the top on the stripe's views: within the top)
+   * - ``tree``
+     - The clock tree step's databases before hold repair
+       (``4_0_cts_tree.odb`` of each level, or ``STRIPE_TREE_DB`` and
+       ``BRIDGE_TREE_DB``), with parasitics estimated from placement and clock
+       wires at M5's resistance, as the tree step estimates them
+     - ``stripe``, and ``bridge`` with the final stripes
+
+A pair across an edge has one register in the stripe and the other in the
+top or in a neighbouring stripe. A missing database fails the check. Each
+session writes every pair over its limit, with its last common pin and
+credit, to ``pairs_LEVEL_MODE_CORNER.txt`` in the check's folder (under
+``tree/`` for the tree stage), and the arrival of every register without
+derates to ``latency_LEVEL_MODE_CORNER.txt``. Insertion delay and spread are
+printed without derates and are not judged: the earliest, latest and mean
+arrival of each clock in each part, the stripe's port registers, the
+registers on each side of a stripe's ports with the stripe's clock entry,
+and, on the views level, the pin arrival that would centre each stripe's
+view.
+
+Run 37 misses both limits in both stages, except for the ``ring_clk`` hold
+pairs within the stripe. The table gives the worst pair of each relation in
+ps, on the stripe level for the stripe and on the flat top for the rest.
+Both modes give the same figures. The tree stage was run on databases that
+the tree step wrote again from run 37's placement, and its repaired
+databases have the same checksums as run 37's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and relation
+     - Setup at SS, final
+     - Setup at SS, tree
+     - Hold at FF, final
+     - Hold at FF, tree
+   * - ``clk`` within the stripe
+     - 79.9
+     - 74.3
+     - 46.4
+     - 40.7
+   * - ``clk`` within the top
+     - 181.6
+     - 176.1
+     - 99.3
+     - 98.1
+   * - ``clk`` across a stripe's edge
+     - 172.9
+     - 178.3
+     - 94.4
+     - 95.3
+   * - ``ring_clk`` within the stripe
+     - 47.9
+     - 49.0
+     - 23.1
+     - 23.4
+   * - ``ring_clk`` within the top
+     - 171.5
+     - 168.4
+     - 98.6
+     - 89.3
+   * - ``ring_clk`` across a stripe's edge
+     - 94.2
+     - 95.7
+     - 95.8
+     - 87.6
+
+Within the stripe the worst pairs part at the ``clk`` port, where the tree
+builder's tree of ungated flip-flops (``clk_regs``, behind its delay buffers)
+and the tree of the clock gates begin, so they get no credit. Across the
+edges the worst pairs part at the top's ``clk`` port or high in the
+``ring_clk`` tree.

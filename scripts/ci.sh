@@ -39,9 +39,12 @@ check make --no-print-directory revb-configs-check
 step "revision B: bench runs and proofs"
 check make --no-print-directory revb-check
 
-# Prove the two top mutants that the bench cannot see, and fill a write queue
-step "equivalence proofs of the output FIFO entry and the codeword buffer"
+# Prove the mutants that no bench can see, drive the stripe alone, and fill a write queue
+step "equivalence proofs of the output FIFO entry, the codeword buffer and the ring node's address"
 check make --no-print-directory equivalence
+
+step "stripe bench of held bands and counter reads"
+check make --no-print-directory stripe-bench
 
 step "write queue filled to seven and eight entries"
 check make --no-print-directory queue-depth

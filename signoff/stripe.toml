@@ -70,3 +70,10 @@ scheme = "qualified"
 from = ["u_ring_node.read_hold"]
 to = ["u_ring_node.data"]
 reason = "captured with the rising acknowledge and held until the request falls, and loaded into the ring only on the synchronised acknowledge"
+
+# Stripe bench of held bands, part counts and exact counter reads, which
+# drives the stripe's ports in ways that the top's traffic does not reach
+[[extra_bench]]
+top = "stripe_tb"
+files = ["tb/stripe_tb.sv"]
+plusargs = ["+test=held", "+test=ring"]

@@ -10,7 +10,7 @@ CELL_MODELS = $(VERIF_DIR)/cells/asap7_cells.v
 export VERIF_DIR
 
 .PHONY: cell-models scan-check scan-check-stripe scan-check-bridge xcheck xcheck-gates
-.PHONY: scan-fault xcheck-fault equivalence equivalence-fault
+.PHONY: scan-fault xcheck-fault equivalence equivalence-fault stripe-bench stripe-bench-fault
 
 # Cell models from the Liberty files
 cell-models: $(CELL_MODELS)
@@ -41,14 +41,19 @@ xcheck:
 xcheck-gates: $(CELL_MODELS)
 	bash scripts/xcheck.sh gates $(BRIDGE_NETLIST) $(STRIPE_NETLIST)
 
-# Prove that mutants 25 and 106 of the top's draw change no port
+# Prove that mutants 25 and 106 of the top's draw and 93 of the stripe's change no port
 EQUIVALENCE_DIR ?= $(VERIF_DIR)/equivalence
 
 equivalence:
 	status=0; \
 	bash tb/equivalence/prove.sh output_fifo $(EQUIVALENCE_DIR)/output_fifo || status=1; \
 	bash tb/equivalence/prove.sh buffer $(EQUIVALENCE_DIR)/buffer || status=1; \
+	bash tb/equivalence/prove.sh ring_address $(EQUIVALENCE_DIR)/ring_address || status=1; \
 	exit $$status
+
+# Drive the stripe alone: held bands, part counts and exact counter reads
+stripe-bench:
+	bash tb/stripe_bench.sh $(VERIF_DIR)/stripe_bench
 
 # Show each check failing on its deliberate bad input
 # Each target passes only when the check fails for the planted fault.
@@ -73,6 +78,13 @@ equivalence-fault:
 	bash tests/faults/buffer_write_ahead.sh $(FAULT_DIR)/buffer_rtl
 	! PROVE_RTL=$(FAULT_DIR)/buffer_rtl bash tb/equivalence/prove.sh buffer $(FAULT_DIR)/equivalence_buffer
 	grep -q 'DONE (FAIL' $(FAULT_DIR)/equivalence_buffer/trace.log
+	! bash tests/faults/ring_address_late.sh $(FAULT_DIR)/equivalence_ring
+	grep -q 'DONE (FAIL' $(FAULT_DIR)/equivalence_ring/trace.log
+
+stripe-bench-fault:
+	bash tests/faults/stripe_slot_row.sh $(FAULT_DIR)/stripe_rtl
+	! STRIPE_BENCH_RTL=$(FAULT_DIR)/stripe_rtl bash tb/stripe_bench.sh $(FAULT_DIR)/stripe_bench
+	grep -q '^BENCH FAIL .*pixel word' $(FAULT_DIR)/stripe_bench/held.log
 
 # Write queue depth of every stripe over one bench run
 QUEUE_TEST ?= ring

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Proofs that two surviving mutants of the top's draw change no port
+# Proofs that surviving mutants change no port
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: tb/equivalence/prove.sh output_fifo|buffer OUT_DIR" >&2
+  echo "usage: tb/equivalence/prove.sh output_fifo|buffer|ring_address OUT_DIR" >&2
   exit 2
 }
 [ $# -eq 2 ] || usage
@@ -104,6 +104,43 @@ END
       fail "not proved, logs in $out"
     }
     echo "prove: $check: no codeword buffer word is written and read in one cycle (k-induction, unbounded)"
+    ;;
+  ring_address)
+    # Write the mutant: the node loads its access address in every cycle but the start
+    load=${MUTANT_LOAD:-!start}
+    sed -e 's/^module ring_node /module ring_node_mutant /' \
+        -e '/^      access_address <= address;$/d' \
+        -e "s/^    if (start) begin$/    if ($load)\n      access_address <= address;\n    if (start) begin/" \
+        "$rtl/common/ring_node.v" >"$out/ring_node_mutant.v"
+    changed=$(diff "$rtl/common/ring_node.v" "$out/ring_node_mutant.v" | grep -c '^[<>]')
+    [ "$changed" -eq 5 ] || fail "the mutant edit did not apply to $rtl/common/ring_node.v"
+    sources="$rtl/common/sync_2ff.v $rtl/common/ring_node.v $out/ring_node_mutant.v"
+    cat >"$out/ring_address.sby" <<END
+[tasks]
+prove
+trace
+
+[options]
+prove: mode prove
+trace: mode bmc
+trace: depth 60
+multiclock on
+
+[engines]
+prove: abc pdr
+trace: smtbmc yices
+
+[script]
+read_verilog -formal -sv $sources $root/tb/equivalence/ring_address.sv
+prep -top ring_address
+setundef -zero -init
+END
+    run_task ring_address prove
+    grep -q "DONE (PASS" "$out/prove.log" || {
+      run_task ring_address trace
+      fail "access address loaded on '$load': not proved, logs in $out"
+    }
+    echo "prove: $check: the stripe node's access address loaded on '$load' changes no port (pdr, unbounded)"
     ;;
   *)
     usage
