@@ -81,6 +81,10 @@ export BRIDGE_ECO2_HOLD_CLOCKS ?= 0
 # The swaps see the wires that sign-off extracts, so the margin covers only
 # the difference between the flow's timing and sign-off's. Run 23's trial
 # repaired -12.4 ps to +5.7 ps with a margin of 5 ps and left hold at +6.6 ps.
-# The stage fails where the swaps take hold below the floor.
+# A swap that takes hold below the floor is undone. Paths across a stripe's
+# edge read hold up to 6.9 ps lower flat than on the stripe's views (run 37),
+# so they keep 10 ps on the views (Floorplan chapter, Clock structure), and
+# the stage holds every swapped cell to that.
 export BRIDGE_SWAP_SETUP_MARGIN = 5
 export BRIDGE_SWAP_HOLD_FLOOR = 5
+export BRIDGE_SWAP_EDGE_HOLD_FLOOR = 10
