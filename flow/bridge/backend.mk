@@ -19,6 +19,18 @@ export BRIDGE_SPINE_MASTER = BUFx24_ASAP7_75t_R
 export BRIDGE_STRIPE_PITCH = 138.24
 export BRIDGE_BALANCE_ROUNDS = 8
 export BRIDGE_BALANCE_LAGS = 27
+# A run from a root to the spine's centre is repeated every 70 um at most (the
+# ring_clk root sits 195 um from its centre), about half the stripe pitch, over
+# which a BUFx24 drives the spine's own branches.
+export BRIDGE_ROOT_REACH = 70
+
+# Leaves below the taps and the clock gates
+# The tree builder leaves a leaf buffer where its branch ends, not among its
+# flip-flops: in run 38, 38 of 502 leaf buffers stood over 15 um from the
+# middle of their flip-flops, one 68 um, whose ten flip-flops read up to
+# 60.9 ps of slew at TT against sign-off's 60 ps. A leaf buffer farther than
+# 10 um from the middle of its flip-flops is moved there.
+export BRIDGE_LEAF_REACH = 10
 
 # Repair margins in ps
 # The tree step repairs hold to 10 ps. At 20 ps its repair gave up on one
@@ -66,13 +78,15 @@ export BRIDGE_ECO_HOLD_MARGIN = 10
 # hold buffers and left setup at +4.0 ps ahead of the reroute. The loss came
 # from the repair's view, not the reroute: a net split by a new buffer kept
 # its whole extraction (run record 018). With the split nets estimated again,
-# 10 ps stands.
+# 10 ps stood until run 38, whose second repair left hold at +10.0 ps in its
+# own view and +8.1 ps at sign-off after the reroute, below release 1.0's
+# +8.5 ps, so the second repair keeps 12 ps.
 # Routing only the changed nets around every other net held as special wires
 # (run 32) kept every clock wire, but the router broke the corner spacing
 # rule between 126 of its new wires and held ones, so the full reroute stays.
 export BRIDGE_ECO2_SLEW_MARGIN = 25
 export BRIDGE_ECO2_SETUP_MARGIN = 20
-export BRIDGE_ECO2_HOLD_MARGIN = 10
+export BRIDGE_ECO2_HOLD_MARGIN = 12
 # Clock nets held as fixed special wires while the signal nets are routed
 # again (1), or left to the router (0)
 export BRIDGE_ECO2_HOLD_CLOCKS ?= 0

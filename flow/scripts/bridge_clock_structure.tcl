@@ -78,6 +78,22 @@ proc structure_hang {port taps} {
   return $moved
 }
 
+# Repeat a run from the root toward the spine's centre
+# The run is cut into equal pieces of at most the reach, with a buffer at the
+# start of each piece after the first. Run 38's ring_clk root drove 195 um
+# alone and its far end read 358 ps of slew at TT, over the 320 ps limit, where
+# the spine's branches of 138 um read at most 148 ps. Returns the last net.
+proc structure_reach {name master from to y reach input} {
+  set length [expr {abs($to - $from)}]
+  set pieces [expr {max(1, int(ceil($length / $reach)))}]
+  set net $input
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set x [expr {$from + ($to - $from) * $piece / double($pieces)}]
+    set net [structure_buffer ${name}$piece $master $x $y $net]
+  }
+  return $net
+}
+
 # Find the stripes' clock pins
 set stripe_pins [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {
@@ -104,6 +120,7 @@ set spine_y $::env(BRIDGE_SPINE_Y)
 set master $::env(BRIDGE_SPINE_MASTER)
 set pitch $::env(BRIDGE_STRIPE_PITCH)
 set pin_gap 4.0
+set reach $::env(BRIDGE_ROOT_REACH)
 set ::structure_tap_nets {}
 foreach clock {clk ring_clk} tap_levels {2 0} {
   set port [$block findBTerm $clock]
@@ -122,6 +139,7 @@ foreach clock {clk ring_clk} tap_levels {2 0} {
 
   set centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
   set root_net [structure_buffer clkstruct_${clock}_root $master $port_x 3.0 [$port getNet]]
+  set root_net [structure_reach clkstruct_${clock}_reach $master $port_x $centre 3.0 $reach $root_net]
   set nodes [structure_tree clkstruct_${clock}_node $master $centre $spine_y $pitch 2 $root_net]
 
   set taps {}

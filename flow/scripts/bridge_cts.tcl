@@ -90,6 +90,69 @@ proc bridge_drive {name feed sinks start end stages master old} {
   return $chain
 }
 
+# Move the tree builder's leaf buffers among their flip-flops
+# The builder leaves a leaf buffer where its branch of the H-tree ends, which
+# can lie tens of um from the flip-flops that it was given, so that its whole
+# load hangs at the far end of one wire. A leaf buffer, with the builder's
+# dummy loads on its net, moves to the middle of its flip-flops' box when it
+# stands farther than the reach from it. The balance below measures the moved
+# branches, and the legaliser places them.
+proc bridge_place_leaves {reach} {
+  set moved 0
+  set worst 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [bridge_output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[string match clkload* [$sink getName]]} {
+        lappend loads $sink
+        continue
+      }
+      if {![string match SDFH* [[$sink getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || [llength $xs] == 0} {
+      continue
+    }
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set distance [ord::dbu_to_microns [expr {abs($centre_x - ([$box xMin] + [$box xMax]) / 2) \
+      + abs($centre_y - ([$box yMin] + [$box yMax]) / 2)}]]
+    if {$distance <= $reach} {
+      continue
+    }
+    foreach cell [concat [list $inst] $loads] {
+      set master [$cell getMaster]
+      $cell setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+      $cell setPlacementStatus PLACED
+    }
+    set worst [expr {max($worst, $distance)}]
+    incr moved
+  }
+  utl::info FLW 998 [format "Moved %d leaf buffers among their flip-flops, the farthest from %.1f um" $moved $worst]
+}
+bridge_place_leaves $::env(BRIDGE_LEAF_REACH)
+estimate_parasitics -placement
+
 # Balance the top's registers to the stripes' port registers
 # Every clock gate and every ungated branch of the tree builder's gets a chain
 # of pad cells, and the stripes' pin buffers a common one, chosen together so
