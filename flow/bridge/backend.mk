@@ -66,6 +66,10 @@ export POST_FINAL_REPORT_TCL = flow/scripts/bridge_final.tcl
 export BRIDGE_ECO_SLEW_MARGIN = 25
 export BRIDGE_ECO_SETUP_MARGIN = 30
 export BRIDGE_ECO_HOLD_MARGIN = 10
+# Both routed repairs keep 25 ps more hold on ring_clk's paths, against the
+# 23.1 ps by which flat timing read a ring_clk scan input into stripe 1 below
+# the views in run 38 (see the repair scripts).
+export BRIDGE_RING_HOLD_EXTRA = 25
 
 # Second repair, on sign-off's extraction of the first one's result
 # The repair sees every unchanged wire as sign-off does, so the margins cover
