@@ -100,9 +100,9 @@ export BRIDGE_ECO2_HOLD_CLOCKS ?= 0
 # the difference between the flow's timing and sign-off's. Run 23's trial
 # repaired -12.4 ps to +5.7 ps with a margin of 5 ps and left hold at +6.6 ps.
 # A swap that takes hold below the floor is undone. Paths across a stripe's
-# edge read hold up to 6.9 ps lower flat than on the stripe's views (run 37),
-# so they keep 10 ps on the views (Floorplan chapter, Clock structure), and
-# the stage holds every swapped cell to that.
+# edge read hold up to 11.9 ps lower flat than on the stripe's views (run 38;
+# 6.9 ps in run 37), so they keep 12 ps on the views (Floorplan chapter,
+# Routed repairs), and the stage holds every swapped cell to that.
 export BRIDGE_SWAP_SETUP_MARGIN = 5
 export BRIDGE_SWAP_HOLD_FLOOR = 5
-export BRIDGE_SWAP_EDGE_HOLD_FLOOR = 10
+export BRIDGE_SWAP_EDGE_HOLD_FLOOR = 12
