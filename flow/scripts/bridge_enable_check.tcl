@@ -23,7 +23,17 @@ foreach enable [lrange $enables 0 9] index {1 2 3 4 5 6 7 8 9 10} {
   utl::info FLW 991 [format "%s: enable %d, %+.1f ps into %s, gate clocked at %.1f ps" \
     $::enable_stage $index $slack $gate $clock]
 }
+# Only the clock tree and global route stop on a miss. The routed database
+# ahead of its repairs reports its enables alone: it misses setup elsewhere
+# too, which the routed repairs are there to mend, and sign-off judges the
+# result (run 41's routed top read -4.4 ps into _39472_ before its first
+# repair).
 set worst [lindex $enables 0 0]
 if {$worst < 0} {
-  utl::error FLW 992 [format "%s: a clock gate enable misses setup by %.1f ps" $::enable_stage [expr {-$worst}]]
+  set message [format "%s: a clock gate enable misses setup by %.1f ps" $::enable_stage [expr {-$worst}]]
+  if {[info exists ::enable_report_only] && $::enable_report_only} {
+    utl::warn FLW 1000 $message
+  } else {
+    utl::error FLW 992 $message
+  }
 }

@@ -11,5 +11,7 @@ report_tns
 report_clock_skew -setup
 report_clock_skew -hold
 
-set ::enable_stage "global route"
+if {![info exists ::enable_stage]} {
+  set ::enable_stage "global route"
+}
 source flow/scripts/bridge_enable_check.tcl
