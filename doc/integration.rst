@@ -238,10 +238,12 @@ derives them.
      - First transfer after the release
    * - ``rst_n``
      - 8 ``ring_clk`` cycles (80 ns) and 16 ``clk`` cycles
-     - the link word in the fifth ``clk`` cycle after ``rst_n`` is sampled high
+     - the link word sampled at the fifth rising ``clk`` edge after the edge
+       that samples ``rst_n`` high
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (80 ns)
-     - a packet from the fifth ring cycle after ``ring_rst_n`` is sampled high
+     - the packet whose byte 0 is sampled at the fourth rising ``ring_clk``
+       edge after the edge that samples ``ring_rst_n`` high
 
 Hold ``ring_in_valid`` low while ``ring_rst_n`` is low and until the end of
 the ring reset. ``pix_valid`` and ``ring_out_valid`` are 0 during their

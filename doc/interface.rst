@@ -223,7 +223,10 @@ the complete parts of the line in progress. The part cut by the error and the
 rest of the frame are freed without replay. If the frame had not started, none
 of its lines is replayed, and its list is walked at once, without waiting for a
 tearing pulse. That walk sends the seams of the bands that the frame's lines
-opened and no read requests.
+opened and no read requests. The generator decides once, before it sends any
+request for the frame, whether the frame has started, so one of these outcomes
+holds for the whole frame. Where the error comes close to the frame's start,
+either outcome can occur.
 
 The parser closes the part that is open when the error comes, if any, with a
 skip write to its stripe. No other part gets a skip: a part whose last word was
@@ -281,9 +284,19 @@ pulse. After a core reset no pulse has been seen.
 Set ``TE_WINDOW`` to the panel's vertical blanking time less one link line time
 (3,200 cycles). A host must send a frame so that its list passes while the
 window is open, and must send a frame header only while at most one earlier
-frame is still being replayed. Once started, replay keeps the link's pace (one
-line in 3,072 cycles), so a panel with a line time above 3,200 cycles never
-scans a line before its replay ends.
+frame holds a descriptor list. A frame holds its list until the walk of the
+list ends, or until the error if it is dropped before its pixel words.
+
+No port shows the window, and the end of a walk shows only in
+``FRAMES_DONE``. A host learns the window from the panel's tearing pulse,
+which it must receive as well. Lists are walked in frame order, and a frame's
+list is free by the time ``FRAMES_DONE`` counts the frame, so a count there
+shows that the walks of that frame and of every earlier frame have ended. The
+walk of a dropped frame is not counted.
+
+Once started, replay keeps the link's pace (one line in 3,072 cycles), so a
+panel with a line time above 3,200 cycles never scans a line before its replay
+ends.
 
 Requests
 ^^^^^^^^
@@ -336,6 +349,9 @@ A packet is six bytes on consecutive ring cycles with ``ring_in_valid`` high.
      - 3
      - ``write``: 1 writes the data, 0 reads
    * - 0
+     - 5:4
+     - Ignored, and returned unchanged by every node
+   * - 0
      - 6
      - ``done``: set by the node that served the packet
    * - 0
@@ -353,9 +369,10 @@ returns on ``ring_out_*`` before it sends the next. A node that sees ``done``
 or ``error`` set, or ``hop`` above 0, passes the packet on, decrementing
 ``hop`` if it is above 0 and neither flag is set. The node that sees
 ``hop`` = 0 with neither flag serves the packet: it carries out the write, or
-puts the register's value into bytes 2 to 5, and sets ``done``. Packets pass
-through the top's node, stripes 0 to 3, and leave at ``ring_out``. A packet
-for hop 5 to 7 returns with ``hop`` reduced by 5 and no flag.
+puts the register's value into bytes 2 to 5, and sets ``done``. A write
+returns its data bytes unchanged. Packets pass through the top's node, stripes
+0 to 3, and leave at ``ring_out``. A packet for hop 5 to 7 returns with ``hop``
+reduced by 5 and no flag.
 
 A node whose core logic is in reset, or leaves it during the access, sets
 ``error`` in place of ``done`` and leaves the data as it came. A write in such
@@ -461,9 +478,11 @@ Resets
 ------
 
 Both resets are synchronised inside into their own clock and then pass through
-two more register stages to every flip-flop of their domain, so all flops of a
-domain leave reset in the same cycle, four cycles after the reset pin is
-sampled high. That cycle is called the end of the reset below.
+two more register stages to every flip-flop of their domain. A reset therefore
+reaches all flops of its domain at the fourth rising edge of their clock after
+the edge that samples the pin low, and the domain runs again from the fourth
+rising edge after the edge that samples the pin high. That edge is called the
+end of the reset below. Until a reset reaches its domain, the domain runs on.
 
 .. list-table::
    :header-rows: 1
@@ -474,27 +493,32 @@ sampled high. That cycle is called the end of the reset below.
    * - ``rst_n``
      - 8 ``ring_clk`` cycles (80 ns) and 16 ``clk`` cycles
      - Clears every core register to its reset value, empties the codeword
-       buffer, lists, queues and FIFOs, and sets band numbers to 0. Link words
-       are ignored until the end of the reset, and the block in progress is
-       dropped. ``pix_valid`` is 0. Ring packets for any node are returned
-       with ``error`` from the cycle the ring side sees the reset until it sees
-       the end of it. ``ring_clk`` logic is not reset.
+       buffer, lists, queues and FIFOs, and sets band numbers to 0. The block
+       in progress is dropped, and link words are ignored until the first one
+       taken after the reset. ``pix_valid`` is 0. Ring packets for any node are
+       returned with ``error`` from the cycle the ring side sees the reset
+       until it sees the end of it. ``ring_clk`` logic is not reset.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (80 ns)
-     - Clears every ring node and drops a packet in flight, without output.
-       ``ring_out_valid`` is 0. A core access already begun completes or is
-       abandoned; core registers keep their values, apart from a write that
-       was carried out.
+     - Clears every ring node. A packet in flight is dropped, or cut short if
+       it is leaving ``ring_out``. ``ring_out_valid`` is 0. A core access
+       already begun completes or is abandoned. Core registers keep their
+       values, apart from a write that was carried out.
 
 The minimum length of ``rst_n`` covers the ring side's two-flop synchroniser,
 its two tree stages, the clearing of a pending request and one cycle of phase
-uncertainty (six ring cycles), with two to spare. ``ring_in_valid`` must be low
-while ``ring_rst_n`` is low and until the end of the ring reset. A packet may
-start in the first ring cycle after it (the fifth after ``ring_rst_n`` is
-sampled high). The first link word taken after a core reset is the one in the
-fifth cycle after ``rst_n`` is sampled high. Ring packets are served again from
-the fifth ring cycle after the ring side's synchroniser samples ``rst_n``
-high.
+uncertainty (six ring cycles), with two to spare.
+
+The first link word taken after a core reset is the one sampled at the fifth
+rising ``clk`` edge after the edge that samples ``rst_n`` high. The first ring
+packet after a ring reset can be the one whose byte 0 is sampled at the fourth
+rising ``ring_clk`` edge after the edge that samples ``ring_rst_n`` high, and
+``ring_in_valid`` must be low from the fall of ``ring_rst_n`` until that packet
+begins. After a core reset, the first packet that the top's node serves is the
+one whose byte 0 is sampled at the fourth rising ``ring_clk`` edge after the
+edge at which the ring side samples ``rst_n`` high. Byte 0 reaches each
+stripe's node two ring cycles after the node before it, so a packet for hop h
+is served if its byte 0 is sampled up to 2h ring cycles earlier.
 
 Where requests meet
 -------------------

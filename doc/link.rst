@@ -550,8 +550,7 @@ them. Pulses are one cycle long and come from registers unless noted.
      - ``rx_valid``, ``rx_start``, ``rx_data``
      - out
      - Registered link word. The port opens one cycle after ``core_reset``
-       falls, so the first word taken is the one in the fifth cycle after
-       ``rst_n`` is sampled high.
+       falls.
    * - ``rs_decoder``
      - ``out_valid``, ``out_first``, ``out_bad``, ``out_data``
      - out

@@ -220,7 +220,9 @@ outputs, each registered at the merge, are combined by an OR of the valid
 words. The pixel register takes the word with the part's line and a column
 that starts at twice the part's first group and counts up by one a word. The
 pixel registers load only with a word, so ``pix_line``, ``pix_col`` and
-``pix_data`` hold their last values while ``pix_valid`` is low.
+``pix_data`` hold their last values while ``pix_valid`` is low. The exception
+is the edge at which a core reset reaches the merge, where they can load the
+word in flight as ``pix_valid`` falls.
 
 Register ring node
 ------------------
