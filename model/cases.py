@@ -507,7 +507,61 @@ def resets_min():
     return case
 
 
-RUNS = (workload, narrow, panel60, errors, ring, core_reset, ring_reset, resets_min)
+def pace():
+    case = Case('pace', 9)
+
+    # One group of stripe 0 on every line, 109 blocks back to back
+    case.begin()
+    blocks = case.frame([Region(0, 1079, 149, 149)])
+    assert len(blocks) == 109
+    case.check_last('done')
+
+    # Two groups of stripe 2 on every line
+    case.begin(core_reset=True)
+    case.frame([Region(0, 1079, 620, 621)])
+    case.check_last('done')
+
+    # Two frames of 700 lines of one group, the second right behind the first
+    case.begin(core_reset=True)
+    case.frame([Region(0, 699, 30, 30)])
+    case.check_last('done')
+    case.frame([Region(380, 1079, 400, 400)])
+    case.check_last('done')
+
+    # Four frames of 270 lines of two groups, one in each stripe
+    case.begin(core_reset=True)
+    for stripe in range(bridge.STRIPES):
+        first_line = 270 * stripe
+        first_group = stripe * bridge.STRIPE_GROUPS + 100
+        case.frame([Region(first_line, first_line + 269, first_group, first_group + 1)])
+        frame = case.check_last('done')
+        assert len({band for _, band, _ in frame.bands}) == 2
+    return case
+
+
+def seam():
+    case = Case('seam', 10)
+
+    # Narrow lines of stripe 3 behind a full line open a second band, and the next frame, sent
+    # right behind, opens the band after it, two ahead of stripe 0's read band
+    case.begin()
+    case.frame([full(101, 101), Region(102, 110, 790, 816)])
+    frame = case.check_last('done')
+    assert [band for _, band, _ in frame.bands] == [0] * 9 + [1]
+    case.frame([full(29, 29)])
+    assert case.check_last('done').bands[0][1] == 2
+
+    # The same with eleven lines of 24 groups in stripe 1
+    case.begin(core_reset=True)
+    case.frame([full(500, 500), Region(501, 511, 260, 283)])
+    frame = case.check_last('done')
+    assert [band for _, band, _ in frame.bands] == [0] * 11 + [1]
+    case.frame([full(600, 600)])
+    assert case.check_last('done').bands[0][1] == 2
+    return case
+
+
+RUNS = (workload, narrow, panel60, errors, ring, core_reset, ring_reset, resets_min, pace, seam)
 
 
 def main():
