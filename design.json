@@ -15,7 +15,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=narrow", "+test=panel60", "+test=errors", "+test=ring",
-                 "+test=core_reset", "+test=ring_reset", "+test=resets_min"]
+                 "+test=core_reset", "+test=ring_reset", "+test=resets_min", "+test=pace",
+                 "+test=seam"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bridge.py",

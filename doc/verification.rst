@@ -52,11 +52,35 @@ ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
    * - ``resets_min``
      - Both resets at their minimum length, alone and together, with the core
        reset swept over every ring cycle of a register write
+   * - ``pace``
+     - Narrow regions that the replay must take at the link's pace: lines 0
+       to 1079 of group 149 and of groups 620 and 621, two frames of 700
+       lines of one group, and four frames of 270 lines of two groups, one in
+       each stripe
+   * - ``seam``
+     - A full line and then narrow lines of one stripe that open a second
+       band (lines 102 to 110 of groups 790 to 816, and lines 501 to 511 of
+       groups 260 to 283), with a full-line frame right behind whose band is
+       two ahead of stripe 0's read band until stripe 0 gets its seam
 
-``make bench`` runs all eight on the RTL (about 4 s). ``make sweep`` repeats
-the workload at ``OUT_FIFO_DEPTH`` 8, 16 and 24. Coverage over all runs and
-the mutant runs are made by ``signoff`` (groups ``coverage`` and ``mutants``),
-and both run in CI.
+``pace`` and ``seam`` consist of cases. Before each case both resets are held
+for their minimum length, and a tearing pulse opens the window with
+``TE_WINDOW`` at its reset value. Every block is then sent at one link word a
+cycle, with no idle cycle, and frames follow each other with no gap. After
+each case the bench reads ``LINK_STALL``, the top's counters and every
+stripe's ``BAND_HOLD`` and prints them. A case passes when every line of its
+frames is on the bus, ``OVERRUN`` reads 0 and the other counters equal the
+model's, so ``FRAMES_DROPPED`` and ``UNCORRECTABLE`` read 0 and
+``FRAMES_DONE`` reads the number of frames sent. ``LINK_STALL`` and
+``BAND_HOLD`` are not judged, because a short hold that the codeword buffer
+absorbs is allowed. A failing case prints the frames and lines that are
+missing, and the run goes on with the next case. The run fails at its end
+and names every case that failed.
+
+``make bench`` runs all ten on the RTL. ``make sweep`` repeats the workload at
+``OUT_FIFO_DEPTH`` 8, 16 and 24. Coverage over all runs and the mutant runs
+are made by ``signoff`` (groups ``coverage`` and ``mutants``), and both run in
+CI.
 
 Reset state
 -----------

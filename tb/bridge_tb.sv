@@ -124,6 +124,12 @@ module bridge_tb;
   longint packet_start_cycle;
   longint packet_end_cycle;
   int round_trip;
+  bit score_collect;
+  bit score_broken;
+  string score_problem;
+  int frame_words [0:FRAME_DEPTH-1];
+  int case_failures;
+  string case_failed;
 
   // Reporting
   task automatic fail(input string reason);
@@ -270,6 +276,14 @@ module bridge_tb;
   endtask
 
   // Scoreboard
+  task automatic score_mismatch(input string reason);
+    if (!score_collect) begin
+      fail(reason);
+    end
+    score_broken = 1'b1;
+    score_problem = reason;
+  endtask
+
   task automatic score_word(input logic [10:0] line, input logic [10:0] col,
                             input logic [95:0] data);
     int frame;
@@ -277,23 +291,42 @@ module bridge_tb;
     logic [119:0] seen;
     logic [119:0] wanted;
     longint deadline;
+    int next_frame;
     frame = score_frame;
     position = score_position;
     seen = {2'b00, line, col, data};
     last_pix_cycle = cycle;
     forever begin
       if (frame >= score_open) begin
-        fail($sformatf("pixel word not expected: line %0d col %0d data %h", line, col, data));
+        score_mismatch($sformatf("pixel word not expected: line %0d col %0d data %h", line, col,
+                                 data));
+        return;
       end
       if (position < frame_allowed(frame)
           && expect_mem[frame_first(frame) + position] == seen) begin
         break;
       end
+
+      // A case run goes on at the next frame that starts with this word, so a lost frame or a
+      // lost tail shows as missing words
+      if (position < frame_required(frame) && score_collect) begin
+        next_frame = frame + 1;
+        while (next_frame < score_open
+               && !(frame_allowed(next_frame) > 0 && expect_mem[frame_first(next_frame)] == seen)) begin
+          next_frame++;
+        end
+        if (next_frame < score_open) begin
+          frame = next_frame;
+          position = 0;
+          break;
+        end
+      end
       if (position < frame_required(frame)) begin
         wanted = expect_mem[frame_first(frame) + position];
-        fail($sformatf("pixel word %0d of frame %0d: line %0d col %0d data %h, expected line %0d col %0d data %h",
-                       position, frame, line, col, data, wanted[117:107], wanted[106:96],
-                       wanted[95:0]));
+        score_mismatch($sformatf("pixel word %0d of frame %0d: line %0d col %0d data %h, expected line %0d col %0d data %h",
+                                 position, frame, line, col, data, wanted[117:107],
+                                 wanted[106:96], wanted[95:0]));
+        return;
       end
       frame++;
       position = 0;
@@ -316,6 +349,7 @@ module bridge_tb;
     end
     score_frame = frame;
     score_position = position + 1;
+    frame_words[frame] = position + 1;
     score_words++;
     stripe_words[int'(col) / 480]++;
   endtask
@@ -325,7 +359,11 @@ module bridge_tb;
       if (pix_quiet) begin
         fail("pix_valid during a core reset");
       end
-      score_word(pix_line, pix_col, pix_data);
+      if (score_broken) begin
+        last_pix_cycle = cycle;
+      end else begin
+        score_word(pix_line, pix_col, pix_data);
+      end
     end
   end
 
@@ -533,14 +571,14 @@ module bridge_tb;
   endtask
 
   // Resets
-  task automatic start_run();
+  task automatic start_run(input int ring_cycles = 20);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     link_idle();
     ring_in_valid = 1'b0;
     ring_in_data = 8'd0;
     panel_te = 1'b0;
-    repeat (20) @(negedge ring_clk);
+    repeat (ring_cycles) @(negedge ring_clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     @(posedge ring_clk);
@@ -1331,6 +1369,130 @@ module bridge_tb;
     core_reset_sweep(3'd4, WRITE_REFUSED, 32'd0);
   endtask
 
+  // Cases, each from both resets at their minimum length and a tearing pulse with the window at
+  // its reset value. A case that loses words or frames is reported, and the run goes on with the
+  // next one, so that one run shows every case.
+  function automatic int expect_line(input int index);
+    return int'(expect_mem[index][117:107]);
+  endfunction
+
+  task automatic wait_settled(input int limit, input longint quiet_cycles);
+    longint start;
+    longint last;
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      last = last_pix_cycle > start ? last_pix_cycle : start;
+      if (!score_broken && frames_satisfied(limit) && cycle - last > 200) begin
+        break;
+      end
+      if (cycle - last > quiet_cycles) begin
+        break;
+      end
+      if (cycle - start > 20000) begin
+        note("replay still going after 20000 cycles");
+        break;
+      end
+    end
+  endtask
+
+  task automatic pace_case(input int segment, input string title);
+    string names [0:4];
+    logic [7:0] addresses [0:4];
+    logic [31:0] counts [0:4];
+    logic [31:0] stall;
+    logic [31:0] overrun;
+    logic [31:0] held [1:4];
+    int first;
+    int missing;
+    string problems;
+    names = '{"CORRECTED", "UNCORRECTABLE", "DESCRIPTOR_ERRORS", "FRAMES_DROPPED", "FRAMES_DONE"};
+    addresses = '{CORRECTED, UNCORRECTABLE, DESCRIPTOR_ERRORS, FRAMES_DROPPED, FRAMES_DONE};
+
+    // Reset, pulse and send
+    start_run(8);
+    check_read(3'd0, TE_WINDOW, TE_WINDOW_RESET, "TE_WINDOW after reset");
+    te_pulse();
+    note($sformatf("case %0d: %s", segment, title));
+    score_collect = 1'b1;
+    score_broken = 1'b0;
+    send_segment(segment);
+    wait_settled(segment_frames_end(segment), 3000);
+
+    // Read the counters
+    ring_read(3'd0, LINK_STALL, stall);
+    ring_read(3'd0, OVERRUN, overrun);
+    for (int counter = 0; counter < 5; counter++) begin
+      ring_read(3'd0, addresses[counter], counts[counter]);
+    end
+    for (int hop = 1; hop <= 4; hop++) begin
+      ring_read(3'(hop), BAND_HOLD, held[hop]);
+    end
+    note($sformatf("case %0d: LINK_STALL %0d OVERRUN %0d UNCORRECTABLE %0d FRAMES_DROPPED %0d FRAMES_DONE %0d BAND_HOLD %0d %0d %0d %0d",
+                   segment, stall, overrun, counts[1], counts[3], counts[4], held[1], held[2],
+                   held[3], held[4]));
+
+    // Compare words and counters with the model
+    problems = "";
+    if (score_broken) begin
+      problems = {problems, "; ", score_problem};
+    end
+    for (int frame = segment_field(segment, 2); frame < segment_frames_end(segment); frame++) begin
+      missing = frame_required(frame) - frame_words[frame];
+      if (missing > 0 && !(score_broken && frame >= score_frame)) begin
+        first = frame_first(frame);
+        problems = {problems, $sformatf("; frame %0d: %0d of %0d pixel words, lines %0d to %0d missing",
+                                        frame, frame_words[frame], frame_required(frame),
+                                        expect_line(first + frame_words[frame]),
+                                        expect_line(first + frame_required(frame) - 1))};
+      end
+    end
+    if (overrun != 0) begin
+      problems = {problems, $sformatf("; OVERRUN %0d", overrun)};
+    end
+    for (int counter = 0; counter < 5; counter++) begin
+      if (counts[counter] != 32'(segment_field(segment, 4 + counter))) begin
+        problems = {problems, $sformatf("; %s %0d, expected %0d", names[counter], counts[counter],
+                                        segment_field(segment, 4 + counter))};
+      end
+    end
+
+    // Record the outcome and abandon what is left of the case
+    if (problems == "") begin
+      note($sformatf("case %0d passed", segment));
+    end else begin
+      note($sformatf("case %0d failed%s", segment, problems));
+      case_failures++;
+      case_failed = {case_failed, $sformatf(" %0d", segment)};
+    end
+    abort_frames();
+    score_broken = 1'b0;
+    score_collect = 1'b0;
+  endtask
+
+  task automatic cases_verdict();
+    if (case_failures > 0) begin
+      fail($sformatf("%0d of %0d cases lost pixel words or frames (cases%s)", case_failures,
+                     segment_count, case_failed));
+    end
+  endtask
+
+  task automatic run_pace();
+    pace_case(0, "lines 0 to 1079, group 149");
+    pace_case(1, "lines 0 to 1079, groups 620 and 621");
+    pace_case(2, "two frames of 700 lines of one group");
+    pace_case(3, "four frames of 270 lines of two groups");
+    cases_verdict();
+  endtask
+
+  // Each stripe's seam into the second band of the first frame must not wait for another
+  // stripe's reads, or the second frame's writes are held for it
+  task automatic run_seam();
+    pace_case(0, "line 101 full, lines 102 to 110 groups 790 to 816, then line 29 full");
+    pace_case(1, "line 500 full, lines 501 to 511 groups 260 to 283, then line 600 full");
+    cases_verdict();
+  endtask
+
   // Main
   initial begin
     checking = 1'b0;
@@ -1363,6 +1525,14 @@ module bridge_tb;
     packet_start_cycle = 0;
     packet_end_cycle = 0;
     round_trip = 0;
+    score_collect = 1'b0;
+    score_broken = 1'b0;
+    score_problem = "";
+    for (int frame = 0; frame < FRAME_DEPTH; frame++) begin
+      frame_words[frame] = 0;
+    end
+    case_failures = 0;
+    case_failed = "";
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
@@ -1406,6 +1576,8 @@ module bridge_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "resets_min": run_resets_min();
+      "pace": run_pace();
+      "seam": run_seam();
       default: fail({"unknown test ", test_name});
     endcase
 
