@@ -78,9 +78,10 @@ missing, and the run goes on with the next case. The run fails at its end
 and names every case that failed.
 
 ``make bench`` runs all ten on the RTL. ``make sweep`` repeats the workload at
-``OUT_FIFO_DEPTH`` 8, 16 and 24. Coverage over all runs and the mutant runs
-are made by ``signoff`` (groups ``coverage`` and ``mutants``), and both run in
-CI.
+``OUT_FIFO_DEPTH`` 8, 16 and 24. To add other runs at each depth, name them
+all, for example ``make sweep SWEEP_TESTS="workload pace seam"``. Coverage
+over all runs and the mutant runs are made by ``signoff`` (groups ``coverage``
+and ``mutants``), and both run in CI.
 
 Reset state
 -----------

@@ -84,7 +84,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | `make scan-check` | Traces every scan chain of both final netlists and shifts a pattern through each |
 | `make xcheck`, `make xcheck-gates` | The four-state reset simulation on the RTL, and on the final netlists |
 | `make check-placed`, `make check-vt` | Floorplan, scan and SLVT checks of the placed levels |
-| `make bench`, `make sweep` | The bench's ten runs, and the workload at `OUT_FIFO_DEPTH` 8, 16 and 24 |
+| `make bench`, `make sweep` | The bench's ten runs, and the workload (or the runs in `SWEEP_TESTS`) at `OUT_FIFO_DEPTH` 8, 16 and 24 |
 | `make lockstep` | Runs `rtl/` (or `LOCKSTEP_RTL`) beside the RTL of commit f8ccf23 over every bench run, comparing each stripe's ports, the pick and the bank accesses in every cycle |
 | `make revb-rtl`, `make revb-synth` | Revision B: applies `eco/revb.patch` to a copy of `rtl/` in `build/revb/rtl`, and synthesises its stripe |
 | `make revb-configs`, `make revb-configs-check` | Writes `signoff/*_revb.toml` and `designs/*_revb.json` from revision A's files (they are generated, do not edit them), or compares them |
