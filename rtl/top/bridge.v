@@ -90,9 +90,9 @@ module bridge (
 
   // Replay
   wire [3:0]   request_valid;
-  wire         request_seam;
-  wire [10:0]  request_addr;
-  wire [9:0]   request_words;
+  wire [3:0]   request_seam;
+  wire [43:0]  request_addr;
+  wire [39:0]  request_words;
   wire [3:0]   request_credit;
   wire [47:0]  part_done;
   wire         part_valid;
@@ -398,7 +398,7 @@ module bridge (
     .WIDTH (23)
   ) u_request_tap0 (
     .clk (clk),
-    .d   ({request_valid[0], request_seam, request_addr, request_words}),
+    .d   ({request_valid[0], request_seam[0], request_addr[10:0], request_words[9:0]}),
     .q   ({read_valid0, read_seam0, read_addr0, read_words0})
   );
 
@@ -464,7 +464,7 @@ module bridge (
     .WIDTH (23)
   ) u_request_tap1 (
     .clk (clk),
-    .d   ({request_valid[1], request_seam, request_addr, request_words}),
+    .d   ({request_valid[1], request_seam[1], request_addr[21:11], request_words[19:10]}),
     .q   ({read_valid1, read_seam1, read_addr1, read_words1})
   );
 
@@ -530,7 +530,7 @@ module bridge (
     .WIDTH (23)
   ) u_request_tap2 (
     .clk (clk),
-    .d   ({request_valid[2], request_seam, request_addr, request_words}),
+    .d   ({request_valid[2], request_seam[2], request_addr[32:22], request_words[29:20]}),
     .q   ({read_valid2, read_seam2, read_addr2, read_words2})
   );
 
@@ -596,7 +596,7 @@ module bridge (
     .WIDTH (23)
   ) u_request_tap3 (
     .clk (clk),
-    .d   ({request_valid[3], request_seam, request_addr, request_words}),
+    .d   ({request_valid[3], request_seam[3], request_addr[43:33], request_words[39:30]}),
     .q   ({read_valid3, read_seam3, read_addr3, read_words3})
   );
 
