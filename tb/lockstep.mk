@@ -1,7 +1,7 @@
 # Lockstep run against the frozen RTL
 
 LOCKSTEP_RTL ?= rtl
-LOCKSTEP_COMMIT ?= f8ccf23
+LOCKSTEP_COMMIT ?= 754ca84
 LOCKSTEP_DIR ?= build/lockstep
 FAULT_DIR ?= build/faults
 
