@@ -159,3 +159,27 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
        request clear and one cycle of uncertainty, and set at eight ring
        cycles. The ring-side request is cleared by the core reset.
      - ``resets_min`` (core reset in each ring cycle of a write)
+   * - R14
+     - A full-height region of one group a line, sent at one link word a cycle,
+       brings a line every 3.2 cycles. A walk of eight cycles a line and a
+       merge with five idle cycles between parts fall behind, the writes reach
+       the band two ahead of the read band, and the codeword buffer overruns
+       (lines 978 to 1079 lost). Narrow frames sent one after another lose
+       whole frames.
+     - serious
+     - Each stripe and the merge walk the list apart, two cycles a line. Parts
+       that follow on in the band are joined into one request while they wait
+       for a credit, and the merge grants the parts behind the one on the bus
+       ahead of time.
+     - ``pace``, and ``make sweep`` with ``SWEEP_TESTS="pace seam"`` at
+       ``OUT_FIFO_DEPTH`` 8, 16 and 24
+   * - R15
+     - A frame sent right behind a frame whose narrow lines opened a second
+       band waits for stripe 0's seam into that band. One walk sends the seam
+       only after the narrow lines' requests to stripe 3, whose reads wait
+       behind a full-width line on the bus, so the writes are held past the
+       codeword buffer and the second frame is lost.
+     - serious
+     - A stripe's seams and requests wait only for that stripe's own credits
+       and parts, in a walk of its own.
+     - ``seam``

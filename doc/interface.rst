@@ -294,9 +294,11 @@ list is free by the time ``FRAMES_DONE`` counts the frame, so a count there
 shows that the walks of that frame and of every earlier frame have ended. The
 walk of a dropped frame is not counted.
 
-Once started, replay keeps the link's pace (one line in 3,072 cycles), so a
-panel with a line time above 3,200 cycles never scans a line before its replay
-ends.
+Once started, replay keeps the link's pace for every line shape, down to a
+line of one group every 3.2 cycles, and for every sequence of frames that these
+rules allow, so no band hold lasts longer than the codeword buffer absorbs. A
+full-width line takes 3,072 link cycles, so a panel with a line time above
+3,200 cycles never scans a line before its replay ends.
 
 Requests
 ^^^^^^^^

@@ -8,8 +8,9 @@ case: a write refused 16 times takes its bank, and the read waits a cycle
 (specification, Revision B). This chapter matches the two forms path for path,
 following the method of *Verification of Scheduling in High-level Synthesis*
 (Karfa, Mandal, Sarkar, Pentakota and Reade, ISQED 2006), section Verification
-Algorithm. The frozen RTL (revision A, commit f8ccf23) is machine M0 and the
-patched RTL of ``make revb-rtl`` is machine M1.
+Algorithm. The frozen RTL (revision A, commit 754ca84, whose stripe is that of
+the first freeze f8ccf23) is machine M0 and the patched RTL of
+``make revb-rtl`` is machine M1.
 
 The match here is stricter than the paper's. The paper allows a path of one
 machine to be matched by a longer or shorter path of the other, since a
@@ -180,10 +181,10 @@ legal traffic in three ways:
        ``port_reach`` reaches 2.
    * - ``make revb-bench``
      - ``wait_count`` is at most 1, no takeover
-     - The eight bench runs of the bridge, a monitor in each stripe's queue
+     - Every bench run of the bridge, a monitor in each stripe's queue
    * - ``make lockstep`` with ``LOCKSTEP_RTL=build/revb/rtl``
      - M1 equals M0 in every cycle
-     - The eight bench runs, comparing the pick vector, the bank pins, the
+     - Every bench run, comparing the pick vector, the bank pins, the
        read enables and rows, and every output of the four stripes and of the
        bridge
 
@@ -210,4 +211,4 @@ restructured machine, each path keeps its condition with the stored flag in
 place of the expression it replaces, and the match needs one more fact at the
 cutpoint: that the flag equals the expression over the current state. That fact
 is an invariant to prove, like the paper's handling of code motion, and the
-lockstep run must then pass against commit f8ccf23 over the whole bench.
+lockstep run must then pass against the frozen RTL over the whole bench.

@@ -2,11 +2,13 @@ Replay path
 ===========
 
 The replay path reads the stored lines back out of the four stripes in scan
-order and puts them on the pixel bus. The timing generator walks the
-descriptor list that the parser hands over, keeps its own copy of the band
-placement, asks each stripe for a line's part once the stripe reports the part
-complete, and tells the stripes when to move to the next band. The merge
-grants the stripes one part at a time and drives the pixel bus. The same
+order and puts them on the pixel bus. The timing generator hands each
+descriptor list that the parser passes over to five walks. Each stripe has a
+walk of its own, which keeps a copy of the band placement, asks the stripe
+for its parts of the lines once the stripe reports them complete, and tells
+it when to move to the next band. The fifth walk queues every part at the
+merge in scan order. The merge grants the stripes their parts and drives the
+pixel bus. The same
 chapter covers the register ring node, which every node of the ring shares,
 and the reset tree of the top.
 
@@ -16,11 +18,19 @@ and the reset tree of the top.
    * - Module
      - Function
    * - ``timing_generator``
-     - Tearing pulse synchroniser and start window, list walk, band placement
-       (second ``band_placer``), part and credit counts, requests, seams,
-       list release
+     - Tearing pulse synchroniser and start window, list hand-over and
+       release, the shared descriptor read, the five walks
+   * - ``line_walk``
+     - One walk's descriptor fetch, clip and widths, line steps, abort
+       decisions and part counts
+   * - ``stripe_walker``
+     - A stripe's walk with its own ``band_placer``, seams, joined requests
+       and credits
+   * - ``part_walker``
+     - The walk that queues the parts at the merge
    * - ``stripe_merge``
-     - Part queue, grants, word capture and the pixel bus registers
+     - Part queue, grants, word capture, held words and the pixel bus
+       registers
    * - ``control_registers``
      - The top's ``ring_node`` and the registers at hop 0
    * - ``status_counter``
@@ -38,7 +48,8 @@ Request pipeline
 
 A request leaves the generator's request register and reaches the stripe
 through one tap register. The part it names enters the merge's queue in the
-same cycle, so the grant travels towards the stripe while the stripe reads its
+same cycle, since the stripe's walk and the merge's walk wait for the same
+completion, so the grant travels towards the stripe while the stripe reads its
 banks. Cycle 0 below is the cycle in which the generator's request register
 holds the request, with the stripe idle and the merge idle.
 
@@ -83,12 +94,11 @@ first word to leave in cycle 6. Stripe outputs are not tapped. They are
 registered in the stripe and again at the merge, which crosses up to about
 500 um from stripe 0 in one cycle.
 
-When a part has to wait behind another part, the merge grants it in the cycle
-in which the other part's last word is in the merge input register. Its first
-word can reach the merge input register six cycles later, so five cycles
-without ``pix_valid`` fall between two parts. When all four parts of a
-full-width line are waiting, the line is on the bus in 1,935 cycles, well
-inside the link line time.
+A part that waits behind another part is granted ahead of time (see Merge),
+so its first words are held in the merge when the other part's last word
+leaves, and no cycle without ``pix_valid`` falls between them. When all four
+parts of a full-width line are waiting, the line is on the bus in 1,920
+cycles (bench run ``panel60``), well inside the link line time.
 
 Frame start
 -----------
@@ -110,33 +120,34 @@ generator walks the list at once without replaying any of it.
 List walk
 ---------
 
-The walk reads one descriptor at a time through the parser's read port. A
+Each walk reads one descriptor at a time through the parser's read port. A
 descriptor takes five cycles: the read, the SRAM access, capture, the clip of
 its group range to each stripe, and the word counts of each stripe's part.
-Every line of the descriptor then goes through these steps:
+The five walks share the port. Where several ask in one cycle, the merge's
+walk goes first and then stripes 0 to 3, and one read serves every walk that
+asks for the same entry, so walks that move together read each descriptor
+once. Every line of the descriptor then takes two cycles in a walk that does
+not wait:
 
 1. Wait until the stripe of the line's first part reports that part complete.
-2. Step the band placer with the line's widths. The placement is ready in
-   the next cycle.
-3. If the line opened a band, send a seam command to each stripe in turn,
-   stripe 0 first, one a cycle, each when that stripe has a request credit.
-4. For each stripe from west to east that has a part in the line, wait until
-   the stripe reports the part complete, then send the request and queue the
-   part at the merge in the same cycle. A request needs a request credit of
-   its stripe and room in the merge queue.
+   A stripe's walk then steps its band placer with the line's widths, and the
+   placement is ready in the next cycle.
+2. A stripe's walk sends a seam command if the line opened a band, and then
+   passes its stripe's part of the line once the stripe reports it complete.
+   The merge's walk queues each part of the line, west to east and one a
+   cycle, once its stripe reports it complete and the merge queue has room.
 
-The generator keeps, for each stripe, a count of the parts it has walked and
-compares it with the stripe's ``part_done``. A part is complete when the two
-differ, because parts complete in walk order. Each stripe has two request
-credits. A request or seam takes one, and ``rq_credit`` returns it.
-Commands finish in order, so the generator keeps the kind of each of the two
-outstanding commands in a slot per credit, written at the request and read
-when its credit returns. Each returned seam steps the stripe's known read band,
-a 2-bit register that the dispatcher uses for its band hold
-(``known_read_band``).
+Each walk keeps, for each stripe, a count of the parts it has passed and
+compares it with the stripe's ``part_done``. A part is complete while the
+stripe's count is ahead of the walk's. A walk can pass a line before a later
+stripe's part of it is complete, so the difference is taken with its sign.
 ``part_done`` and ``rq_credit`` are registered once more on arrival, after
 their tap, so the comparison sees the stripe's count three cycles after the
 stripe's own register.
+
+A walk waits only for its own stripe's credits, or for room in the merge
+queue. A stripe whose reads wait behind a long part of another stripe on the
+bus therefore holds back neither the other stripes' seams nor their requests.
 
 Parts are requested one by one, not a whole line at a time. In a full-width
 update each stripe then replays its part while the link writes the later
@@ -144,26 +155,45 @@ stripes of the same line. Waiting for the whole line would put each stripe's
 reads beside its own writes of the next line, and the refused writes would
 stall the link.
 
+Requests
+^^^^^^^^
+
+Each stripe has two request credits. A request or seam takes one, and
+``rq_credit`` returns it. Commands finish in order, so the walk keeps the kind
+of each of the two outstanding commands in a slot per credit, written at the
+request and read when its credit returns. Each returned seam steps the
+stripe's known read band, a 2-bit register that the dispatcher uses for its
+band hold (``known_read_band``).
+
+A credit comes back about eight cycles after its request, so two credits allow
+a request every four cycles, and lines of one group come every 3.2 cycles. A
+part that finds no credit is therefore kept as a pending request, and each
+part that follows on from it in the band is joined to it while it waits, up
+to 1,023 words. The pending request goes out with the next credit, ahead of
+any seam. A part that starts elsewhere in the band waits for it to go. The
+stripe reads a joined request as one run of words, in the order of its parts.
+
 Seams
 ^^^^^
 
 A stripe's seam goes out after every earlier part of that stripe has been
-walked, and the walk passes a part only when it is complete. Every write of
+requested, and its walk passes a part only when it is complete. Every write of
 the old band has therefore reached the stripe's banks before the stripe moves
-its reads to the next band. Waiting for the line's first part in step 1 costs
-nothing, because the writes of the new band are accepted before its seam.
-Only writes two bands ahead wait for it, and they come at least a full band
-later on the link.
+its reads to the next band. The seam waits for the line's first part to be
+complete (step 1), in whatever stripe that part is, because only then is the
+line known to be placed by the parser. A write two bands ahead, which waits
+for the seam, comes after that part at the earliest, as in a frame that opens
+a band right behind a line that opened one.
 
-The merge queue holds four parts. ``part_ready`` is high while at least two
-entries are free, since the generator decides one cycle before its part
+The merge queue holds eight parts. ``part_ready`` is high while at least two
+entries are free, since the merge's walk decides one cycle before its part
 register presents the part.
 
 End of the list
 ^^^^^^^^^^^^^^^
 
-After the last part of the last line the generator pulses ``list_free`` for
-the list, and ``frame_done`` (counted in ``FRAMES_DONE``) unless the frame was
+Each walk stops after the last part of the last line. Once all five have
+stopped, the generator pulses ``list_free`` for the list, and ``frame_done`` (counted in ``FRAMES_DONE``) unless the frame was
 aborted. The parser may then hand over the next list.
 
 Aborted frames
@@ -173,7 +203,8 @@ The parser reports an abort with the number of complete lines, the stripes
 that received words of the line in progress, and whether the last of those
 parts was cut and closed by a skip write. The generator keeps these for each
 list until the list is released, so the abort may come before or after the
-hand-over. It walks an aborted list like any other, with these limits:
+hand-over. Every walk goes through an aborted list like any other, with these
+limits:
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +228,7 @@ hand-over. It walks an aborted list like any other, with these limits:
 Every part that the parser sent, complete or closed by a skip, is counted
 against ``part_done``, so the counts stay in step for the next frame. The
 placer steps for the same lines as the parser's placer, which steps at a
-line's first word. The walk steps a line only after its first part is
+line's first word. A walk steps a line only after its first part is
 complete, and that never happens to a line that the parser did not start.
 Seams follow the placement, so every band that the parser opened also gets
 its seams.
@@ -213,11 +244,17 @@ the abort.
 Merge
 -----
 
-The merge grants the part at the head of its queue once the previous part's
-last word has arrived, by sending ``grant_valid`` with the part's pixel word
-count to its stripe. Only the granted stripe sends, so the four stripe
-outputs, each registered at the merge, are combined by an OR of the valid
-words. The pixel register takes the word with the part's line and a column
+The merge takes the part at the head of its queue for the bus once the
+previous part's last word has gone to the pixel register. It grants a stripe
+words by sending ``grant_valid`` with a pixel word count. A part whose words
+are not all granted when it is taken gets the rest at once, because its words
+go straight to the bus. The parts behind it are granted ahead of time, in
+queue order, as long as each stripe has fewer than eight words granted and not
+yet on the bus. A stripe's words that arrive while another part is on the bus
+are held in the merge, up to eight a stripe, and leave in order once their
+part is taken. The held words never exceed eight, because only the part on
+the bus is granted past that bound, and its stripe's words then leave one a
+cycle as they arrive. The pixel register takes the word with the part's line and a column
 that starts at twice the part's first group and counts up by one a word. The
 pixel registers load only with a word, so ``pix_line``, ``pix_col`` and
 ``pix_data`` hold their last values while ``pix_valid`` is low. The exception

@@ -47,11 +47,13 @@ The top's units, from west to east:
        under each stripe's port edge
      -
    * - ``timing_generator``
-     - Tearing pulse synchroniser and window, list walk, line part requests,
-       seam commands, band placement of the replay side
+     - Tearing pulse synchroniser and window, list hand-over, a walk of each
+       list for each stripe (line part requests, seam commands, band placement
+       of the replay side) and one for the merge
      -
    * - ``stripe_merge``
-     - Grants, stripe selection and the pixel bus registers near the east edge
+     - Part queue, grants ahead of the bus, eight held words a stripe and the
+       pixel bus registers near the east edge
      -
    * - ``control_registers``
      - The top's ring node and registers

@@ -151,7 +151,7 @@ a property of the top's merge that the proof does not cover.
    * - Mutant
      - Proof
      - Result
-   * - 106, ``u_stripe1.u_output_fifo``, entry 9 loaded with the packer word
+   * - 109, ``u_stripe1.u_output_fifo``, entry 9 loaded with the packer word
        whenever it is the write pointer
      - ``tb/equivalence/output_fifo_entry.sv``: the sequencer and the FIFO
        against the same FIFO with the mutant, for requests of whole groups
@@ -159,7 +159,7 @@ a property of the top's merge that the proof does not cover.
        even entry, so entry 9 is never live when the mutant writes it.
      - ``word_sent``, ``out_valid`` and ``out_data`` while valid are equal,
        proved in about 2 minutes
-   * - 25, the codeword buffer's write clock inverted
+   * - 28, the codeword buffer's write clock inverted
      - ``tb/equivalence/codeword_buffer.sv``: the decoder never writes and
        reads one buffer word in the same cycle.
      - Proved in a few seconds. The mutant only moves each write to the
@@ -296,7 +296,7 @@ Lockstep run against the frozen RTL
 
 ``make lockstep`` runs every bench run of ``design.json`` with two copies of
 the top side by side: the RTL in ``rtl/`` (or ``LOCKSTEP_RTL``) and the RTL of
-commit f8ccf23, extracted with ``git archive`` and renamed to ``ref_*``. Both
+commit 754ca84, the freeze, extracted with ``git archive`` and renamed to ``ref_*``. Both
 copies take the same inputs. In every core cycle the check compares the top's
 outputs and, for each stripe, its outputs, the write queue's ``pick`` and the
 write and read pins that the bank array receives (enables, rows and write
@@ -304,7 +304,7 @@ data). The first difference stops the run with its cycle and signal. Both
 copies start from zeros, so that registers without reset agree before their
 first load and every signal is compared in every cycle, valid or not.
 
-The run takes about one minute (build 15 s, eight runs 40 s). The signals
+The run of the ten bench runs took 98 s at the freeze. The signals
 compared are listed in ``tb/lockstep/lockstep_check.sv``. A restructured pick
 that renames or moves them must update that list.
 

@@ -434,14 +434,46 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc``)
      - 4,119.0 (27,565 cells)
+   * - 38
+     - ffa939f (designed clock structure; run 37's placement, 11 threads)
+     - bridge
+     - sign-off: SIGNOFF FAIL on ``electrical`` (``ring_clk`` node input slew 362.4 ps against 320 ps) and ``clocks`` (60.9 ps at TT against 60 ps); flat hold -7.1 ps at FF
+     - +9.56 (sign-off)
+     - 0
+     - +8.14 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 4,182.1 (27,265 cells)
+   * - 40
+     - trials of 0d1e87a's changes on run 37's placement
+     - bridge
+     - global route, four trials (run record 024)
+     - -25.6 to -11.4 (global route)
+     - not recorded
+     - 0.0 to +0.1 ps
+     - 0
+     - not run
+     - not recorded
+   * - 41
+     - 0d1e87a, ef8eb73 and 5402c46 taken in during the run, 4d9e5c0 after its stop
+     - bridge
+     - second routed repair, ended by the end of the session; no sign-off
+     - -25.60 (global route); +20.28 in the second repair's own view
+     - not recorded
+     - 0.00 ps (global route); +12.00 ps in the second repair's view
+     - 0
+     - 0 (detailed route)
+     - not recorded
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f8ccf23, the last commit that changed ``rtl/``.
-Runs 9 to 12 were made on it. Later RTL changes need a reason from a report,
-a review or a failing test, and the pick loop's closure restructuring must
-match this RTL cycle for cycle over the whole bench.
+The RTL is frozen at commit 754ca84, which keeps the replay at the link's
+pace (review findings R14 and R15). The first freeze, commit f8ccf23, holds
+the RTL of runs 9 to 37, and its stripe is the stripe of 754ca84. Later RTL
+changes need a reason from a report, a review or a failing test, and must
+match the frozen RTL cycle for cycle over the whole bench
+(``make lockstep``).
 
 Records
 -------
@@ -495,6 +527,12 @@ Records
 - :doc:`022_clean_signoff_run37`: run 37, one uninterrupted clean
   ``make signoff`` on a single commit, which signs off both levels of both
   revisions.
+- :doc:`023_release_1_0_history`: how run 34, release 1.0's run, was resumed
+  across commits, the flat hold miss of run 28, the thread-count comparisons,
+  and ``signoff.csv`` renewed by full sign-off runs on run 37's builds.
+- :doc:`024_clock_structure_runs38_41`: runs 38 to 41, the top's designed
+  clock structure, which missed sign-off, and the return to release 1.0's
+  flow.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

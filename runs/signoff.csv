@@ -7,11 +7,11 @@ bridge,core_area_um2,102818
 bridge,die_area_um2,104425
 bridge,excepted_endpoints,328
 bridge,exceptions,8
-bridge,hold_slack_ns,0.005692
+bridge,hold_slack_ns,0.008522
 bridge,max_delays_ns,10.9412
 bridge,period_ns,0.941176
-bridge,power_mw,333.191
-bridge,setup_slack_ns,0.014812
+bridge,power_mw,333.044
+bridge,setup_slack_ns,0.005788
 bridge,synth_cells,23221
 bridge,timed_endpoints,20668
 bridge,wire_length_um,308205
@@ -23,11 +23,11 @@ bridge_revb,core_area_um2,102818
 bridge_revb,die_area_um2,104425
 bridge_revb,excepted_endpoints,328
 bridge_revb,exceptions,8
-bridge_revb,hold_slack_ns,0.005692
+bridge_revb,hold_slack_ns,0.008522
 bridge_revb,max_delays_ns,10.9412
 bridge_revb,period_ns,0.941176
-bridge_revb,power_mw,333.21
-bridge_revb,setup_slack_ns,0.014812
+bridge_revb,power_mw,333.067
+bridge_revb,setup_slack_ns,0.005788
 bridge_revb,synth_cells,23221
 bridge_revb,timed_endpoints,20668
 bridge_revb,wire_length_um,308205
