@@ -536,7 +536,48 @@ def pace():
         case.frame([Region(first_line, first_line + 269, first_group, first_group + 1)])
         frame = case.check_last('done')
         assert len({band for _, band, _ in frame.bands}) == 2
+
+    # One group on each side of the edge between stripes 0 and 1 on every line
+    case.begin(core_reset=True)
+    case.frame([Region(0, 1079, 239, 240)])
+    case.check_last('done')
+
+    # Three frames of 120 one-line, one-group descriptors, the group moving between stripes
+    case.begin(core_reset=True)
+    for index in range(3):
+        regions = [Region(9 * line + 3 * index, 9 * line + 3 * index, (line * 97 + index * 31) % 960,
+                          (line * 97 + index * 31) % 960) for line in range(120)]
+        assert len({region.first_group // bridge.STRIPE_GROUPS for region in regions}) == 4
+        case.frame(regions)
+        case.check_last('done')
+
+    # Four frames of narrow regions, each across a stripe edge
+    case.begin(core_reset=True)
+    for _ in range(4):
+        case.frame(edge_regions(case.rng))
+        case.check_last('done')
+
+    # Full line, 400 lines of one group in stripe 0 and a wide line, then two full lines right
+    # behind
+    case.begin(core_reset=True)
+    case.frame([full(100, 100), Region(101, 500, 57, 57), Region(501, 501, 40, 919)])
+    case.check_last('done')
+    case.frame([full(700, 701)])
+    case.check_last('done')
     return case
+
+
+def edge_regions(rng):
+    regions = []
+    line = rng.randrange(0, 100)
+    for _ in range(rng.randrange(4, 7)):
+        lines = rng.randrange(20, 121)
+        groups = rng.randrange(2, 5)
+        first_group = rng.choice((240, 480, 720)) - rng.randrange(1, groups)
+        regions.append(Region(line, line + lines - 1, first_group, first_group + groups - 1))
+        line += lines + rng.randrange(0, 60)
+    assert regions[-1].last_line < bridge.LINES
+    return regions
 
 
 def seam():

@@ -4,7 +4,7 @@
 module bridge_tb;
 
   localparam int LINK_DEPTH = 65536;
-  localparam int EXPECT_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 65536;
   localparam int FRAME_DEPTH = 64;
   localparam int SEGMENT_DEPTH = 16;
 
@@ -1482,6 +1482,10 @@ module bridge_tb;
     pace_case(1, "lines 0 to 1079, groups 620 and 621");
     pace_case(2, "two frames of 700 lines of one group");
     pace_case(3, "four frames of 270 lines of two groups");
+    pace_case(4, "lines 0 to 1079, groups 239 and 240");
+    pace_case(5, "three frames of 120 lines of one group each");
+    pace_case(6, "four frames of narrow regions across stripe edges");
+    pace_case(7, "full line, 400 lines of group 57, wide line, then two full lines");
     cases_verdict();
   endtask
 
