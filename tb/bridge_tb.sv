@@ -30,6 +30,7 @@ module bridge_tb;
   localparam logic [31:0] ALL_ONES = 32'hFFFF_FFFF;
   localparam longint LINK_LINE_CYCLES = 3200;
   localparam int RING_TIMEOUT = 400;
+  localparam longint FULL_LINE_LIMIT = 1935;
 
   // Ports
   logic clk;
@@ -130,6 +131,13 @@ module bridge_tb;
   int frame_words [0:FRAME_DEPTH-1];
   int case_failures;
   string case_failed;
+  int span_first_frame;
+  int span_frame;
+  int span_line;
+  int span_next_col;
+  longint span_start;
+  longint span_largest;
+  int span_lines;
 
   // Reporting
   task automatic fail(input string reason);
@@ -347,11 +355,48 @@ module bridge_tb;
                        line, col, cycle, deadline));
       end
     end
+    time_full_line(frame, line, col);
     score_frame = frame;
     score_position = position + 1;
     frame_words[frame] = position + 1;
     score_words++;
     stripe_words[int'(col) / 480]++;
+  endtask
+
+  // Time every full-width line from its first to its last pixel word. Lines of frames from
+  // span_first_frame on must take at most FULL_LINE_LIMIT cycles, because all four parts wait.
+  task automatic time_full_line(input int frame, input logic [10:0] line, input logic [10:0] col);
+    longint span;
+    if (col == 11'd0) begin
+      span_frame = frame;
+      span_line = int'(line);
+      span_start = cycle;
+      span_next_col = 0;
+    end
+    if (frame != span_frame || int'(line) != span_line || int'(col) != span_next_col) begin
+      span_line = -1;
+      return;
+    end
+    span_next_col++;
+    if (col != 11'd1919) begin
+      return;
+    end
+    span = cycle - span_start + 1;
+    span_line = -1;
+    if (span_first_frame < 0 || frame < span_first_frame) begin
+      note($sformatf("line %0d of frame %0d on the bus in %0d cycles, not judged", line, frame,
+                     span));
+      return;
+    end
+    note($sformatf("line %0d of frame %0d on the bus in %0d cycles", line, frame, span));
+    if (span > FULL_LINE_LIMIT) begin
+      fail($sformatf("line %0d of frame %0d took %0d cycles on the bus, limit %0d", line, frame,
+                     span, FULL_LINE_LIMIT));
+    end
+    span_lines++;
+    if (span > span_largest) begin
+      span_largest = span;
+    end
   endtask
 
   always @(negedge clk) begin
@@ -762,8 +807,10 @@ module bridge_tb;
     while (cycle < first_te + panel_blank - LINK_LINE_CYCLES + 100) begin
       @(negedge clk);
     end
+    // Its parts all wait in the stripes when it starts, so its full lines are timed
     note("a frame after the window closed");
     waiting = segment_field(1, 2);
+    span_first_frame = waiting;
     send_segment(1);
     while (cycle + 1 < second_te) begin
       @(negedge clk);
@@ -774,6 +821,11 @@ module bridge_tb;
     note("second tearing pulse");
     te_pulse();
     wait_replay(frame_count, 20000);
+    if (span_lines == 0) begin
+      fail("no full line of the waiting frame was timed");
+    end
+    note($sformatf("longest full line on the bus: %0d cycles over %0d lines, limit %0d",
+                   span_largest, span_lines, FULL_LINE_LIMIT));
     check_stripe_counts(1'b0);
     check_counters(0, 1);
   endtask
@@ -1537,6 +1589,13 @@ module bridge_tb;
     end
     case_failures = 0;
     case_failed = "";
+    span_first_frame = -1;
+    span_frame = -1;
+    span_line = -1;
+    span_next_col = 0;
+    span_start = 0;
+    span_largest = 0;
+    span_lines = 0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     scan_en = 1'b0;
