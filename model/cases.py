@@ -602,7 +602,20 @@ def seam():
     return case
 
 
-RUNS = (workload, narrow, panel60, errors, ring, core_reset, ring_reset, resets_min, pace, seam)
+def window():
+    case = Case('window', 11)
+
+    # A frame late in each of two long windows, then one after the second window closed
+    for regions in ([Region(200, 201, 100, 339)], [Region(250, 251, 620, 859)],
+                    [Region(300, 301, 500, 739)]):
+        case.begin()
+        case.frame(regions)
+        case.check_last('done')
+    return case
+
+
+RUNS = (workload, narrow, panel60, errors, ring, core_reset, ring_reset, resets_min, pace, seam,
+        window)
 
 
 def main():

@@ -31,6 +31,8 @@ module bridge_tb;
   localparam longint LINK_LINE_CYCLES = 3200;
   localparam int RING_TIMEOUT = 400;
   localparam longint FULL_LINE_LIMIT = 1935;
+  localparam logic [31:0] LONG_WINDOW = 32'h0011_0000;
+  localparam logic [31:0] ODD_WINDOW = 32'h0002_0001;
 
   // Ports
   logic clk;
@@ -1549,6 +1551,47 @@ module bridge_tb;
     cases_verdict();
   endtask
 
+  // Frames late in a window, each in the segment's turn
+  task automatic late_frame(input int segment, input longint opened, input longint late);
+    while (cycle < opened + late) begin
+      @(negedge clk);
+    end
+    note($sformatf("a frame %0d cycles after the pulse", cycle - opened));
+    send_segment(segment);
+    wait_replay(segment_frames_end(segment), 20000);
+  endtask
+
+  // TE_WINDOW 0x0011_0000 starts with a wrap of the lower half, so a frame after 65,536 cycles
+  // needs the upper half. TE_WINDOW 0x0002_0001 wraps twice after an odd count.
+  task automatic run_window();
+    int waiting;
+    start_run();
+    ring_write(3'd0, TE_WINDOW, LONG_WINDOW);
+    te_pulse();
+    note($sformatf("TE_WINDOW %0d cycles", LONG_WINDOW));
+    late_frame(0, te_cycle, 70000);
+
+    ring_write(3'd0, TE_WINDOW, ODD_WINDOW);
+    te_pulse();
+    note($sformatf("TE_WINDOW %0d cycles", ODD_WINDOW));
+    late_frame(1, te_cycle, longint'(ODD_WINDOW) - 6000);
+
+    // Send the next frame once the window has closed
+    while (cycle < te_cycle + longint'(ODD_WINDOW) + 200) begin
+      @(negedge clk);
+    end
+    note("a frame after the window closed");
+    waiting = segment_field(2, 2);
+    send_segment(2);
+    repeat (3000) @(negedge clk);
+    if (frame_output_seen(waiting)) begin
+      fail("a frame started with the tearing window closed");
+    end
+    te_pulse();
+    wait_replay(frame_count, 20000);
+    check_counters(0, 2);
+  endtask
+
   // Main
   initial begin
     checking = 1'b0;
@@ -1621,6 +1664,7 @@ module bridge_tb;
     case (test_name)
       "workload": watchdog_ns = 120000.0;
       "panel60": watchdog_ns = 260000.0;
+      "window": watchdog_ns = 260000.0;
       default: watchdog_ns = 150000.0;
     endcase
     fork
@@ -1641,6 +1685,7 @@ module bridge_tb;
       "resets_min": run_resets_min();
       "pace": run_pace();
       "seam": run_seam();
+      "window": run_window();
       default: fail({"unknown test ", test_name});
     endcase
 
