@@ -32,7 +32,13 @@ ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
        stripe's ``WRITE_REFUSED`` may exceed the pixel words that it
        replayed, which the read schedule of the Interface chapter implies
    * - ``panel60``
-     - The 60 Hz line time, the tearing window and two frames back to back
+     - The 60 Hz line time, the tearing window and two frames back to back.
+       The third frame is sent with the window closed and is stored whole
+       before the next pulse starts it, so every part of its full line waits.
+       That line must be on the bus within 1,935 cycles of its first pixel
+       word, and the run prints the longest such line (1,920 cycles on the
+       present RTL). Full lines that are replayed while the link still writes
+       them are printed and not judged
    * - ``errors``
      - Corrected and uncorrectable blocks, descriptor errors, cut blocks, an
        overrun, dropped frames, and a good frame after a bad last block
@@ -53,15 +59,25 @@ ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
      - Both resets at their minimum length, alone and together, with the core
        reset swept over every ring cycle of a register write
    * - ``pace``
-     - Narrow regions that the replay must take at the link's pace: lines 0
-       to 1079 of group 149 and of groups 620 and 621, two frames of 700
-       lines of one group, and four frames of 270 lines of two groups, one in
-       each stripe
+     - Line shapes that the replay must take at the link's pace: lines 0 to
+       1079 of group 149, of groups 620 and 621 and of groups 239 and 240,
+       two frames of 700 lines of one group, four frames of 270 lines of two
+       groups, one in each stripe, three frames of 120 one-line descriptors
+       of one group in changing stripes, four frames of four to six regions
+       of 2 to 4 groups across a stripe edge, and a full line, 400 lines of
+       one group of stripe 0 and a wide line with a frame of two full lines
+       right behind
    * - ``seam``
      - A full line and then narrow lines of one stripe that open a second
        band (lines 102 to 110 of groups 790 to 816, and lines 501 to 511 of
        groups 260 to 283), with a full-line frame right behind whose band is
        two ahead of stripe 0's read band until stripe 0 gets its seam
+   * - ``window``
+     - Long start windows. With ``TE_WINDOW`` at 0x0011_0000 a frame sent
+       70,000 cycles after the pulse starts at once, which needs the upper
+       half of the count. With 0x0002_0001, whose lower half is odd and
+       wraps twice, a frame sent 6,000 cycles before the end starts at once
+       and one sent after the end waits for the next pulse
 
 ``pace`` and ``seam`` consist of cases. Before each case both resets are held
 for their minimum length, and a tearing pulse opens the window with
@@ -77,7 +93,7 @@ absorbs is allowed. A failing case prints the frames and lines that are
 missing, and the run goes on with the next case. The run fails at its end
 and names every case that failed.
 
-``make bench`` runs all ten on the RTL. ``make sweep`` repeats the workload at
+``make bench`` runs all eleven on the RTL. ``make sweep`` repeats the workload at
 ``OUT_FIFO_DEPTH`` 8, 16 and 24. To add other runs at each depth, name them
 all, for example ``make sweep SWEEP_TESTS="workload pace seam"``. Coverage
 over all runs and the mutant runs are made by ``signoff`` (groups ``coverage``
@@ -135,15 +151,58 @@ is run alone, and the top with four stripe netlists, whose chains it carries
 to its own ports. The simulation has no delays, so it checks connection, order
 and inversion, not shift timing, which sign-off's ``shift`` mode covers.
 
+Survivors of the top's draw
+---------------------------
+
+The runs before ``window`` and before the line timing of ``panel60`` left
+four mutants of the top's draw standing. Two of them are caught by those
+checks. The other two are covered in the next section: 28 changes no port,
+and 109 is still a survivor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Caught by
+   * - 10
+     - Bit 4 of the upper half of the start window count (``window_high``)
+       toggles in every cycle in which the lower half counts down. The other
+       runs load an even count below 65,536, after which the bit is back at
+       0, or all ones, which does not close within a run.
+     - ``window``: the window of 0x0011_0000 closes after 65,537 cycles, so
+       the frame sent at 70,000 cycles is never replayed
+   * - 106
+     - ``grant_done`` is set in every cycle in which the merge takes no part
+       that is not granted in full. The pixel words stay correct, but a long
+       part goes out with idle cycles.
+     - ``panel60``: the waiting frame's full line takes 2,687 cycles on the
+       bus against the limit of 1,935
+   * - 28
+     - The codeword buffer's write clock inverted
+     - Proof (next section)
+   * - 109
+     - Output FIFO entry 9 of stripe 1 loaded whenever it is the write
+       pointer
+     - Nothing (next section)
+
+Both checks were seen to fail on a copy of the RTL with the one line
+changed. With them the top's draw is caught 29 of 30 and 19 of 20, against
+28 and 18 before.
+
 Mutants that no port shows
 --------------------------
 
-``signoff`` leaves a mutant standing when no bench catches it. Two of the
-top's draw and one of the stripe's change no port, and ``make equivalence``
-proves it with SBY. The FIFO proof takes the stripe's inputs as the top drives
-them: read requests of whole groups, as the Interface chapter states, and
-grants of whole parts, which are an even number of pixel words. The second is
-a property of the top's merge that the proof does not cover.
+``signoff`` leaves a mutant standing when no bench catches it. For two of the
+top's draw and one of the stripe's, ``make equivalence`` proves with SBY that
+they change no port under the inputs that each proof states. The FIFO proof
+takes the stripe's inputs as the top drives them: read requests of whole
+groups, as the Interface chapter states, and grants of an even number of pixel
+words. The second no longer holds. The merge now grants the parts behind the
+one on the bus ahead of time, up to eight words a stripe, and such a grant can
+be odd (``pace`` grants one word to stripe 1 many times). The proof of 109
+therefore covers only the merge that granted whole parts, and the mutant stays
+a survivor that no run catches.
 
 .. list-table::
    :header-rows: 1
