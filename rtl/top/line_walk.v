@@ -245,24 +245,27 @@ module line_walk (
   // Count the parts walked in each stripe. A part is complete while the
   // stripe's count is ahead of the walk's, and the walk may pass a line
   // before a later stripe's part of it is complete, so the difference is
-  // taken with its sign.
+  // taken with its sign. It is taken before the line's own step, which then
+  // only chooses between one part ahead and two.
   generate
     for (g = 0; g < 4; g = g + 1) begin : stripe_count
-      wire [11:0] walked_next = walked[g] + {11'd0, line_exit && line_mask[g]};
-      wire [11:0] ahead = done_count[12*g +: 12] - walked_next;
+      wire        passed = line_exit && line_mask[g];
+      wire [11:0] ahead = done_count[12*g +: 12] - walked[g];
+      wire        one_ahead = !ahead[11] && ahead != 12'd0;
+      wire        two_ahead = !ahead[11] && ahead[10:1] != 10'd0;
 
       always @(posedge clk) begin
         if (core_reset)
           walked[g] <= 12'd0;
-        else
-          walked[g] <= walked_next;
+        else if (passed)
+          walked[g] <= walked[g] + 12'd1;
       end
 
       always @(posedge clk) begin
         if (core_reset)
           available[g] <= 1'b0;
         else
-          available[g] <= !ahead[11] && ahead != 12'd0;
+          available[g] <= passed ? two_ahead : one_ahead;
       end
     end
   endgenerate

@@ -131,14 +131,17 @@ module stripe_merge (
 
   // Grant a part that is taken before all its words are granted in full at
   // once, as its words go straight to the bus. Grant the parts behind it
-  // ahead of time, in order, as far as the room kept for their stripe.
+  // ahead of time, in order, as far as the room kept for their stripe. A
+  // grant is counted from its register, so a stripe granted in the cycle
+  // before gets no grant ahead of time. Grants ahead of time are even, as
+  // parts are, so every grant is a whole number of groups.
   assign take_ungranted = take && grant_pointer == take_pointer && ungranted_count != 4'd0;
   assign take_left = grant_partial ? grant_left : queue_words[take_pointer];
 
   assign ahead_stripe = queue_stripe[grant_pointer];
   assign ahead_left = grant_partial ? grant_left : queue_words[grant_pointer];
-  assign ahead_free = occupancy[ahead_stripe] < {6'd0, ROOM};
-  assign ahead_room = ROOM - occupancy[ahead_stripe][3:0];
+  assign ahead_free = occupancy[ahead_stripe] < {6'd0, ROOM - 4'd1} && !grant_valid[ahead_stripe];
+  assign ahead_room = {ROOM[3:1] - occupancy[ahead_stripe][3:1] - {2'd0, occupancy[ahead_stripe][0]}, 1'b0};
   assign ahead_words = (ahead_left > {6'd0, ahead_room}) ? {6'd0, ahead_room} : ahead_left;
   assign ahead_grant = !take_ungranted && ungranted_count != 4'd0 && ahead_free;
 
@@ -243,7 +246,7 @@ module stripe_merge (
         if (core_reset)
           occupancy[g] <= 10'd0;
         else
-          occupancy[g] <= occupancy[g] + ((grant && grant_stripe == g) ? grant_amount : 10'd0)
+          occupancy[g] <= occupancy[g] + (grant_valid[g] ? grant_words : 10'd0)
                           - {9'd0, send && current_stripe == g};
       end
     end
