@@ -154,18 +154,19 @@ and inversion, not shift timing, which sign-off's ``shift`` mode covers.
 Survivors of the top's draw
 ---------------------------
 
-The runs before ``window`` and before the line timing of ``panel60`` left
-four mutants of the top's draw standing. Two of them are caught by those
-checks. The other two are covered in the next section: 28 changes no port,
-and 109 is still a survivor.
+On the RTL of commit b9c51d8 the top's draw is caught 29 of 30 and 20 of 20.
+The one survivor, 28, inverts the codeword buffer's write clock and changes
+no port (next section). The draw is made from the design, so its numbers
+change with the RTL. Two mutants of the draw of commit 754ca84 needed checks
+of their own, and both checks stay in the bench.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Mutant (draw of 754ca84)
      - What it changes
      - Caught by
-   * - 10
+   * - 10 (also 10 in the draw of b9c51d8)
      - Bit 4 of the upper half of the start window count (``window_high``)
        toggles in every cycle in which the lower half counts down. The other
        runs load an even count below 65,536, after which the bit is back at
@@ -178,31 +179,20 @@ and 109 is still a survivor.
        part goes out with idle cycles.
      - ``panel60``: the waiting frame's full line takes 2,687 cycles on the
        bus against the limit of 1,935
-   * - 28
-     - The codeword buffer's write clock inverted
-     - Proof (next section)
-   * - 109
-     - Output FIFO entry 9 of stripe 1 loaded whenever it is the write
-       pointer
-     - Nothing (next section)
 
-Both checks were seen to fail on a copy of the RTL with the one line
-changed. With them the top's draw is caught 29 of 30 and 19 of 20, against
-28 and 18 before.
+Both checks were seen to fail on a copy of the RTL with the one line changed.
 
 Mutants that no port shows
 --------------------------
 
-``signoff`` leaves a mutant standing when no bench catches it. For two of the
-top's draw and one of the stripe's, ``make equivalence`` proves with SBY that
-they change no port under the inputs that each proof states. The FIFO proof
-takes the stripe's inputs as the top drives them: read requests of whole
-groups, as the Interface chapter states, and grants of an even number of pixel
-words. The second no longer holds. The merge now grants the parts behind the
-one on the bus ahead of time, up to eight words a stripe, and such a grant can
-be odd (``pace`` grants one word to stripe 1 many times). The proof of 109
-therefore covers only the merge that granted whole parts, and the mutant stays
-a survivor that no run catches.
+``signoff`` leaves a mutant standing when no bench catches it. For two
+mutants of the top's earlier draws and one of the stripe's, ``make
+equivalence`` proves with SBY that they change no port under the inputs that
+each proof states. The FIFO proof takes the stripe's inputs as the top drives
+them: read requests of whole groups, as the Interface chapter states, and
+grants of an even number of pixel words. The merge grants a part taken for the
+bus the rest of its words, and the parts behind it even counts ahead of time,
+so every grant is a whole number of groups.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +200,7 @@ a survivor that no run catches.
    * - Mutant
      - Proof
      - Result
-   * - 109, ``u_stripe1.u_output_fifo``, entry 9 loaded with the packer word
+   * - ``u_stripe1.u_output_fifo``, entry 9 loaded with the packer word
        whenever it is the write pointer
      - ``tb/equivalence/output_fifo_entry.sv``: the sequencer and the FIFO
        against the same FIFO with the mutant, for requests of whole groups
@@ -218,7 +208,7 @@ a survivor that no run catches.
        even entry, so entry 9 is never live when the mutant writes it.
      - ``word_sent``, ``out_valid`` and ``out_data`` while valid are equal,
        proved in about 2 minutes
-   * - 28, the codeword buffer's write clock inverted
+   * - 28 of the draw of b9c51d8, the codeword buffer's write clock inverted
      - ``tb/equivalence/codeword_buffer.sv``: the decoder never writes and
        reads one buffer word in the same cycle.
      - Proved in a few seconds. The mutant only moves each write to the
@@ -355,7 +345,7 @@ Lockstep run against the frozen RTL
 
 ``make lockstep`` runs every bench run of ``design.json`` with two copies of
 the top side by side: the RTL in ``rtl/`` (or ``LOCKSTEP_RTL``) and the RTL of
-commit 754ca84, the freeze, extracted with ``git archive`` and renamed to ``ref_*``. Both
+commit b9c51d8, the freeze, extracted with ``git archive`` and renamed to ``ref_*``. Both
 copies take the same inputs. In every core cycle the check compares the top's
 outputs and, for each stripe, its outputs, the write queue's ``pick`` and the
 write and read pins that the bank array receives (enables, rows and write
@@ -363,7 +353,7 @@ data). The first difference stops the run with its cycle and signal. Both
 copies start from zeros, so that registers without reset agree before their
 first load and every signal is compared in every cycle, valid or not.
 
-The run of the ten bench runs took 98 s at the freeze. The signals
+The run of the eleven bench runs took 88 s at the freeze. The signals
 compared are listed in ``tb/lockstep/lockstep_check.sv``. A restructured pick
 that renames or moves them must update that list.
 

@@ -468,9 +468,9 @@ the clock tree and routing.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 754ca84, which keeps the replay at the link's
+The RTL is frozen at commit b9c51d8, which keeps the replay at the link's
 pace (review findings R14 and R15). The first freeze, commit f8ccf23, holds
-the RTL of runs 9 to 37, and its stripe is the stripe of 754ca84. Later RTL
+the RTL of runs 9 to 37, and its stripe is the stripe of b9c51d8. Later RTL
 changes need a reason from a report, a review or a failing test, and must
 match the frozen RTL cycle for cycle over the whole bench
 (``make lockstep``).

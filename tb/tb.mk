@@ -41,7 +41,7 @@ xcheck:
 xcheck-gates: $(CELL_MODELS)
 	bash scripts/xcheck.sh gates $(BRIDGE_NETLIST) $(STRIPE_NETLIST)
 
-# Prove that mutants 28 and 109 of the top's draw and 93 of the stripe's change no port
+# Prove that the output FIFO, codeword buffer and ring address mutants change no port
 EQUIVALENCE_DIR ?= $(VERIF_DIR)/equivalence
 
 equivalence:

@@ -1,0 +1,154 @@
+Replay at the link's pace, and run 42
+=====================================
+
+Narrow lines sent at one link word a cycle lost frames on the RTL of the
+first freeze (commit f8ccf23). The bench runs ``pace`` and ``seam`` hold that
+traffic: every block is sent on consecutive cycles, after minimum-length
+resets and one tearing pulse with ``TE_WINDOW`` at its reset value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (first freeze's RTL)
+     - ``LINK_STALL``
+     - ``OVERRUN``
+     - ``FRAMES_DROPPED``
+     - ``FRAMES_DONE``
+     - Lost
+   * - ``pace`` 0: lines 0 to 1079, group 149
+     - 781
+     - 99
+     - 1
+     - 0 of 1
+     - lines 978 to 1079
+   * - ``pace`` 1: lines 0 to 1079, groups 620 and 621
+     - 329
+     - 90
+     - 1
+     - 0 of 1
+     - lines 969 to 1079
+   * - ``pace`` 2: two frames of 700 lines of one group
+     - 1,582
+     - 441
+     - 1
+     - 1 of 2
+     - the second frame
+   * - ``pace`` 3: four frames of 270 lines of two groups
+     - 790
+     - 216
+     - 2
+     - 2 of 4
+     - the second and fourth frames
+   * - ``seam`` 0: line 101 full, lines 102 to 110 groups 790 to 816, then a
+       frame of line 29 full
+     - 33
+     - 9
+     - 1
+     - 1 of 2
+     - the second frame
+   * - ``seam`` 1: the same shape in stripe 1
+     - 41
+     - 9
+     - 1
+     - 1 of 2
+     - the second frame
+
+Cause
+-----
+
+A line of one group comes every 3.2 cycles. The one walk of the list spent at
+least eight cycles on a line, a cycle for each stripe whether it had a part
+or not, and the merge granted a part only once the previous part's last word
+had arrived, which left five idle bus cycles between parts. The replay fell
+behind by about 0.6 line a line, the writes reached the band two ahead of the
+read band, and the codeword buffer overran. In ``seam``, stripe 0's seam into
+the second band waited in the one walk behind the narrow lines' requests to
+stripe 3, whose reads waited for the bus behind a full-width line, so the
+second frame's writes to stripe 0 were held past what the codeword buffer
+absorbs.
+
+Fix
+---
+
+Commit 754ca84 gives each stripe and the merge a walk of its own, two cycles a line, so a stripe's seams and requests wait only for
+that stripe. The walks share the descriptor read port, one read serving
+every walk that asks for the same entry. A stripe's credit loop allows a
+request every four cycles, so parts that follow on in the band are joined
+into one request while they wait for a credit. The merge grants the parts
+behind the one on the bus ahead of time, up to eight words held a stripe, so
+parts follow each other without idle cycles. The stripe and its two credits
+are unchanged. A first version used three credits, which the stripe cannot
+hold when its output FIFO is full (a request waits in the queue, not in the
+cursor), and lost two requests in ``narrow``.
+
+Placement of 754ca84's top read -90.6 ps at floorplan on 183 endpoints, on
+two kinds of path: a walk's ``available`` flags, whose count difference
+followed the line's step, and the merge's ``occupancy``, which added the
+grant of the part just taken. Its global placement then diverged (the
+wirelength rose from 3.2e5 to 1.5e7 um between iterations 1,500 and 2,150,
+with the overflow stuck near 0.34), and that run was stopped. Commit b9c51d8,
+the RTL freeze since, takes the count difference before the step and counts a
+grant from its register, with no grant ahead of time to a stripe granted in
+the cycle before. It also rounds grants ahead of time down to an even count,
+so every grant is a whole number of groups, as the output FIFO proof of
+mutant 109 assumes. A placement trial at 8 threads of b9c51d8 less that
+rounding found no setup violation at floorplan and ended at +0.3 ps of setup
+after detailed placement, with global placement converging in 4 min 33 s.
+The top's synthesis grows from 23,221 cells to 43,044 with the five walks and
+the merge's held words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First freeze
+     - b9c51d8
+   * - ``pace``, ``seam``
+     - fail (table above)
+     - pass, ``LINK_STALL`` 0 in every case
+   * - The eight earlier runs
+     - pass
+     - pass, workload ending at 47,822 ns in both
+   * - ``make sweep SWEEP_TESTS="workload pace seam narrow"``
+     -
+     - pass at ``OUT_FIFO_DEPTH`` 8, 16 and 24
+   * - Replay latency, request register to first pixel word
+     - 8 cycles
+     - 8 cycles, every part of ``workload``, ``panel60``, ``narrow`` and
+       ``pace`` that starts with the merge idle
+   * - Full-width line with its four parts waiting
+     - 1,935 bus cycles
+     - 1,920 bus cycles (``panel60``, which now holds it to 1,935)
+   * - Coverage of the top's bench
+     - 99.0% lines, 99.0% branches (run 37)
+     - 99.0% lines, 99.0% branches
+   * - Mutants of the top's draw
+     - 29 of 30, 19 of 20 (run 37)
+     - 29 of 30, 20 of 20; the survivor, 28, changes no port (754ca84's
+       draw left 10 and 106, now caught by the runs ``window`` and
+       ``panel60``)
+   * - ``make lockstep`` against the freeze
+     - LOCKSTEP PASS against f8ccf23
+     - LOCKSTEP PASS against b9c51d8, eleven runs, 88 s
+
+The latency figures come from a monitor on the bench's top signals, outside
+the project. Cases 4 to 7 of ``pace`` add four more shapes at one link word a
+cycle (one group in each of stripes 0 and 1 on every line; three frames of
+120 single-line descriptors; four frames of narrow regions across the stripe
+edges; 400 lines of one group behind a full-width line, then a frame), and
+all lose nothing with ``LINK_STALL`` 0.
+The Murphi models were not changed: the message model's seams still follow
+each stripe's own last request of the old band, and the pipeline model covers
+the pick, which the mend leaves alone.
+
+Run 42
+------
+
+Run 42 is ``make signoff`` of commit ba2c3d1 with ``SIGNOFF_RESUME=1``,
+``NUM_CORES=14``, ``STRIPE_NUM_CORES=12``, ``JOBS=4`` and ``TOP_JOBS=7``, the
+top built with release 1.0's flow. Its stripe was built at 12 threads on
+commit 4d9e5c0, whose stripe steps differ from ba2c3d1's only in the two
+files of port register arrivals written beside the views, and its two build
+steps were marked as passed before the resume.
+
+RUN42_RESULTS

@@ -12,7 +12,7 @@ integration starts from its Integration chapter.
 
 ![Routed stripe partition: twelve banks in four columns, logic in the channels and the south band](runs/stripe_routed.png)
 
-The RTL is frozen at commit 754ca84. It keeps the replay at the link's pace
+The RTL is frozen at commit b9c51d8. It keeps the replay at the link's pace
 for every line shape, where the RTL of the first freeze (commit f8ccf23) lost
 frames of narrow lines sent at one link word a cycle (review findings R14 and
 R15, bench runs `pace` and `seam`). The stripe's RTL is that of the first
@@ -33,7 +33,7 @@ outside the build in `flow/tree_structure`, which runs in place at commit
 Layout figures come from run 37 (commit 0f0956b, the RTL of f8ccf23) unless
 the row names another source. Run 34, the run of release 1.0, reads the same
 figure in every row that both runs measure. Bench figures come from the RTL
-of commit 754ca84. Paths through the SRAMs rest on typical-only views
+of commit b9c51d8. Paths through the SRAMs rest on typical-only views
 with a 10% derate, so their slack is an estimate.
 
 | Target | Required | Measured | Check, run |
@@ -46,7 +46,7 @@ with a 10% derate, so their slack is an estimate.
 | Replay pace | every line shape at one link word a cycle, no frame lost | every line and frame on the bus, `LINK_STALL` 0, `OVERRUN` 0 (one group a line full height; two groups; narrow frames back to back; a frame behind narrow lines that opened a band) | bench `pace` and `seam` |
 | Throughput over FIFO depth | 8 to 24 words | `workload`, `pace` and `seam` pass at 8, 16 and 24, 0 stall cycles | `make sweep SWEEP_TESTS="workload pace seam"` |
 | Replay latency | at most 10 cycles | 8 cycles; a full-width line with all four parts waiting takes 1,920 bus cycles | Replay path chapter, cycle table; bench `panel60` |
-| Cycle-exact match | the frozen RTL over the whole bench | LOCKSTEP PASS against commit 754ca84 over all ten runs | `make lockstep`, in CI |
+| Cycle-exact match | the frozen RTL over the whole bench | LOCKSTEP PASS against commit b9c51d8 over all eleven runs | `make lockstep`, in CI |
 | Cells, stripe | about 20,000 | 10,477 after synthesis, 13,258 routed | sign-off, run 37 |
 | Cells, top | about 15,000 | 23,221 after synthesis, 27,565 routed (RTL of f8ccf23) | sign-off, run 37 |
 | Cells, whole bridge | about 95,000 | 65,129 after synthesis, 80,597 routed (RTL of f8ccf23) | sign-off, run 37 |
@@ -59,8 +59,8 @@ with a 10% derate, so their slack is an estimate.
 | Static IR drop, top | 2.5% of the 3% | 2.33% (VDD), 2.21% (VSS), both levels together 2.58% and 2.44% | sign-off, `make ir-sum`, run 37 |
 | Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required, DRC and LVS pass at both levels | sign-off, run 37 |
 | Clock skew | 35 ps (timing plan) for setup at SS; 24 ps for hold at FF (Verification chapter) | launch and capture pairs, with the derates: setup up to 79.9 ps within the stripe, 181.6 ps within the top and 172.9 ps across the stripes' edges; hold up to 46.4, 99.3 and 94.4 ps; misses | `make clock-report` of commit 552ff87 on run 37's files |
-| Coverage | 90% lines and branches | 99.0% lines, 99.0% branches | `signoff run signoff/bridge.toml --only coverage,mutants` on commit 754ca84 |
-| Mutants | 85% of 30, 70% of 20 | top draw 28 of 30 and 18 of 20 (survivors 10 and 106; 28 and 109 change no port, `make equivalence`); stripe draw 28 of 30 and 15 of 20, and 29 of 30 and 19 of 20 with the stripe bench that its sign-off counts (`--release` does not) | the same run; stripe: sign-off, run 37 |
+| Coverage | 90% lines and branches | 99.0% lines, 99.0% branches | `signoff run signoff/bridge.toml --only coverage,mutants` on commit b9c51d8 |
+| Mutants | 85% of 30, 70% of 20 | top draw 29 of 30 and 20 of 20 (survivor 28 changes no port, `make equivalence`); stripe draw 28 of 30 and 15 of 20, and 29 of 30 and 19 of 20 with the stripe bench that its sign-off counts (`--release` does not) | the same run; stripe: sign-off, run 37 |
 
 ## Revisions
 
@@ -101,7 +101,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | `make stripe-revb-final`, `make bridge-revb-final` | Revision B's functional ECO on the routed revision A stripe, and the revision A top merged with it |
 | `make own-checks` | `check-final`, `ir-sum`, `flat-timing`, `cg-enables`, `report-pick` and `clock-report` on the final levels |
 | `make scan-check`, `make xcheck`, `make xcheck-gates` | The scan shift through every chain, and the four-state reset simulation on the RTL and on the final netlists |
-| `make bench`, `make sweep`, `make lockstep` | The bench's ten runs; the workload (or the runs in `SWEEP_TESTS`) at three FIFO depths; the cycle-by-cycle comparison with the RTL of commit 754ca84 |
+| `make bench`, `make sweep`, `make lockstep` | The bench's eleven runs; the workload (or the runs in `SWEEP_TESTS`) at three FIFO depths; the cycle-by-cycle comparison with the RTL of commit b9c51d8 |
 | `make revb-check`, `make equivalence`, `make queue-depth` | Revision B's bench runs and proofs, the proofs that two top mutants change no port, and the fill of a write queue to seven and eight entries |
 | `make handoff` | Every hand-off view of both revisions and levels into `build/handoff`, with a manifest |
 | `make images`, `make model`, `make cases` | The layout pictures in `runs/`, the Murphi models (outside CI), and the bench's cases from the reference model |
@@ -126,7 +126,7 @@ word a cycle.
 ## Status
 
 Closed: the specification, models, bench and RTL, with the replay mended to
-keep the link's pace (RTL freeze 754ca84); both levels of both revisions to
+keep the link's pace (RTL freeze b9c51d8); both levels of both revisions to
 GDS on the first freeze's RTL, each SIGNOFF PASS in one clean
 `make signoff` (run 37); revision B's patch, proofs and ECO; the lockstep
 match, scan and reset simulations; flat timing and the outline, IR sum,
@@ -135,7 +135,7 @@ guide.
 
 Open, each a row of `signoff/pending` with its figure:
 - `clean_signoff_mended_rtl`: no `make signoff` has run on the RTL of commit
-  754ca84, so both levels of both revisions are to be laid out and signed
+  b9c51d8, so both levels of both revisions are to be laid out and signed
   off again, with the hand-off, in one clean run. Its top, merge and walks
   have not been through synthesis and layout timing yet.
 - `stripe_clock_skew` and `bridge_clock_skew`: launch and capture pairs miss
@@ -157,9 +157,12 @@ Known weaknesses:
   eight held words a stripe), whose timing is not yet known.
 - A walk takes five cycles for each descriptor, so a frame of many
   single-line descriptors is walked slower than its lines arrive. The host's
-  rule of one list in use bounds the lag to a frame, and a trial of
-  back-to-back frames of 120 single-line descriptors lost nothing, but no
-  bench run holds that traffic.
+  rule of one list in use bounds the lag to a frame. Three back-to-back
+  frames of 120 single-line descriptors lose nothing (bench `pace`), but no
+  bound for a longer run of such frames is derived.
+- The top's own logic grows from 23,221 cells after synthesis to 43,044 with
+  the five walks and the merge's 32 held words, each walk keeping its own
+  copy of the descriptor's clip and widths.
 - `u_stripe0/ring_clk` sees 91.9 ps of slew at FF (run 34), which the
   stripe's views, written with an ideal edge, do not model.
 - The top's tree step leaves its registers 25.7 ps (SS) and 38.4 ps (FF)
