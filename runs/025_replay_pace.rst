@@ -94,7 +94,8 @@ so every grant is a whole number of groups, as the output FIFO proof of
 mutant 109 assumes. A placement trial at 8 threads of b9c51d8 less that
 rounding found no setup violation at floorplan and ended at +0.3 ps of setup
 after detailed placement, with global placement converging in 4 min 33 s.
-The top's synthesis grows from 23,221 cells to 43,044 with the five walks and
+In that trial the top's synthesis came to 43,044 cells (43,361 on b9c51d8 in
+run 42, 23,221 on the first freeze's RTL), the growth being the five walks and
 the merge's held words.
 
 .. list-table::
@@ -144,11 +145,67 @@ the pick, which the mend leaves alone.
 Run 42
 ------
 
-Run 42 is ``make signoff`` of commit ba2c3d1 with ``SIGNOFF_RESUME=1``,
-``NUM_CORES=14``, ``STRIPE_NUM_CORES=12``, ``JOBS=4`` and ``TOP_JOBS=7``, the
-top built with release 1.0's flow. Its stripe was built at 12 threads on
-commit 4d9e5c0, whose stripe steps differ from ba2c3d1's only in the two
-files of port register arrivals written beside the views, and its two build
-steps were marked as passed before the resume.
+Run 42 lays out the mended RTL with release 1.0's flow. Its stripe was built
+to GDS and views at 12 threads on commit 4d9e5c0, whose stripe steps differ
+from the present ones only in two files of port register arrivals written
+beside the views, and ``make signoff`` of commit ba2c3d1, resumed with those
+two steps marked as passed, signed it off. Its top was first placed on the
+RTL of 754ca84 (the diverged placement above) and then built at 14 threads on
+commit 2ee9610 (the RTL of b9c51d8) with ``make bridge-place`` and
+``make bridge-final``.
 
-RUN42_RESULTS
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Setup (ps)
+     - Hold (ps)
+     - Other
+   * - ``stripe``, sign-off
+     - +8.28
+     - +12.73
+     - SIGNOFF PASS, 28 passed; run 37's figures at 14 threads
+   * - ``stripe_revb``, sign-off
+     - +6.63
+     - +10.93
+     - SIGNOFF PASS, 29 passed; run 37's figures
+   * - ``bridge``, synthesis
+     -
+     -
+     - 43,361 cells (23,221 on the first freeze's RTL)
+   * - ``bridge``, detailed placement
+     - +0.18
+     -
+     - 8 min 24 s of global placement at 14 threads
+   * - ``bridge``, clock tree step before its repair
+     - -211.9
+     - -131.1
+     - TNS -88,205.9 ps
+   * - ``bridge``, clock tree step after its repair
+     - -180.8
+     - +9.8
+     - TNS -49,695.9 ps, 3,837 hold buffers (1,640 in run 38's tree step)
+   * - ``bridge``, global route
+     -
+     -
+     - stopped with GRT-0116 after its extra iterations, 199 overflows left
+       (119 on M6, 61 on M4), 21.3% of the routing resources used
+
+The top missed at its clock tree. The worst paths end in ``u_rs_decoder``,
+whose logic the mend did not change, and their skew is the cause: on
+``decode2_valid`` to ``log1[10]`` (-256 ps in a timing session of the tree
+database with placement parasitics) the launching flip-flop's clock arrives
+at 844 ps and the capturing one's at 500 ps. The launch is on the ungated
+register tree (``clk_regs``), whose branch passes the tree step's long-wire
+buffer ``wire11682`` (154.8 ps with its input wire) and the leaf buffer
+``clkbuf_leaf_1_clk_regs`` (210.5 ps with its input wire); the capture is
+under clock gate ``_74670_``. The ungated leaves whose buffers the tree step
+moves to their flip-flops (up to 78 um of load span on ``wire11682``'s net)
+thus come about 340 ps after the gated ones, and the tree step balances only
+the branches of port registers. The walks' part counts follow with -180 ps on
+the same kind of skew (launch at 693 ps, capture at 468 ps). Release 1.0's
+tree held that spread at 129.9 ps on a top of 23,221 cells.
+
+Not run: the top's detailed route, its routed repairs, its sign-off and
+revision B's top, the own checks and the hand-off. The mended design is not
+signed off.

@@ -464,6 +464,26 @@ the clock tree and routing.
      - 0
      - 0 (detailed route)
      - not recorded
+   * - 42
+     - ba2c3d1 (stripe to sign-off, stripe built on 4d9e5c0, 12 threads)
+     - stripe, stripe_revb
+     - both sign-offs (SIGNOFF PASS, 28 and 29 passed)
+     - +8.3 (sign-off); revision B +6.6
+     - 0
+     - +12.7 ps (fast, sign-off); revision B +10.9 ps
+     - 0
+     - 0 (sign-off ``drc``)
+     - 2,566.6
+   * - 42
+     - 2ee9610 (RTL of b9c51d8, release 1.0's flow, 14 threads)
+     - bridge
+     - global route, stopped by GRT-0116 (run record 025)
+     - -180.8 (clock tree step)
+     - -49,695.9
+     - +9.8 ps (clock tree step)
+     - 199
+     - not run
+     - 43,361 cells (synthesis)
 
 RTL freeze
 ----------
@@ -533,6 +553,9 @@ Records
 - :doc:`024_clock_structure_runs38_41`: runs 38 to 41, the top's designed
   clock structure, which missed sign-off, and the return to release 1.0's
   flow.
+- :doc:`025_replay_pace`: the replay mended to keep the link's pace, the
+  timing fix that followed its first placement, and run 42, which lays out
+  the mended top up to global route.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

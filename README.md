@@ -18,8 +18,12 @@ frames of narrow lines sent at one link word a cycle (review findings R14 and
 R15, bench runs `pace` and `seam`). The stripe's RTL is that of the first
 freeze. The design is built with release 1.0's flow.
 
-The mended RTL is not signed off yet: no `make signoff` has run on it, and
-the layout figures below come from run 37, one uninterrupted clean
+The mended RTL is not signed off yet. Run 42 signed off its stripe, which is
+unchanged, at both revisions again, and laid out its top with release 1.0's
+flow as far as global route: the top's clock tree step left setup at
+-180.8 ps, from about 340 ps of skew between the ungated and the gated
+leaves of `clk`, and global routing stopped with 199 overflows (run record
+025). The layout figures below therefore come from run 37, one uninterrupted clean
 `make signoff` of commit 0f0956b on the RTL of commit f8ccf23, which gave
 SIGNOFF PASS for both levels of both revisions (run record 022). Even then
 the design was not signed off as a whole, because the project's clock report
@@ -48,7 +52,7 @@ with a 10% derate, so their slack is an estimate.
 | Replay latency | at most 10 cycles | 8 cycles; a full-width line with all four parts waiting takes 1,920 bus cycles | Replay path chapter, cycle table; bench `panel60` |
 | Cycle-exact match | the frozen RTL over the whole bench | LOCKSTEP PASS against commit b9c51d8 over all eleven runs | `make lockstep`, in CI |
 | Cells, stripe | about 20,000 | 10,477 after synthesis, 13,258 routed | sign-off, run 37 |
-| Cells, top | about 15,000 | 23,221 after synthesis, 27,565 routed (RTL of f8ccf23) | sign-off, run 37 |
+| Cells, top | about 15,000 | 23,221 after synthesis, 27,565 routed (RTL of f8ccf23); 43,361 after synthesis on the RTL of b9c51d8 | sign-off, run 37; run 42 |
 | Cells, whole bridge | about 95,000 | 65,129 after synthesis, 80,597 routed (RTL of f8ccf23) | sign-off, run 37 |
 | Utilisation, stripe | 56% | 57.7%, within the check's 3-point band | `make check-final`, run 37 |
 | Utilisation, top free area | 56% | 24.7%, known miss (review finding R13) | `make check-final`, run 37 |
@@ -135,9 +139,11 @@ guide.
 
 Open, each a row of `signoff/pending` with its figure:
 - `clean_signoff_mended_rtl`: no `make signoff` has run on the RTL of commit
-  b9c51d8, so both levels of both revisions are to be laid out and signed
-  off again, with the hand-off, in one clean run. Its top, merge and walks
-  have not been through synthesis and layout timing yet.
+  b9c51d8. Its top missed at the clock tree in run 42 (-180.8 ps of setup,
+  skew of the ungated register leaves) and stopped at global route with 199
+  overflows, so the top's tree and congestion are to be mended before one
+  clean run lays out and signs off both levels of both revisions with the
+  hand-off.
 - `stripe_clock_skew` and `bridge_clock_skew`: launch and capture pairs miss
   the timing plan's 35 ps at SS and 24 ps at FF at both levels (run 37's
   files). Three stripe trees and five top trees missed it, the designed
@@ -153,14 +159,16 @@ Open, each a row of `signoff/pending` with its figure:
 Known weaknesses:
 - The top keeps 5.8 ps of setup, and 1.6 ps of hold on a path out of stripe 2
   in flat timing, where sign-off on the stripes' views reads 8.5 ps (run 37).
-  The mend adds logic in the merge and the timing generator (five walks,
-  eight held words a stripe), whose timing is not yet known.
+- Release 1.0's clock tree step moves a leaf buffer to its flip-flops and
+  buffers the long input wire that this leaves, but balances only the
+  branches of port registers. On the mended top those leaves came about
+  340 ps after the gated ones (run 42).
 - A walk takes five cycles for each descriptor, so a frame of many
   single-line descriptors is walked slower than its lines arrive. The host's
   rule of one list in use bounds the lag to a frame. Three back-to-back
   frames of 120 single-line descriptors lose nothing (bench `pace`), but no
   bound for a longer run of such frames is derived.
-- The top's own logic grows from 23,221 cells after synthesis to 43,044 with
+- The top's own logic grows from 23,221 cells after synthesis to 43,361 with
   the five walks and the merge's 32 held words, each walk keeping its own
   copy of the descriptor's clip and widths.
 - `u_stripe0/ring_clk` sees 91.9 ps of slew at FF (run 34), which the
