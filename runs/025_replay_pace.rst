@@ -1,5 +1,5 @@
-Replay at the link's pace, and run 42
-=====================================
+Replay at the link's pace, and runs 42 and 43
+=============================================
 
 Narrow lines sent at one link word a cycle lost frames on the RTL of the
 first freeze (commit f8ccf23). The bench runs ``pace`` and ``seam`` hold that
@@ -206,6 +206,38 @@ the branches of port registers. The walks' part counts follow with -180 ps on
 the same kind of skew (launch at 693 ps, capture at 468 ps). Release 1.0's
 tree held that spread at 129.9 ps on a top of 23,221 cells.
 
+Run 43 is a trial of the top's designed clock structure (the files of
+``flow/tree_structure`` in place, as at commit 4d9e5c0) on run 42's placed
+top, through global route at 11 threads. The structure balances every branch
+to the stripes' port registers, and it removed most of that skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (mended top)
+     - Run 42, release 1.0's tree
+     - Run 43, designed structure
+   * - Setup after the tree step
+     - -180.8 ps, TNS -49,695.9 ps
+     - -59.5 ps, TNS -655.1 ps
+   * - Hold after the tree step
+     - +9.8 ps, 3,837 hold buffers
+     - +9.6 ps, 4,233 hold buffers
+   * - Worst clock gate enable at the tree step
+     -
+     - +1.8 ps
+   * - Global route
+     - GRT-0116, 199 overflows (119 on M6)
+     - GRT-0116, 80 overflows (75 on M6)
+
+In run 43 the tree step's repair spent most of its passes on the
+``panel_te`` synchroniser's input and on paths into the part walk's clip
+registers (``high_group``) and a stripe walk's part count. The overflowed
+cells of its global route lie between x = 120 and 135 um and y = 9 and 30 um,
+in the south strip where the channel between stripes 0 and 1 meets it, among
+the stripes' output and ring nets.
+
 Not run: the top's detailed route, its routed repairs, its sign-off and
 revision B's top, the own checks and the hand-off. The mended design is not
-signed off.
+signed off. The next steps are the channel crossing's congestion, which both
+trees leave, and the choice between the two trees for the mended top.

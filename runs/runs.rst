@@ -484,6 +484,16 @@ the clock tree and routing.
      - 199
      - not run
      - 43,361 cells (synthesis)
+   * - 43
+     - 2ee9610's top with the designed clock structure of 4d9e5c0, on run 42's placement (11 threads)
+     - bridge
+     - global route, stopped by GRT-0116 (run record 025)
+     - -59.5 (clock tree step)
+     - -655.1
+     - +9.6 ps (clock tree step)
+     - 80
+     - not run
+     - 43,361 cells (synthesis)
 
 RTL freeze
 ----------
@@ -554,8 +564,9 @@ Records
   clock structure, which missed sign-off, and the return to release 1.0's
   flow.
 - :doc:`025_replay_pace`: the replay mended to keep the link's pace, the
-  timing fix that followed its first placement, and run 42, which lays out
-  the mended top up to global route.
+  timing fix that followed its first placement, and runs 42 and 43, which
+  lay out the mended top up to global route with each of the two clock
+  trees.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

@@ -22,8 +22,10 @@ The mended RTL is not signed off yet. Run 42 signed off its stripe, which is
 unchanged, at both revisions again, and laid out its top with release 1.0's
 flow as far as global route: the top's clock tree step left setup at
 -180.8 ps, from about 340 ps of skew between the ungated and the gated
-leaves of `clk`, and global routing stopped with 199 overflows (run record
-025). The layout figures below therefore come from run 37, one uninterrupted clean
+leaves of `clk`, and global routing stopped with 199 overflows. A trial of
+the designed clock structure on that placement (run 43) left -59.5 ps and
+80 overflows, most of them where the channel between stripes 0 and 1 meets
+the south strip (run record 025). The layout figures below therefore come from run 37, one uninterrupted clean
 `make signoff` of commit 0f0956b on the RTL of commit f8ccf23, which gave
 SIGNOFF PASS for both levels of both revisions (run record 022). Even then
 the design was not signed off as a whole, because the project's clock report
