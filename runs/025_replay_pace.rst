@@ -70,8 +70,8 @@ absorbs.
 Fix
 ---
 
-Commit 754ca84 gives each stripe and the merge a walk of its own, two cycles a line, so a stripe's seams and requests wait only for
-that stripe. The walks share the descriptor read port, one read serving
+Commit 754ca84 gives each stripe and the merge a walk of its own, two cycles
+a line, so a stripe's seams and requests wait only for that stripe. The walks share the descriptor read port, one read serving
 every walk that asks for the same entry. A stripe's credit loop allows a
 request every four cycles, so parts that follow on in the band are joined
 into one request while they wait for a credit. The merge grants the parts
@@ -91,7 +91,7 @@ the RTL freeze since, takes the count difference before the step and counts a
 grant from its register, with no grant ahead of time to a stripe granted in
 the cycle before. It also rounds grants ahead of time down to an even count,
 so every grant is a whole number of groups, as the output FIFO proof of
-mutant 109 assumes. A placement trial at 8 threads of b9c51d8 less that
+``make equivalence`` assumes. A placement trial at 8 threads of b9c51d8 less that
 rounding found no setup violation at floorplan and ended at +0.3 ps of setup
 after detailed placement, with global placement converging in 4 min 33 s.
 In that trial the top's synthesis came to 43,044 cells (43,361 on b9c51d8 in
