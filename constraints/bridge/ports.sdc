@@ -41,7 +41,7 @@ set core_scan_inputs {}
 set ring_scan_inputs {}
 set core_scan_outputs {}
 set ring_scan_outputs {}
-for {set bit 0} {$bit < 47} {incr bit} {
+for {set bit 0} {$bit < 57} {incr bit} {
   if {($bit < 36 && $bit % 9 == 8) || $bit == 46} {
     lappend ring_scan_inputs "scan_in\[$bit\]"
     lappend ring_scan_outputs "scan_out\[$bit\]"

@@ -64,7 +64,10 @@ export PRE_RESIZE_TCL = flow/scripts/bridge_place_prepare.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/bridge_place_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
-export SCAN_CHAINS = clk 36 37 38 39 40 41 42 43 44 45 ring_clk 46
+# Bit 46 is the ring_clk chain. The clk chains take bits 36 to 45 and, since
+# the replay mend of the freeze at b9c51d8 nearly doubled the top's
+# flip-flops (ten chains of 915), also bits 47 to 56.
+export SCAN_CHAINS = clk 36 37 38 39 40 41 42 43 44 45 47 48 49 50 51 52 53 54 55 56 ring_clk 46
 # Chains of about 500 flip-flops, taken as at most 550
 export SCAN_CHAIN_LIMIT = 500
 

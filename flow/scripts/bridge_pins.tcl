@@ -102,13 +102,14 @@ foreach name [concat [bridge_ports ring_out_valid] [bridge_ports ring_out_data*]
 }
 
 # Gather the clock, reset, scan enable and the top's own chains at the middle
+# The 45 pins stand 0.5 um apart, between stripe 1's and stripe 2's scan pins.
 set names [list clk rst_n scan_en]
-for {set bit 36} {$bit < 47} {incr bit} {
+for {set bit 36} {$bit < 57} {incr bit} {
   lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set position 0
 foreach name $names {
-  bridge_pin $name south [expr {$die_middle - 8.0 + $position * 1.0}]
+  bridge_pin $name south [expr {$die_middle - 11.0 + $position * 0.5}]
   incr position
 }
 

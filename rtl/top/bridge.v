@@ -24,9 +24,9 @@ module bridge (
   input  wire        scan_en,
   // Top chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [46:0] scan_in,
+  input  wire [56:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [46:0] scan_out
+  output wire [56:0] scan_out
 );
 
   // Resets
@@ -650,7 +650,7 @@ module bridge (
   );
 
   // Tie the top chains until the flow stitches them
-  assign scan_out[46:36] = 11'd0;
+  assign scan_out[56:36] = 21'd0;
 
   // Register the ring output
   always @(posedge ring_clk) begin
