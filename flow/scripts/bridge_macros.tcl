@@ -86,3 +86,19 @@ foreach entry $memories {
 if {[llength $memories] != 3} {
   utl::error FLW 966 "Expected 3 memories, found [llength $memories]"
 }
+
+# Keep cells out of the band above each descriptor list
+# The band is the only place for M2 and M4 wires across the strip there, and
+# the stripes' own pins come down into it. With cells in it, run 42's global
+# route overflowed above list 1, where stripe 0's ring and scan pins meet the
+# mouth of the channel (199 overflows). A soft blockage keeps global placement
+# out and still lets repair buffers in.
+set halo [ord::microns_to_dbu 1.08]
+set top [ord::microns_to_dbu $strip_top]
+foreach inst $lists {
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}] \
+    [expr {[$box xMax] + $halo}] $top]
+  $blockage setSoft
+  utl::info FLW 967 "Soft blockage above [$inst getName]"
+}
