@@ -279,8 +279,11 @@ The three memories sit on the south edge of the core, inside the strip.
      - ``R0``
      - west
 
-The two lists face each other across the parser's logic. The rest of the top
-is placed in the strip by timing-driven global placement, without fences. In
+The two lists face each other across the parser's logic. A soft placement
+blockage covers the band between each list and the stripes above it, from
+the list's halo up to the stripes' edge. That band is the only room for M2 and
+M4 wires across the strip there, and the stripes' own pins come down into it,
+so global placement leaves it to the wires. The rest of the top is placed in the strip by timing-driven global placement, without fences. In
 the placed run the decoder sits at the west end beside its memory, the parser
 and the dispatcher around x = 180 um, and the timing generator near the
 middle. The write taps of stripes 1 to 3 sit under their stripes, and stripe
@@ -305,10 +308,10 @@ Pins
      - east
      - M4
      - from y = 3 um up, 0.48 um apart
-   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[46:36]``, ``scan_out[46:36]``
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[56:36]``, ``scan_out[56:36]``
      - south
      - M5
-     - at the middle, 1 um apart
+     - at the middle, 0.5 um apart
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``
      - south
      - M5

@@ -72,7 +72,7 @@ FF.
      - one ``clk`` period of wire
      - no hold check
      - ``BUFx2_ASAP7_75t_R``
-   * - ``scan_in[46:0]``, ``scan_out[46:0]``
+   * - ``scan_in[56:0]``, ``scan_out[56:0]``
      - south, M5
      - the chain's clock
      - half the period

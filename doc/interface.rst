@@ -94,10 +94,11 @@ Top ports
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 47, 47
+     - 57, 57
      - per chain
      - Scan chains. Bits 9s to 9s+8 pass through ``u_stripe``\ s, bits 36 to 45
-       are the top's ``clk`` chains and bit 46 its ``ring_clk`` chain
+       and 47 to 56 are the top's ``clk`` chains and bit 46 its ``ring_clk``
+       chain
 
 There is no back-pressure on the link and none on the pixel bus. Every output
 is driven from a register.
