@@ -52,8 +52,8 @@ module bridge_tb;
   logic ring_out_valid;
   logic [7:0] ring_out_data;
   logic scan_en;
-  logic [46:0] scan_in;
-  logic [46:0] scan_out;
+  logic [56:0] scan_in;
+  logic [56:0] scan_out;
 
   bridge dut (
     .clk            (clk),

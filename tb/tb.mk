@@ -4,7 +4,7 @@ VERIF_DIR ?= build/verif
 STRIPE_NETLIST ?= build/stripe/final.v
 BRIDGE_NETLIST ?= build/bridge/final.v
 STRIPE_CHAINS ?= 9
-BRIDGE_CHAINS ?= 47
+BRIDGE_CHAINS ?= 57
 CELL_MODELS = $(VERIF_DIR)/cells/asap7_cells.v
 
 export VERIF_DIR

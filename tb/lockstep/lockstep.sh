@@ -49,6 +49,17 @@ after=$(cat "${frozen[@]}" | grep -E -c "^[[:space:]]*ref_($names)[[:space:]]+(#
 [ "$after" -eq "$before" ] || fail "renamed $after of $before frozen instances"
 echo "lockstep: $commit has $(echo $modules | wc -w) modules and $before instances, renamed to ref_*"
 
+# Read the scan_out width of both copies
+scan_msb() {
+  sed -n 's/^[[:space:]]*output[[:space:]]\+wire[[:space:]]*\[\([0-9]\+\):0\][[:space:]]*scan_out\b.*/\1/p' "$1"
+}
+current_msb=$(scan_msb "$current"/top/bridge.v)
+frozen_msb=$(scan_msb "$out"/frozen/rtl/top/bridge.v)
+[[ "$current_msb" =~ ^[0-9]+$ ]] || fail "cannot read the scan_out width of $current/top/bridge.v"
+[[ "$frozen_msb" =~ ^[0-9]+$ ]] || fail "cannot read the scan_out width of bridge in $commit"
+shared_msb=$(( current_msb < frozen_msb ? current_msb : frozen_msb ))
+echo "lockstep: scan_out[$current_msb:0] against [$frozen_msb:0] of $commit, comparing [$shared_msb:0]"
+
 # Build the bench with both copies. Both start from zeros, so that registers
 # without reset agree before their first load and every signal is compared in
 # every cycle, valid or not.
@@ -58,6 +69,7 @@ echo "lockstep: building $current against $commit"
 verilator --binary --timing --timescale 1ns/1ps -j "$jobs" \
   -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --x-initial 0 --x-assign 0 --top-module bridge_tb \
+  +define+LOCKSTEP_SCAN_BITS=$((current_msb + 1)) +define+LOCKSTEP_REFERENCE_SCAN_BITS=$((frozen_msb + 1)) \
   --Mdir "$out/obj" -o lockstep -CFLAGS -O1 \
   "${sources[@]}" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "build failed, see $out/build.log"; }
 [ -x "$out/obj/lockstep" ] || fail "no simulation binary"

@@ -21,7 +21,10 @@
   `SAME(u_stripe``n.u_bank_array.read_row_next) \
   `SAME(u_stripe``n.u_bank_array.read_on_next_row)
 
-module lockstep_check (
+module lockstep_check #(
+  parameter SCAN_BITS = `LOCKSTEP_SCAN_BITS,
+  parameter REFERENCE_SCAN_BITS = `LOCKSTEP_REFERENCE_SCAN_BITS
+) (
   input wire        clk,
   input wire        rst_n,
   input wire        link_valid,
@@ -33,19 +36,24 @@ module lockstep_check (
   input wire        ring_in_valid,
   input wire [7:0]  ring_in_data,
   input wire        scan_en,
-  input wire [46:0] scan_in,
+  input wire [SCAN_BITS-1:0] scan_in,
   input wire        pix_valid,
   input wire [10:0] pix_line,
   input wire [10:0] pix_col,
   input wire [95:0] pix_data,
   input wire        ring_out_valid,
   input wire [7:0]  ring_out_data,
-  input wire [46:0] scan_out
+  input wire [SCAN_BITS-1:0] scan_out
 );
 
   longint cycle = 0;
   longint compared = 0;
   bit failed = 1'b0;
+
+  // The copies can differ in scan width, so only the scan bits that both
+  // have are driven and compared.
+  localparam SHARED_SCAN_BITS = REFERENCE_SCAN_BITS < SCAN_BITS ? REFERENCE_SCAN_BITS : SCAN_BITS;
+  wire [REFERENCE_SCAN_BITS-1:0] reference_scan_in = REFERENCE_SCAN_BITS'(scan_in[SHARED_SCAN_BITS-1:0]);
 
   // Frozen copy on the same inputs
   ref_bridge reference (
@@ -66,7 +74,7 @@ module lockstep_check (
     .ring_out_valid (),
     .ring_out_data  (),
     .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .scan_in        (reference_scan_in),
     .scan_out       ()
   );
 
@@ -85,7 +93,7 @@ module lockstep_check (
     `SAME(pix_data)
     `SAME(ring_out_valid)
     `SAME(ring_out_data)
-    `SAME(scan_out)
+    `SAME(scan_out[SHARED_SCAN_BITS-1:0])
     `STRIPE_SAME(0)
     `STRIPE_SAME(1)
     `STRIPE_SAME(2)

@@ -3,7 +3,7 @@
 
 module bridge_scan_tb;
 
-  parameter CHAINS = 47;
+  parameter CHAINS = 57;
 
   reg clk = 1'b0;
   wire [CHAINS-1:0] scan_in;

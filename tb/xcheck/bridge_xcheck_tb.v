@@ -27,7 +27,7 @@ module bridge_xcheck_tb;
   wire [95:0] pix_data;
   wire        ring_out_valid;
   wire [7:0]  ring_out_data;
-  wire [46:0] scan_out;
+  wire [56:0] scan_out;
 
   bridge dut (
     .clk           (clk),
@@ -47,7 +47,7 @@ module bridge_xcheck_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data (ring_out_data),
     .scan_en       (1'b0),
-    .scan_in       (47'd0),
+    .scan_in       (57'd0),
     .scan_out      (scan_out)
   );
 
