@@ -47,13 +47,16 @@ stripe-redo-floorplan stripe-redo-place: stripe-redo-%:
 	$(call keep_results,stripe)
 
 # Write the stripe's views for the top, one corner a session
+# The port registers' clock arrivals at SS and FF go beside them, for the
+# top's clock balance. A placed stripe has no tree, so it gives none.
 # They come from the routed database and its extraction once build/stripe/final.odb
 # exists, else from placement. The placed database is then always handed to the
 # stock flow, which rebuilds it only when its inputs changed; the views follow
 # only if it did.
 STRIPE_FINAL = build/stripe/final.odb
 STRIPE_VIEW_FILES = $(STRIPE_VIEWS)/stripe.lef $(STRIPE_VIEWS)/stripe_slow.lib \
-  $(STRIPE_VIEWS)/stripe_typical.lib $(STRIPE_VIEWS)/stripe_fast.lib
+  $(STRIPE_VIEWS)/stripe_typical.lib $(STRIPE_VIEWS)/stripe_fast.lib \
+  $(STRIPE_VIEWS)/stripe_port_clock_slow.txt $(STRIPE_VIEWS)/stripe_port_clock_fast.txt
 STRIPE_VIEW_SOURCE = $(if $(wildcard $(STRIPE_FINAL)),$(STRIPE_FINAL),$(STRIPE_RESULTS)/3_place.odb)
 STRIPE_VIEW_RUN = $(STRIPE_FLOW) VIEW_SOURCE=$(STRIPE_VIEW_SOURCE) \
   VIEW_SDC=constraints/stripe/abstract.sdc VIEW_DIR=$(STRIPE_VIEWS) RUN_SCRIPT=flow/scripts/views.tcl
@@ -64,11 +67,22 @@ $(STRIPE_RESULTS)/3_place.odb: FORCE
 	$(STRIPE_FLOW) place
 	$(call keep_results,stripe)
 
-$(STRIPE_VIEW_FILES) &: $(STRIPE_VIEW_SOURCE) flow/scripts/views.tcl $(wildcard constraints/stripe/*.sdc)
+$(STRIPE_VIEW_FILES) &: $(STRIPE_VIEW_SOURCE) flow/scripts/views.tcl flow/scripts/stripe_port_clock.tcl \
+    $(wildcard constraints/stripe/*.sdc)
 	mkdir -p $(STRIPE_VIEWS)
 	$(STRIPE_VIEW_RUN) VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow run
 	$(STRIPE_VIEW_RUN) VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical run
 	$(STRIPE_VIEW_RUN) VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast run
+	if [ "$(STRIPE_VIEW_SOURCE)" = "$(STRIPE_FINAL)" ]; then \
+	  for corner in slow fast; do \
+	    $(STRIPE_VIEW_RUN) VIEW_CORNER=$$corner RUN_SCRIPT=flow/scripts/stripe_port_clock.tcl \
+	      RUN_LOG_NAME_STEM=port_clock_$$corner run || exit 1; \
+	  done; \
+	else \
+	  for corner in slow fast; do \
+	    echo "# no routed stripe" > $(STRIPE_VIEWS)/stripe_port_clock_$$corner.txt; \
+	  done; \
+	fi
 	if [ "$(STRIPE_VIEW_SOURCE)" = "$(STRIPE_FINAL)" ]; then \
 	  cp -p build/stripe/final.gds $(STRIPE_VIEWS)/stripe.gds && \
 	  cp -p build/stripe/final.v $(STRIPE_VIEWS)/stripe.v; fi

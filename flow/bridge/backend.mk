@@ -1,33 +1,36 @@
 # Bridge clock tree, routing and finishing
 
 # Clock tree
-# Timing is repaired in the tree step's own hook, once the stripes' branch,
-# the memories' chains and the register tree's delay are in place and the port
-# budgets have been measured again against them.
+# Timing is repaired in the tree step's own hook, once the structure is
+# balanced, the memories' chains are in place and the port budgets have been
+# measured again against them.
 export PRE_CTS_TCL = flow/scripts/bridge_cts_prepare.tcl
 export POST_CTS_TCL = flow/scripts/bridge_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BRIDGE_SDC = constraints/bridge/flow.sdc
 
-# Tree builder settings
-# The tree is built without the builder's long-wire repair, which left a far
-# register behind an extra buffer. The tree step splits wide nets itself and
-# repairs long wires after that.
-export CTS_ARGS = -sink_clustering_enable
+# Clock structure
+# The spine runs along the middle of the south strip, and its nodes stand at
+# the stripe pitch under the stripes' clock pins. The balance chooses pad
+# chains for up to eight rounds and the stripes' lag among the chains of up
+# to two cells.
+export BRIDGE_SPINE_Y = 15.0
+export BRIDGE_SPINE_MASTER = BUFx24_ASAP7_75t_R
+export BRIDGE_STRIPE_PITCH = 138.24
+export BRIDGE_BALANCE_ROUNDS = 8
+export BRIDGE_BALANCE_LAGS = 27
+# A run from a root to the spine's centre is repeated every 70 um at most (the
+# ring_clk root sits 195 um from its centre), about half the stripe pitch, over
+# which a BUFx24 drives the spine's own branches.
+export BRIDGE_ROOT_REACH = 70
 
-# Leaf splitting and branch balance
-# A clock net whose slew at the slow corner passes 50 ps, against the 60 ps
-# held at TT, is split into groups whose loads lie within 25 um of each other.
-# Branches of port registers are brought within 20 ps of the mean arrival,
-# against the window of 5% of the period.
-export BRIDGE_CLOCK_SLEW = 50
-export BRIDGE_CLOCK_GROUP_GAP = 25
-export BRIDGE_BRANCH_SKEW = 20
-# A leaf's driver stands within this many um of the centre of its
-# flip-flops. Run 23's leaves 32 and 67 um away missed the slew limit once
-# routed. With 15 um, run 29 moved 44 drivers and the flip-flop leaves read
-# at most 42.6 ps at SS on global-route wires, against 96.2 ps in run 23.
-export BRIDGE_CLOCK_DRIVER_REACH = 15
+# Leaves below the taps and the clock gates
+# The tree builder leaves a leaf buffer where its branch ends, not among its
+# flip-flops: in run 38, 38 of 502 leaf buffers stood over 15 um from the
+# middle of their flip-flops, one 68 um, whose ten flip-flops read up to
+# 60.9 ps of slew at TT against sign-off's 60 ps. A leaf buffer farther than
+# 10 um from the middle of its flip-flops is moved there.
+export BRIDGE_LEAF_REACH = 10
 
 # Repair margins in ps
 # The tree step repairs hold to 10 ps. At 20 ps its repair gave up on one
@@ -63,6 +66,10 @@ export POST_FINAL_REPORT_TCL = flow/scripts/bridge_final.tcl
 export BRIDGE_ECO_SLEW_MARGIN = 25
 export BRIDGE_ECO_SETUP_MARGIN = 30
 export BRIDGE_ECO_HOLD_MARGIN = 10
+# Both routed repairs keep 25 ps more hold on ring_clk's paths, against the
+# 23.1 ps by which flat timing read a ring_clk scan input into stripe 1 below
+# the views in run 38 (see the repair scripts).
+export BRIDGE_RING_HOLD_EXTRA = 25
 
 # Second repair, on sign-off's extraction of the first one's result
 # The repair sees every unchanged wire as sign-off does, so the margins cover
@@ -75,13 +82,15 @@ export BRIDGE_ECO_HOLD_MARGIN = 10
 # hold buffers and left setup at +4.0 ps ahead of the reroute. The loss came
 # from the repair's view, not the reroute: a net split by a new buffer kept
 # its whole extraction (run record 018). With the split nets estimated again,
-# 10 ps stands.
+# 10 ps stood until run 38, whose second repair left hold at +10.0 ps in its
+# own view and +8.1 ps at sign-off after the reroute, below release 1.0's
+# +8.5 ps, so the second repair keeps 12 ps.
 # Routing only the changed nets around every other net held as special wires
 # (run 32) kept every clock wire, but the router broke the corner spacing
 # rule between 126 of its new wires and held ones, so the full reroute stays.
 export BRIDGE_ECO2_SLEW_MARGIN = 25
 export BRIDGE_ECO2_SETUP_MARGIN = 20
-export BRIDGE_ECO2_HOLD_MARGIN = 10
+export BRIDGE_ECO2_HOLD_MARGIN = 12
 # Clock nets held as fixed special wires while the signal nets are routed
 # again (1), or left to the router (0)
 export BRIDGE_ECO2_HOLD_CLOCKS ?= 0
@@ -90,6 +99,10 @@ export BRIDGE_ECO2_HOLD_CLOCKS ?= 0
 # The swaps see the wires that sign-off extracts, so the margin covers only
 # the difference between the flow's timing and sign-off's. Run 23's trial
 # repaired -12.4 ps to +5.7 ps with a margin of 5 ps and left hold at +6.6 ps.
-# The stage fails where the swaps take hold below the floor.
+# A swap that takes hold below the floor is undone. Paths across a stripe's
+# edge read hold up to 11.9 ps lower flat than on the stripe's views (run 38;
+# 6.9 ps in run 37), so they keep 12 ps on the views (Floorplan chapter,
+# Routed repairs), and the stage holds every swapped cell to that.
 export BRIDGE_SWAP_SETUP_MARGIN = 5
 export BRIDGE_SWAP_HOLD_FLOOR = 5
+export BRIDGE_SWAP_EDGE_HOLD_FLOOR = 12

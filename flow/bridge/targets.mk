@@ -79,13 +79,14 @@ bridge-eco2-parasitics:
 # No cell moves and no wire changes, so the fill, the routes and the extraction
 # stay as sign-off reads them.
 # Each round is a session of its own, since a session's timing after its
-# swaps cannot be trusted. The round after the last only times the result.
+# swaps cannot be trusted. The round after the last only times the result,
+# and up to two more follow where a round undoes swaps that cost hold.
 BRIDGE_SWAP_ROUNDS = 6
 
 bridge-eco3:
 	mkdir -p $(BRIDGE_ECO3_RESULTS)
 	rm -f $(BRIDGE_ECO3_RESULTS)/6_0_swap_done.txt $(BRIDGE_ECO3_RESULTS)/6_1_fill.odb
-	for round in $$(seq $$(($(BRIDGE_SWAP_ROUNDS) + 1))); do \
+	for round in $$(seq $$(($(BRIDGE_SWAP_ROUNDS) + 3))); do \
 	  database=$(BRIDGE_ECO3_RESULTS)/6_1_fill.odb; \
 	  test $$round -gt 1 || database=$(BRIDGE_ECO2_RESULTS)/6_final.odb; \
 	  $(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco3 ECO_SPEF_DIR=$(BRIDGE_ECO2_PARASITICS)/parasitics \

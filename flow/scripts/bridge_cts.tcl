@@ -90,581 +90,235 @@ proc bridge_drive {name feed sinks start end stages master old} {
   return $chain
 }
 
-# Return the mean of the Liberty clock tree path of a stripe's clk pin
-# This is the view's insertion from the pin to the stripe's own registers,
-# midway between its earliest and latest register.
-proc bridge_stripe_insertion {file} {
-  if {![file readable $file]} {
-    utl::error FLW 945 "Cannot read the stripe view $file"
-  }
-  set stream [open $file r]
-  set text [read $stream]
-  close $stream
-  if {![regexp {pin\("clk"\)\s*\{(.*?)\n    \}} $text -> group]} {
-    utl::error FLW 946 "$file has no clk pin"
-  }
-  set values {}
-  foreach side {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $side]
-    if {![regexp $pattern $group -> value]} {
-      utl::error FLW 947 "$file gives no ${side}_clock_tree_path on clk"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-# Return the clock-network loads of a net, leaving out dummy loads
-# The tree builder's dummy loads have no output net.
-proc bridge_clock_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match clkload* [$inst getName]] && [bridge_output_net $inst] eq "NULL"} {
-      continue
-    }
-    lappend loads $iterm
-  }
-  return $loads
-}
-
-# Return loads in groups whose members are chained within a distance in DBU
-proc bridge_groups {loads gap} {
-  set points {}
-  foreach iterm $loads {
-    lappend points [bridge_point $iterm]
-  }
-  set count [llength $loads]
-  set group_of [lrepeat $count -1]
-  set groups {}
-  for {set first 0} {$first < $count} {incr first} {
-    if {[lindex $group_of $first] >= 0} {
-      continue
-    }
-    set index [llength $groups]
-    lset group_of $first $index
-    set members [list $first]
-    set pending [list $first]
-    while {[llength $pending]} {
-      set pending [lassign $pending current]
-      lassign [lindex $points $current] x y
-      for {set other 0} {$other < $count} {incr other} {
-        if {[lindex $group_of $other] >= 0} {
-          continue
-        }
-        lassign [lindex $points $other] other_x other_y
-        if {abs($other_x - $x) + abs($other_y - $y) <= $gap} {
-          lset group_of $other $index
-          lappend members $other
-          lappend pending $other
-        }
-      }
-    }
-    lappend groups [lmap member $members {lindex $loads $member}]
-  }
-  return $groups
-}
-
-# Return the centre of a group of pins in DBU
-proc bridge_centre {pins} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [bridge_point $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $pins]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-# Return the source of a clock net, its clock gate or port, with the number
-# of buffers and of inverters on the way
-proc bridge_clock_source {net} {
-  set stages 0
-  set inverters 0
-  while 1 {
-    set driver [bridge_driver $net]
-    if {$driver eq ""} {
-      return [list [$net getName] $stages $inverters]
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|CKINV)} $master]} {
-      return [list [$inst getName] $stages $inverters]
-    }
-    incr stages
-    if {![string match BUF* $master]} {
-      incr inverters
-    }
-    set next "NULL"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set next [$iterm getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      return [list [$inst getName] $stages $inverters]
-    }
-    set net $next
-  }
-}
-
-# Split clock nets whose loads stand in separate groups
-# The tree builder's sink clustering joins groups of registers far apart into
-# one leaf, whatever cluster size and diameter it is given: in run 12 a leaf
-# of the south strip spanned 140 um, and its far registers saw 149 ps of clock
-# slew at TT. Where a net's slew at the slow corner is over the limit, its
-# driver moves to the centre of its largest group, and each other group joins
-# the nearest net with the same clock gate or port and the same number of
-# stages. A group with no such net near it gets a copy of the driver at its
-# own centre, fed from the driver's input, so it keeps its number of stages.
-set group_gap [ord::microns_to_dbu $::env(BRIDGE_CLOCK_GROUP_GAP)]
-set slew_limit $::env(BRIDGE_CLOCK_SLEW)
-set split_count 0
-set split_copies {}
-set split_nets {}
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [bridge_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
-  set driver_inst [$driver getInst]
-  if {![regexp {^(BUF|INV|CKINV)} [[$driver_inst getMaster] getName]]} {
-    continue
-  }
-  set loads [bridge_clock_loads $net]
-  set sequential 0
-  foreach iterm $loads {
-    if {[regexp {^(SDFH|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      incr sequential
-    }
-  }
-  if {$sequential == 0} {
-    continue
-  }
-  set slew 0.0
-  foreach iterm $loads {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  if {$slew <= $slew_limit} {
-    lappend leaves [list $net [bridge_clock_source $net] [bridge_point $driver]]
-    continue
-  }
-  set groups [bridge_groups $loads $group_gap]
-  if {[llength $groups] > 1} {
-    lappend split_nets [list $net $driver_inst $groups $slew]
-  } else {
-    utl::warn FLW 965 [format "Clock net %s reaches %.1f ps of slew in one group of %d loads" \
-      [$net getName] $slew [llength $loads]]
-  }
-}
-
-foreach entry $split_nets {
-  lassign $entry net driver_inst groups slew
-  set groups [lsort -command {apply {{first second} {expr {[llength $second] - [llength $first]}}}} $groups]
-  set input_net ""
-  foreach iterm [$driver_inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set input_net [$iterm getNet]
-      set input_name [[$iterm getMTerm] getName]
-    }
-  }
-  if {$input_net eq ""} {
-    utl::error FLW 960 "Clock driver [$driver_inst getName] has no input net"
-  }
-  set master [$driver_inst getMaster]
-
-  # Move the driver and the dummy loads to the largest group
-  lassign [bridge_centre [lindex $groups 0]] x y
-  $driver_inst setLocation $x $y
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match clkload* [$inst getName]]} {
-      $inst setLocation $x $y
-    }
-  }
-
-  # Hang each other group on the nearest net of its level, or on a copy of the driver
-  set source [bridge_clock_source $net]
+# Move the tree builder's leaf buffers among their flip-flops
+# The builder leaves a leaf buffer where its branch of the H-tree ends, which
+# can lie tens of um from the flip-flops that it was given, so that its whole
+# load hangs at the far end of one wire. A leaf buffer, with the builder's
+# dummy loads on its net, moves to the middle of its flip-flops' box when it
+# stands farther than the reach from it. The balance below measures the moved
+# branches, and the legaliser places them.
+proc bridge_place_leaves {reach} {
   set moved 0
-  foreach group [lrange $groups 1 end] {
-    lassign [bridge_centre $group] x y
-    set nearest ""
-    set best 0
-    foreach leaf $leaves {
-      lassign $leaf leaf_net leaf_source leaf_point
-      if {$leaf_source ne $source} {
+  set worst 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [bridge_output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      lassign $leaf_point leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $leaf_net
-        set best $distance
+      set sink [$iterm getInst]
+      if {[string match clkload* [$sink getName]]} {
+        lappend loads $sink
+        continue
       }
+      if {![string match SDFH* [[$sink getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
-    if {$nearest ne "" && $best <= 2 * $group_gap} {
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $nearest
-      }
-      incr moved
+    if {!$leaf || [llength $xs] == 0} {
       continue
     }
-    incr split_count
-    set copy [odb::dbInst_create $block $master clkbuf_split_$split_count]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clknet_split_$split_count]
-    $output setSigType CLOCK
-    [$copy findITerm $input_name] connect $input_net
-    foreach iterm [$copy getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $iterm connect $output
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$inst getBBox]
+    set distance [ord::dbu_to_microns [expr {abs($centre_x - ([$box xMin] + [$box xMax]) / 2) \
+      + abs($centre_y - ([$box yMin] + [$box yMax]) / 2)}]]
+    if {$distance <= $reach} {
+      continue
+    }
+    foreach cell [concat [list $inst] $loads] {
+      set master [$cell getMaster]
+      $cell setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+      $cell setPlacementStatus PLACED
+    }
+    set worst [expr {max($worst, $distance)}]
+    incr moved
+  }
+  utl::info FLW 998 [format "Moved %d leaf buffers among their flip-flops, the farthest from %.1f um" $moved $worst]
+}
+bridge_place_leaves $::env(BRIDGE_LEAF_REACH)
+estimate_parasitics -placement
+
+# Balance the top's registers to the stripes' port registers
+# Every clock gate and every ungated branch of the tree builder's gets a chain
+# of pad cells, and the stripes' pin buffers a common one, chosen together so
+# that the top's registers meet the stripes' port registers at both corners.
+# Each round measures every branch before it changes any.
+source flow/scripts/bridge_clock_balance.tcl
+set chains [balance_chains $balance_palette]
+set lags [lrange $chains 0 $::env(BRIDGE_BALANCE_LAGS)]
+set ::balance_cells [dict create]
+unset_timing_derate
+
+# Read the stripe's port register insertion at each corner
+proc balance_insertion {clock} {
+  set values {}
+  foreach corner {slow fast} {
+    set file $::env(STRIPE_VIEWS)/stripe_port_clock_$corner.txt
+    if {![file readable $file]} {
+      utl::error FLW 986 "Cannot read $file"
+    }
+    set stream [open $file r]
+    set found ""
+    foreach line [split [read $stream] "\n"] {
+      if {[lindex $line 0] eq $clock} {
+        set found [lindex $line 2]
       }
     }
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $output
+    close $stream
+    if {$found eq ""} {
+      utl::error FLW 987 "$file gives no $clock"
     }
-    lappend split_copies $copy
+    lappend values $found
   }
-  utl::info FLW 961 [format "Split clock net %s (%.1f ps) into %d groups of %s loads, %d moved to other nets" \
-    [$net getName] $slew [llength $groups] [join [lmap group $groups {llength $group}] ", "] $moved]
-}
-estimate_parasitics -placement
-utl::info FLW 962 "Added $split_count clock drivers to split wide clock nets"
-
-# Bring each leaf's driver to its flip-flops
-# The tree builder leaves the drivers of small gated leaves where its
-# branches meet, up to 67 um from their flip-flops. The slew check above reads
-# those leaves on placement estimates, which gave 34 ps where run 23's routed
-# top read 65 ps at SS and 62 ps at TT against the 60 ps limit (u_parser's
-# current_last_line and current_last_group, run record 016). A leaf whose
-# loads are all flip-flops has its driver and dummy loads moved to the centre
-# of the flip-flops when they stand further than BRIDGE_CLOCK_DRIVER_REACH
-# from it. The driver's input net, which then carries the distance to one
-# pin, is buffered by the long-wire repair below.
-set reach [ord::microns_to_dbu $::env(BRIDGE_CLOCK_DRIVER_REACH)]
-set brought 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [bridge_driver $net]
-  if {$driver eq ""} {
-    continue
-  }
-  set driver_inst [$driver getInst]
-  if {![regexp {^(BUF|INV|CKINV)} [[$driver_inst getMaster] getName]]} {
-    continue
-  }
-  set loads [bridge_clock_loads $net]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  set flops 1
-  foreach iterm $loads {
-    if {![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      set flops 0
-    }
-  }
-  if {!$flops} {
-    continue
-  }
-  lassign [bridge_centre $loads] x y
-  lassign [bridge_point $driver] driver_x driver_y
-  set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-  if {$distance <= $reach} {
-    continue
-  }
-  $driver_inst setLocation $x $y
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match clkload* [$inst getName]]} {
-      $inst setLocation $x $y
-    }
-  }
-  incr brought
-  utl::info FLW 968 [format "Moved clock driver %s %.1f um to the centre of its %d flip-flops" \
-    [$driver_inst getName] [ord::dbu_to_microns $distance] [llength $loads]]
-}
-utl::info FLW 969 "Moved $brought clock drivers to their flip-flops"
-estimate_parasitics -placement
-
-# Buffer the long wires that the copies left on their input nets
-# The tree is built without this repair, which had put a buffer ahead of each
-# far register and left it 70 ps late.
-repair_clock_nets
-estimate_parasitics -placement
-
-# Find the registers on port paths
-# The scan enable is held by case analysis in both sign-off modes, so it
-# starts no path.
-set port_cells {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  if {[get_full_name $port] in {clk ring_clk scan_en}} {
-    continue
-  }
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -flat -endpoints_only -trace_arcs all]
-  } else {
-    set pins [get_fanin -to $port -flat -startpoints_only -trace_arcs all]
-  }
-  foreach pin $pins {
-    if {![get_property $pin is_port]} {
-      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-    }
-  }
+  return $values
 }
 
-# Return the register clock pins behind a clock gate or buffer
-proc bridge_branch_registers {driver} {
-  set pins {}
-  set pending [list [bridge_output_net $driver]]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [bridge_clock_loads $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend pins $iterm
-      } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
-        set output [bridge_output_net $inst]
-        if {$output ne "NULL"} {
-          lappend pending $output
+foreach clock {clk ring_clk} {
+  lassign [balance_insertion $clock] insertion_late insertion_early
+  set stripe_points [lmap index {0 1 2 3} {list clkstruct_${clock}_pin$index A}]
+  set stripe_pins [lmap index {0 1 2 3} {get_pins u_stripe$index/$clock}]
+  for {set round 1} {$round <= $::env(BRIDGE_BALANCE_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+
+    # Measure every branch without its chain
+    set bases [dict create]
+    set scales [dict create]
+    set worst_late 0.0
+    set worst_early 0.0
+    set groups [balance_groups $clock]
+    lassign [balance_mean $stripe_pins] pin_late pin_early
+    set target_late [expr {$pin_late + $insertion_late}]
+    set target_early [expr {$pin_early + $insertion_early}]
+    dict for {point pins} $groups {
+      lassign [balance_mean $pins] late early
+      set worst_late [expr {max($worst_late, abs($late - $target_late))}]
+      set worst_early [expr {max($worst_early, abs($early - $target_early))}]
+      set actual [balance_chain_delay $point]
+      dict set bases $point [list [expr {$late - [lindex $actual 0]}] [expr {$early - [lindex $actual 1]}]]
+      dict set scales $point [balance_scale $balance_palette $point $actual]
+    }
+    set actual {0.0 0.0}
+    foreach point $stripe_points {
+      lassign [balance_chain_delay $point] late early
+      set actual [list [expr {[lindex $actual 0] + $late / 4.0}] [expr {[lindex $actual 1] + $early / 4.0}]]
+    }
+    set stripe_scale [balance_scale $balance_palette [lindex $stripe_points 0] $actual]
+    set pin_base_late [expr {$pin_late - [lindex $actual 0]}]
+    set pin_base_early [expr {$pin_early - [lindex $actual 1]}]
+    utl::info FLW 983 [format "%s round %d: stripes' port registers at %.1f ps at SS and %.1f ps at FF, top branches within %.1f and %.1f ps of them" \
+      $clock $round $target_late $target_early $worst_late $worst_early]
+    if {$round == $::env(BRIDGE_BALANCE_ROUNDS)} {
+      break
+    }
+
+    # Choose the stripes' lag that leaves the least error over all branches
+    # Of the lags within 2 ps of the least error, the shortest is taken, which
+    # keeps the insertion down, and the present lag stays unless another is
+    # clearly better.
+    set results {}
+    foreach lag $lags {
+      lassign $lag lag_chain lag_late lag_early
+      set late [expr {$pin_base_late + $lag_late * [lindex $stripe_scale 0] + $insertion_late}]
+      set early [expr {$pin_base_early + $lag_early * [lindex $stripe_scale 1] + $insertion_early}]
+      set worst 0.0
+      set choice [dict create]
+      dict for {point base} $bases {
+        lassign [dict get $scales $point] scale_late scale_early
+        set need_late [expr {$late - [lindex $base 0]}]
+        set need_early [expr {$early - [lindex $base 1]}]
+        lassign [balance_choose $chains $need_late $need_early $scale_late $scale_early] chain error
+
+        # Keep a chain unless another is clearly better
+        if {[dict exists $::balance_cells $point]} {
+          set old [dict get $::balance_cells $point]
+          lassign [balance_predict $balance_palette $old] old_late old_early
+          set old_error [expr {max(abs($need_late - $old_late * $scale_late), abs($need_early - $old_early * $scale_early))}]
+          if {$old_error < $error + 2.0} {
+            set chain $old
+            set error $old_error
+          }
         }
+        set worst [expr {max($worst, $error)}]
+        dict set choice $point $chain
+      }
+      lappend results [list $lag_chain $worst $choice $lag_late]
+    }
+    set least [tcl::mathfunc::min {*}[lmap result $results {lindex $result 1}]]
+    set best ""
+    set current_lag {}
+    if {[dict exists $::balance_cells [lindex $stripe_points 0]]} {
+      set current_lag [dict get $::balance_cells [lindex $stripe_points 0]]
+    }
+    foreach result $results {
+      lassign $result lag_chain worst choice lag_late
+      if {$worst > $least + 2.0} {
+        continue
+      }
+      if {$lag_chain eq $current_lag} {
+        set best $result
+        break
+      }
+      if {$best eq "" || $lag_late < [lindex $best 3]} {
+        set best $result
       }
     }
-  }
-  return $pins
-}
+    lassign $best lag_chain worst choice
+    utl::info FLW 988 [format "%s round %d: stripe lag %s, worst branch error %.1f ps expected" \
+      $clock $round [expr {[llength $lag_chain] ? [join $lag_chain +] : "none"}] $worst]
 
-# Bring the branches of port registers to the registers' mean arrival
-# The tree builder balances gated branches against the register tree only
-# coarsely: in run 12 the gate of the timing generator's line registers came
-# 69 ps after the mean at SS, and the last flip-flop of a scan chain missed
-# the port window. Each clock gate or split copy that clocks a port register
-# is moved up its clock path one stage at a time when late, and gets delay
-# buffers ahead of it when early, while that brings its registers closer to
-# the mean at both corners.
-set branch_window $::env(BRIDGE_BRANCH_SKEW)
-set all_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend all_pins $pin
-  }
-}
-set branches [dict create]
-set branch_drivers $split_copies
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend branch_drivers $inst
-  }
-}
-foreach inst $branch_drivers {
-  set registers [bridge_branch_registers $inst]
-  if {![llength $registers]} {
-    continue
-  }
-  set first [[lindex $registers 0] getInst]
-  set clocks [get_property [get_pins [$first getName]/CLK] clocks]
-  if {$clocks eq ""} {
-    utl::error FLW 966 "[$first getName] behind [$inst getName] has no clock"
-  }
-  if {[get_name $clocks] ne "clk"} {
-    continue
-  }
-  set names [lmap iterm $registers {string map {\\ {}} [[$iterm getInst] getName]}]
-  set on_ports [llength [lmap name $names {if {[dict exists $port_cells $name]} {set name} else continue}]]
-  if {!$on_ports} {
-    continue
-  }
-  set clock_pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-  set ancestors [list [$clock_pin getNet]]
-  while 1 {
-    set driver [bridge_driver [lindex $ancestors end]]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
+    # Change the chains that differ
+    set changed 0
+    foreach point $stripe_points {
+      dict set choice $point $lag_chain
     }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      break
-    }
-    lappend ancestors [$input getNet]
-  }
-  set pins [lmap iterm $registers {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  dict set branches [$inst getName] [dict create inst $inst clock_pin $clock_pin pins $pins ancestors $ancestors \
-    position 0 best {} chain {} done 0 ports $on_ports]
-}
-
-# Hang a branch's clock pin at a position on its path
-# Zero is the tree's own net, a negative position the net that many buffers
-# further up, and a positive one a chain of that many delay buffers.
-proc bridge_branch_tap {name branch position} {
-  set clock_pin [dict get $branch clock_pin]
-  set feed [lindex [dict get $branch ancestors] 0]
-  if {$position > 0} {
-    set point [bridge_point $clock_pin]
-    return [bridge_drive clkbuf_branch_$name $feed [list $clock_pin] $point $point $position \
-      BUFx4_ASAP7_75t_R [dict get $branch chain]]
-  }
-  $clock_pin disconnect
-  foreach inst [dict get $branch chain] {
-    set net [bridge_output_net $inst]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-  }
-  $clock_pin connect [lindex [dict get $branch ancestors] [expr {-$position}]]
-  return {}
-}
-
-# Step every branch while its registers come closer to the mean
-for {set round 0} {$round < 8} {incr round} {
-  estimate_parasitics -placement
-  set mean [bridge_arrival $all_pins]
-  set changed 0
-  dict for {name branch} $branches {
-    if {[dict get $branch done]} {
-      continue
-    }
-    set latency [bridge_arrival [dict get $branch pins]]
-    set error 0
-    set late 0
-    foreach side {late early} {
-      set offset [expr {[dict get $latency $side] - [dict get $mean $side]}]
-      set error [expr {max($error, abs($offset))}]
-      set late [expr {$late + $offset}]
-    }
-    set position [dict get $branch position]
-    if {$round == 0} {
-      utl::info FLW 963 [format "Branch %s (%d registers, %d on ports) %.1f ps from the mean" \
-        $name [llength [dict get $branch pins]] [dict get $branch ports] $error]
-    }
-
-    # Go back to the best position once a step made it worse
-    set best [dict get $branch best]
-    if {$best ne "" && $error >= [lindex $best 1]} {
-      set position [lindex $best 0]
-      dict set branch done 1
-    } elseif {$error <= $branch_window} {
-      dict set branch done 1
-    } else {
-      dict set branch best [list $position $error]
-      set position [expr {$late > 0 ? $position - 1 : $position + 1}]
-      if {$position < 1 - [llength [dict get $branch ancestors]] || $position > 8} {
-        set position [dict get $branch position]
-        dict set branch done 1
+    dict for {point chain} $choice {
+      set old {}
+      if {[dict exists $::balance_cells $point]} {
+        set old [dict get $::balance_cells $point]
+      }
+      if {$chain ne $old} {
+        balance_pad_chain $point $chain
+        dict set ::balance_cells $point $chain
+        incr changed
       }
     }
-    if {$position != [dict get $branch position]} {
-      dict set branch chain [bridge_branch_tap $name $branch $position]
-      dict set branch position $position
-      set changed 1
+    utl::info FLW 989 "$clock round $round: $changed chains changed"
+    if {!$changed} {
+      break
     }
-    dict set branches $name $branch
-  }
-  if {!$changed} {
-    break
   }
 }
 
-# Report every branch against the mean
-estimate_parasitics -placement
-set mean [bridge_arrival $all_pins]
-dict for {name branch} $branches {
-  set latency [bridge_arrival [dict get $branch pins]]
-  utl::info FLW 964 [format "Branch %s at position %d, %.1f ps late and %.1f ps early against the mean" \
-    $name [dict get $branch position] [expr {[dict get $latency late] - [dict get $mean late]}] \
-    [expr {[dict get $latency early] - [dict get $mean early]}]]
-}
-
-# Find the clock port, the stripes and the registers
-set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
-set port_point [bridge_point $clock_port]
-set stripes {}
+# Find the memories and the registers
+set clock_net [[$block findBTerm clk] getNet]
 set memories {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "stripe"} {
-    regexp {([0-9])$} [$inst getName] -> index
-    lappend stripes [list $index $inst]
-  } elseif {$master in {fakeregfile_64x64 fakeram7_128x64}} {
+  if {[[$inst getMaster] getName] in {fakeregfile_64x64 fakeram7_128x64}} {
     lappend memories $inst
   }
 }
-set stripes [lsort -integer -index 0 $stripes]
-if {[llength $stripes] != 4 || [llength $memories] != 3} {
-  utl::error FLW 948 "Expected 4 stripes and 3 memories"
+if {[llength $memories] != 3} {
+  utl::error FLW 948 "Expected 3 memories"
 }
 set registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend registers $pin
-  }
-}
-set register_roots {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend register_roots $iterm
-  }
-}
-if {![llength $register_roots]} {
-  utl::error FLW 949 "The tree left nothing on clk"
-}
-
-# Branch the stripes off the port
-# One root buffer beside the port feeds a west and an east trunk, each ending
-# midway between the clk pins of two stripes, and a buffer beside each pin
-# ends its branch, so the four pins are reached through the same four stages
-# over about the same length of wire.
-set trunk_master BUFx12f_ASAP7_75t_R
-set stripe_pins {}
-set pin_points {}
-foreach entry $stripes {
-  set iterm [[lindex $entry 1] findITerm clk]
-  if {[$iterm getNet] ne "NULL"} {
-    utl::error FLW 950 "[[lindex $entry 1] getName] is still on a clock net"
-  }
-  lappend stripe_pins $iterm
-  lappend pin_points [bridge_point $iterm]
-}
-lassign $port_point port_x port_y
-set root_point [list $port_x [expr {$port_y + [ord::microns_to_dbu 3.0]}]]
-set stripe_root [bridge_drive clkbuf_stripe_root $clock_net {} $port_point $root_point 1 $trunk_master {}]
-set stripe_root_net [bridge_output_net [lindex $stripe_root 0]]
-set below [ord::microns_to_dbu 4.0]
-foreach side {west east} pair {{0 1} {2 3}} {
-  lassign [lindex $pin_points [lindex $pair 0]] first_x first_y
-  lassign [lindex $pin_points [lindex $pair 1]] second_x second_y
-  set end [list [expr {($first_x + $second_x) / 2}] [expr {min($first_y, $second_y) - $below}]]
-  set sinks [list [lindex $stripe_pins [lindex $pair 0]] [lindex $stripe_pins [lindex $pair 1]]]
-  set trunk [bridge_drive clkbuf_stripe_$side $stripe_root_net $sinks $root_point $end 2 $trunk_master {}]
-
-  # Give each clk pin a sharp edge
-  # The stripe's views are written with an ideal edge at its clk pin. With the
-  # trunk's last buffer driving both pins over about 69 um each, run 28 read
-  # 101.5 ps of slew at u_stripe0/clk at FF: the stripe's first tree buffer
-  # then took 37.5 ps in flat timing where the view counts 19.3, and a hold
-  # path from scan_in[3] into stripe 0 read +14.1 ps on the views and -7.4 ps
-  # flat. A buffer 4 um from each pin keeps the pin's edge near the view's.
-  set trunk_net [bridge_output_net [lindex $trunk end]]
-  foreach index $pair {
-    lassign [lindex $pin_points $index] pin_x pin_y
-    bridge_drive clkbuf_stripe_pin$index $trunk_net [list [lindex $stripe_pins $index]] $end \
-      [list $pin_x [expr {$pin_y - $below}]] 1 $trunk_master {}
   }
 }
 
@@ -681,7 +335,7 @@ while {[llength $pending]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match clkbuf_stripe* [$inst getName]]} {
+    if {[string match clkstruct_*_pin* [$inst getName]]} {
       continue
     }
     if {[string match BUF* $master]} {
@@ -783,86 +437,6 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# Balance the registers against the stripes' own registers
-# The stripes' registers are clocked one view insertion after their clk pins.
-# A chain of buffers ahead of whichever side is early, the tree's root or the
-# stripes' root buffer, brings both to the same time, at each corner by its
-# own view.
-set views $::env(STRIPE_VIEWS)
-set insertion [dict create \
-  late [bridge_stripe_insertion $views/stripe_slow.lib] \
-  early [bridge_stripe_insertion $views/stripe_fast.lib]]
-set stripe_clock_pins [lmap entry $stripes {get_pins [[lindex $entry 1] getName]/clk}]
-
-# Return how far the registers are behind the stripes' registers, as {late ps early ps}
-proc bridge_offset {registers stripe_clock_pins insertion} {
-  estimate_parasitics -placement
-  set mean [bridge_arrival $registers]
-  set pins [bridge_arrival $stripe_clock_pins]
-  set offset {}
-  foreach side {late early} {
-    dict set offset $side [expr {[dict get $mean $side] - [dict get $pins $side] - [dict get $insertion $side]}]
-  }
-  return $offset
-}
-
-set offset [bridge_offset $registers $stripe_clock_pins $insertion]
-utl::info FLW 957 [format "Registers %.1f ps late and %.1f ps early behind the stripes' registers before balancing" \
-  [dict get $offset late] [dict get $offset early]]
-if {[dict get $offset late] > 0} {
-  set delayed stripes
-  set sinks [list [[lindex $stripe_root 0] findITerm A]]
-  set end $root_point
-} else {
-  set delayed registers
-  set sinks $register_roots
-  set end [bridge_point [lindex $register_roots 0]]
-}
-set delay_master BUFx4_ASAP7_75t_R
-set chain {}
-set tried [dict create 0 $offset]
-set chain [bridge_drive clkbuf_delay $clock_net $sinks $port_point $end 4 $delay_master $chain]
-dict set tried 4 [bridge_offset $registers $stripe_clock_pins $insertion]
-set step [expr {([dict get $tried 4 late] - [dict get $tried 0 late]) / 4.0}]
-if {$step == 0 || $step * [dict get $tried 0 late] > 0} {
-  utl::error FLW 952 "A delay stage ahead of the $delayed does not close the offset"
-}
-set guess [expr {max(1, min(60, round(-[dict get $tried 0 late] / $step)))}]
-foreach stages [list [expr {$guess - 1}] $guess [expr {$guess + 1}]] {
-  if {$stages < 1 || [dict exists $tried $stages]} {
-    continue
-  }
-  set chain [bridge_drive clkbuf_delay $clock_net $sinks $port_point $end $stages $delay_master $chain]
-  dict set tried $stages [bridge_offset $registers $stripe_clock_pins $insertion]
-}
-set best ""
-dict for {stages offset} $tried {
-  set error [expr {max(abs([dict get $offset late]), abs([dict get $offset early]))}]
-  if {$best eq "" || $error < [lindex $best 1]} {
-    set best [list $stages $error]
-  }
-}
-set stages [lindex $best 0]
-set chain [bridge_drive clkbuf_delay $clock_net $sinks $port_point $end $stages $delay_master $chain]
-set offset [bridge_offset $registers $stripe_clock_pins $insertion]
-utl::info FLW 953 [format "The %s are delayed by %d buffers, registers %.1f ps late and %.1f ps early behind the stripes' registers" \
-  $delayed $stages [dict get $offset late] [dict get $offset early]]
-
-# Report every branch against the registers
-set mean [bridge_arrival $registers]
-utl::info FLW 954 [format "Registers %.1f ps late and %.1f ps early, stripe insertion %.1f and %.1f" \
-  [dict get $mean late] [dict get $mean early] [dict get $insertion late] [dict get $insertion early]]
-foreach pin $stripe_clock_pins {
-  set latency [bridge_arrival $pin]
-  utl::info FLW 955 [format "Stripe pin %s at %.1f ps late and %.1f ps early" \
-    [get_full_name $pin] [dict get $latency late] [dict get $latency early]]
-}
-dict for {name bank} $banks {
-  set latency [bridge_arrival [lindex [dict get $bank clock_pins] 0]]
-  utl::info FLW 956 [format "Memory %s clocked through %d buffers, %.1f ps late and %.1f ps early" \
-    $name [dict get $bank stages] [dict get $latency late] [dict get $latency early]]
-}
-
 # Legalise the new buffers
 global_connect
 detailed_placement
@@ -924,3 +498,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set ::enable_stage "clock tree"
+source flow/scripts/bridge_enable_check.tcl

@@ -8,7 +8,7 @@ set_wire_rc -clock -layer M5
 # Take the memories and the stripes off the core clock
 # The tree builder would put them on a macro tree of their own, clocked apart
 # from the registers. The memories join the register tree once it is built,
-# and the stripes get a branch of their own, timed against their views.
+# and the stripes hang on the structure below.
 set memory_pins 0
 set stripe_pins 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -37,3 +37,10 @@ if {$memory_pins != 4 || $stripe_pins != 4} {
   utl::error FLW 942 "Expected 4 memory and 4 stripe clock pins, found $memory_pins and $stripe_pins"
 }
 utl::info FLW 943 "Took $memory_pins memory and $stripe_pins stripe clock pins off clk for tree synthesis"
+
+# Build the clock structure and leave only the leaves below it to the tree builder
+# The builder is given the taps and the clock gates' nets as its roots, so it
+# builds nothing above the taps.
+source flow/scripts/bridge_clock_structure.tcl
+set ::env(CTS_ARGS) [list -sink_clustering_enable -clk_nets [join [concat $::structure_tap_nets $::structure_gate_nets] " "]]
+utl::info FLW 982 "Tree builder roots: [llength $::structure_tap_nets] taps and [llength $::structure_gate_nets] clock gates"

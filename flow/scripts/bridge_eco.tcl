@@ -47,7 +47,17 @@ repair_design -slew_margin $::env(BRIDGE_ECO_SLEW_MARGIN) -cap_margin $::env(BRI
 # Repair setup, then hold at both corners
 # The hold repair may not trade away the setup slack just won.
 repair_timing -setup -setup_margin $::env(BRIDGE_ECO_SETUP_MARGIN) -verbose
+# Keep more hold on ring_clk's paths in the hold repair
+# Flat timing counts a port's budget from another register than sign-off on
+# the stripe's views, and derates the stripe's own clock and data paths. On
+# run 38 the ring_clk scan inputs into stripes 0 and 1 read +16.0 ps of hold
+# at FF on the views and -7.1 ps flat: 16.0 ps from the reference register
+# (413.6 ps against 397.6 ps) and 7.1 ps from the derates (Floorplan chapter,
+# Timing budgets). ring_clk runs at 10 ns, so its paths take the extra hold
+# margin at no cost in setup. The constraints' 8 ps is restored after.
+set_clock_uncertainty -hold [expr {8 + $::env(BRIDGE_RING_HOLD_EXTRA)}] [get_clocks ring_clk]
 repair_timing -hold -hold_margin $::env(BRIDGE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

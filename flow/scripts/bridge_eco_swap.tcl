@@ -30,20 +30,76 @@ lassign [list [bridge_ps [worst_slack -max]] [bridge_ps [worst_slack -min]]] set
 utl::info FLW 970 [format "Round %d: setup %+.1f ps, hold %+.1f ps, TNS %.1f ps" $round \
   $setup $hold [bridge_ps [total_negative_slack -max]]]
 
-# Fail where the swaps cost hold
+# Undo the swaps that cost hold
 # A faster cell can shorten a hold path. Where the rounds so far lowered hold
-# below BRIDGE_SWAP_HOLD_FLOOR (ps), the stage fails.
+# below the floor, every swapped cell whose own hold slack is below it goes
+# back to its threshold and is kept from swapping again, and the round ends
+# there. The floor is the larger of BRIDGE_SWAP_HOLD_FLOOR and the margin
+# that paths across a stripe's edge keep (BRIDGE_SWAP_EDGE_HOLD_FLOOR, in
+# the Floorplan chapter), held for every swapped cell alike. Where no
+# swapped cell is below it, the swaps did not cause the loss and the stage
+# fails.
 set start_file $::env(RESULTS_DIR)/6_0_swap_start.txt
+set swaps_file $::env(RESULTS_DIR)/6_0_swaps.txt
+set kept_file $::env(RESULTS_DIR)/6_0_swap_kept.txt
 if {$round == 1} {
   set stream [open $start_file w]
   puts $stream $hold
   close $stream
+  close [open $swaps_file w]
+  close [open $kept_file w]
 }
-set stream [open $start_file]
-set hold_start [string trim [read $stream]]
-close $stream
-if {$hold < $hold_start - 0.1 && $hold < $::env(BRIDGE_SWAP_HOLD_FLOOR)} {
-  utl::error FLW 975 [format "The swaps took hold from %+.1f ps to %+.1f ps" $hold_start $hold]
+proc bridge_lines {file} {
+  set stream [open $file]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  return [lsearch -all -inline -not -exact $lines ""]
+}
+set hold_start [string trim [lindex [bridge_lines $start_file] 0]]
+set kept [bridge_lines $kept_file]
+set floor [expr {max($::env(BRIDGE_SWAP_HOLD_FLOOR), $::env(BRIDGE_SWAP_EDGE_HOLD_FLOOR))}]
+if {$hold < $hold_start - 0.1 && $hold < $floor} {
+  set undo {}
+  foreach line [bridge_lines $swaps_file] {
+    lassign $line name before after
+    if {$name in $kept || [dict exists $undo $name]} {
+      continue
+    }
+    set worst ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+      set slack [bridge_ps [get_property $pin slack_min]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && $worst < $floor} {
+      dict set undo $name [list $before $worst]
+    }
+  }
+  if {![dict size $undo]} {
+    utl::error FLW 975 [format "Hold fell from %+.1f ps to %+.1f ps, and no swapped cell is below %.1f ps" \
+      $hold_start $hold $floor]
+  }
+
+  # Write the undone swaps into a fresh copy, and keep the cells from swapping again
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $database
+  set routed_block [[$routed getChip] getBlock]
+  set stream [open $kept_file a]
+  dict for {name entry} $undo {
+    lassign $entry before worst
+    set inst [$routed_block findInst $name]
+    set master [$routed findMaster $before]
+    if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+      utl::error FLW 1141 "Cannot return $name to $before"
+    }
+    puts $stream $name
+    utl::info FLW 1142 [format "Returned %s to %s, its hold %+.1f ps below the floor of %.1f ps" $name $before $worst $floor]
+  }
+  close $stream
+  odb::write_db $routed $::env(RESULTS_DIR)/6_1_fill.odb
+  utl::info FLW 1143 "Round $round returned [dict size $undo] cells to their thresholds"
+  exit
 }
 
 # Stop once setup has its margin or the rounds are spent
@@ -66,11 +122,14 @@ foreach inst [$block getInsts] {
   dict set master_of [$inst getName] [[$inst getMaster] getName]
 }
 
-# Hold the clock network
+# Hold the clock network and the cells whose swaps were undone
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
     set_dont_touch [get_nets -quiet [$net getName]]
   }
+}
+foreach name $kept {
+  set_dont_touch [get_cells $name]
 }
 
 # Swap thresholds only
@@ -101,9 +160,12 @@ foreach inst [$block getInsts] {
   lappend swapped "[$inst getName] $before $after"
 }
 utl::info FLW 973 "Round $round swapped the threshold of [llength $swapped] cells"
+set stream [open $swaps_file a]
 foreach entry $swapped {
   utl::info FLW 974 "Swapped $entry"
+  puts $stream $entry
 }
+close $stream
 if {![llength $swapped]} {
   set stream [open $done_file w]
   puts $stream $round

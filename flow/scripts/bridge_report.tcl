@@ -10,3 +10,8 @@ report_worst_slack -min
 report_tns
 report_clock_skew -setup
 report_clock_skew -hold
+
+if {![info exists ::enable_stage]} {
+  set ::enable_stage "global route"
+}
+source flow/scripts/bridge_enable_check.tcl
