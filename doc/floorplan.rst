@@ -549,9 +549,9 @@ keeps the order of placement.
      - ``ring_clk``
      - 82
    * - bridge
-     - 36 to 45
+     - 36 to 45, 47 to 56
      - ``clk``
-     - 454 to 455
+     - 457 to 458 (run 44)
    * - bridge
      - 46
      - ``ring_clk``
@@ -560,7 +560,7 @@ keeps the order of placement.
 Chains hold about 500 flip-flops, which the flow and the check take as at most
 550 (``SCAN_CHAIN_LIMIT``). The top carries each stripe's nine chains to its
 own ports (``scan_in`` and ``scan_out`` bits 9s to 9s+8 for stripe s), so
-the top has 47 chains. ``make scan-check`` traces and shifts every chain of
+the top has 57 chains. ``make scan-check`` traces and shifts every chain of
 the final netlists (Verification chapter).
 
 Building
