@@ -40,6 +40,9 @@ export BRIDGE_LEAF_REACH = 10
 # each buffer is routed again, took over half an hour. What is left within
 # 5 ps is repaired on the routed and extracted database.
 export BRIDGE_CTS_HOLD_MARGIN = 10
+# Scan links between branches rise by at most this many ps once the chains
+# follow the tree
+export SCAN_ORDER_WINDOW = 10
 export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 

@@ -442,6 +442,13 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Order the scan chains along the tree
+# Placement chained the flip-flops by location, so most scan links join two
+# leaves. Such a link pays the derates below the leaves' common point, and the
+# mended top's tree step took 4,233 hold buffers (run 43).
+source flow/scripts/scan_reorder.tcl
+estimate_parasitics -placement
+
 # Measure the port budgets against the built tree
 # The constraints were read with ideal clocks, so every port still counts
 # from the clock source. Reading them again with the tree built refers each
