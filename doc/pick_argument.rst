@@ -8,7 +8,7 @@ case: a write refused 16 times takes its bank, and the read waits a cycle
 (specification, Revision B). This chapter matches the two forms path for path,
 following the method of *Verification of Scheduling in High-level Synthesis*
 (Karfa, Mandal, Sarkar, Pentakota and Reade, ISQED 2006), section Verification
-Algorithm. The frozen RTL (revision A, commit b9c51d8, whose stripe is that of
+Algorithm. The frozen RTL (revision A, commit d581678, whose stripe is that of
 the first freeze f8ccf23) is machine M0 and the patched RTL of
 ``make revb-rtl`` is machine M1.
 

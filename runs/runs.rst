@@ -498,9 +498,12 @@ the clock tree and routing.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b9c51d8, which keeps the replay at the link's
-pace (review findings R14 and R15). The first freeze, commit f8ccf23, holds
-the RTL of runs 9 to 37, and its stripe is the stripe of b9c51d8. Later RTL
+The RTL is frozen at commit d581678, which keeps the replay at the link's
+pace (review findings R14 and R15). It is the RTL of commit b9c51d8 with the
+top's scan ports widened from 47 to 57 bits, and it matches b9c51d8 cycle for
+cycle on every compared signal over all eleven bench runs, scan bits 47 to 56
+aside (``make lockstep`` of commit 134be15). The first freeze, commit f8ccf23,
+holds the RTL of runs 9 to 37, and its stripe is the stripe of d581678. Later RTL
 changes need a reason from a report, a review or a failing test, and must
 match the frozen RTL cycle for cycle over the whole bench
 (``make lockstep``).

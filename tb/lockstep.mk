@@ -1,7 +1,7 @@
 # Lockstep run against the frozen RTL
 
 LOCKSTEP_RTL ?= rtl
-LOCKSTEP_COMMIT ?= b9c51d8
+LOCKSTEP_COMMIT ?= d581678
 LOCKSTEP_DIR ?= build/lockstep
 FAULT_DIR ?= build/faults
 
