@@ -494,6 +494,26 @@ the clock tree and routing.
      - 80
      - not run
      - 43,361 cells (synthesis)
+   * - 44
+     - 2ee9610's placement; release 1.0's tree with balanced gates and leaves (trial, run record 026)
+     - bridge
+     - clock tree step, before repair
+     - -187.4
+     - -76,268.5
+     - not measured
+     - not run
+     - not run
+     - 43,361 cells (synthesis)
+   * - 45
+     - f23b028 (RTL of d581678, designed clock structure, 8 and 6 threads; trial, run record 026)
+     - bridge
+     - detailed route, stopped by the session's end
+     - -41.5 (global route)
+     - -352.9
+     - +0.75 ps (global route)
+     - 0
+     - not measured
+     - 7,918 (global route, 55,990 cells)
 
 RTL freeze
 ----------
@@ -570,6 +590,9 @@ Records
   timing fix that followed its first placement, and runs 42 and 43, which
   lay out the mended top up to global route with each of the two clock
   trees.
+- :doc:`026_bridge_tree_and_congestion`: runs 44 and 45, the top's clock tree
+  trials, the congestion at the second descriptor list, and the scan order
+  along the tree.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
