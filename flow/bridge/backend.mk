@@ -43,6 +43,8 @@ export BRIDGE_CTS_HOLD_MARGIN = 10
 # Scan links between branches rise by at most this many ps once the chains
 # follow the tree
 export SCAN_ORDER_WINDOW = 10
+# Each chain then ends on its flip-flop nearest its scan_out port
+export SCAN_END_NEAR_PORT = 1
 export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 

@@ -22,7 +22,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # Corners
 # Flip-flops and clock buffers take the first threshold named. Synthesis maps
 # at the slow corner; the platform's default is the fast one.
-export ASAP7_USE_VT = RVT LVT
+# SLVT serves repair alone: synthesis maps to RVT and LVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_DONT_USE = *_ASAP7_75t_SL
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \

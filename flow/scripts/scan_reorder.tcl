@@ -294,14 +294,40 @@ dict for {clock indices} $scan_order::chains_of {
   foreach index $indices {
     incr chain
     set share [expr {($total * $chain) / $count}]
-    set order {}
+    set chain_units {}
     while {$start < [llength $units] && $taken < $share} {
       set unit [lindex $units $start]
-      lappend order {*}$unit
+      lappend chain_units $unit
       incr taken [llength $unit]
       incr start
     }
-    dict set scan_order::order_of $index $order
+
+    # End the chain on its flip-flop nearest its scan_out port
+    # In func the port keeps an output budget, and the tree order can leave
+    # the last flip-flop far across the die from it. Only the link into the
+    # moved unit joins two leaves.
+    if {[env_var_equals SCAN_END_NEAR_PORT 1] && [llength $chain_units] > 1} {
+      set port_box [[$scan_order::block findBTerm "scan_out\[$index\]"] getBBox]
+      set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+      set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+      set best 0
+      set best_distance -1
+      set position 0
+      foreach unit $chain_units {
+        lassign [[lindex $unit end] getLocation] unit_x unit_y
+        set distance [expr {abs($unit_x - $port_x) + abs($unit_y - $port_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+        incr position
+      }
+      set unit [lindex $chain_units $best]
+      set chain_units [concat [lreplace $chain_units $best $best] [list $unit]]
+      utl::info FLW 946 [format "Chain %d ends on %s, %.1f um from its port" $index \
+        [[lindex $unit end] getName] [ord::dbu_to_microns $best_distance]]
+    }
+    dict set scan_order::order_of $index [concat {*}$chain_units]
   }
 }
 

@@ -4,6 +4,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Keep cells that only repair may place out of synthesis
+# The platform's dont-use list reaches placement and repair as well, so a
+# threshold kept for repair is barred here alone.
+if {[env_var_exists_and_non_empty SYNTH_DONT_USE]} {
+  foreach cell $::env(SYNTH_DONT_USE) {
+    lappend lib_dont_use_args -dont_use $cell
+    lappend abc_args -dont_use $cell
+  }
+}
+
 # Keep hardened blocks as black boxes
 if {[env_var_exists_and_non_empty SYNTH_BLACKBOXES]} {
   foreach module $::env(SYNTH_BLACKBOXES) {
