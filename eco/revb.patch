@@ -33,9 +33,9 @@ Revision B: a write refused 16 times takes its bank ahead of the read
    input  wire          word_sent,
 +  input  wire          hold_reads,
    output reg  [1:0]    read_band,
-   output reg           credit,
-   output reg  [11:0]   read_enable,
-@@ -104,9 +105,9 @@
+   output reg  [7:0]    read_mark,
+   output wire          seam,
+@@ -106,9 +107,9 @@
    assign source_row_next = cursor_valid ? cursor_row + 8'd1 : start_row_next;
    assign source_words = cursor_valid ? cursor_words : start_words;
  
@@ -49,7 +49,7 @@ Revision B: a write refused 16 times takes its bank ahead of the read
    // Step through the banks of the half
 --- a/rtl/stripe/stripe.v
 +++ b/rtl/stripe/stripe.v
-@@ -76,6 +76,8 @@
+@@ -78,6 +78,8 @@
    wire              word_sent;
    wire              refused;
    wire              band_hold;
@@ -58,9 +58,9 @@ Revision B: a write refused 16 times takes its bank ahead of the read
  
    wire              access;
    wire              access_write;
-@@ -143,13 +145,15 @@
-     .in_data      (write_word),
-     .read_band    (read_band),
+@@ -147,13 +149,15 @@
+     .read_mark    (read_mark),
+     .seam         (seam),
      .bank_busy    (read_enable),
 +    .fifo_high    (fifo_level_high),
      .write_enable (write_enable),
@@ -75,15 +75,15 @@ Revision B: a write refused 16 times takes its bank ahead of the read
    );
  
    // Read side
-@@ -163,6 +167,7 @@
+@@ -167,6 +171,7 @@
      .in_address       (request_address),
      .in_words         (request_words),
      .word_sent        (word_sent),
 +    .hold_reads       (take_bank),
      .read_band        (read_band),
-     .credit           (rq_credit),
-     .read_enable      (read_enable),
-@@ -200,6 +205,7 @@
+     .read_mark        (read_mark),
+     .seam             (seam),
+@@ -206,6 +211,7 @@
      .grant_valid (grant_valid_in),
      .grant_words (grant_words_in),
      .word_sent   (word_sent),
@@ -93,9 +93,9 @@ Revision B: a write refused 16 times takes its bank ahead of the read
    );
 --- a/rtl/stripe/write_queue.v
 +++ b/rtl/stripe/write_queue.v
-@@ -10,13 +10,15 @@
-   input  wire [63:0] in_data,
-   input  wire [1:0]  read_band,
+@@ -12,13 +12,15 @@
+   input  wire [7:0]  read_mark,
+   input  wire        seam,
    input  wire [11:0] bank_busy,
 +  input  wire        fifo_high,
    output reg  [11:0] write_enable,
@@ -110,7 +110,7 @@ Revision B: a write refused 16 times takes its bank ahead of the read
  );
  
    localparam ENTRIES = 8;
-@@ -35,6 +37,7 @@
+@@ -38,6 +40,7 @@
    wire [ENTRIES*ENTRIES-1:0] older;
  
    reg  [11:0] arrived;
@@ -118,7 +118,7 @@ Revision B: a write refused 16 times takes its bank ahead of the read
  
    wire [2:0]  in_bank;
    wire [7:0]  in_row;
-@@ -227,4 +230,21 @@
+@@ -243,4 +246,21 @@
      end
    end
  

@@ -10,6 +10,8 @@ module replay_sequencer #(
   input  wire [9:0]    in_words,
   input  wire          word_sent,
   output reg  [1:0]    read_band,
+  output reg  [7:0]    read_mark,
+  output wire          seam,
   output reg           credit,
   output reg  [11:0]   read_enable,
   output reg  [7:0]    read_row,
@@ -182,6 +184,16 @@ module replay_sequencer #(
       read_band <= 2'd0;
     else if (seam_now)
       read_band <= read_band + 2'd1;
+  end
+
+  assign seam = seam_now;
+
+  // Keep the row of the first word of the read band not read yet
+  always @(posedge clk) begin
+    if (reset || seam_now)
+      read_mark <= 8'd0;
+    else if (issue)
+      read_mark <= row_carry ? source_row_next : source_row;
   end
 
   // Return a credit for each finished request or seam

@@ -61,6 +61,8 @@ module stripe #(
   reg  [7:0]  ring_data_in;
 
   wire [1:0]        read_band;
+  wire [7:0]        read_mark;
+  wire              seam;
   wire [11:0]       read_enable;
   wire [7:0]        read_row;
   wire [7:0]        read_row_next;
@@ -142,6 +144,8 @@ module stripe #(
     .in_address   (write_address),
     .in_data      (write_word),
     .read_band    (read_band),
+    .read_mark    (read_mark),
+    .seam         (seam),
     .bank_busy    (read_enable),
     .write_enable (write_enable),
     .write_row    (write_row),
@@ -164,6 +168,8 @@ module stripe #(
     .in_words         (request_words),
     .word_sent        (word_sent),
     .read_band        (read_band),
+    .read_mark        (read_mark),
+    .seam             (seam),
     .credit           (rq_credit),
     .read_enable      (read_enable),
     .read_row         (read_row),

@@ -9,6 +9,8 @@ module write_queue (
   input  wire [10:0] in_address,
   input  wire [63:0] in_data,
   input  wire [1:0]  read_band,
+  input  wire [7:0]  read_mark,
+  input  wire        seam,
   input  wire [11:0] bank_busy,
   output reg  [11:0] write_enable,
   output reg  [7:0]  write_row,
@@ -25,6 +27,7 @@ module write_queue (
   integer other;
 
   reg  [ENTRIES-1:0]    valid;
+  reg  [ENTRIES-1:0]    below_mark;
   reg  [ENTRIES-1:0]    entry_skip;
   reg  [2*ENTRIES-1:0]  entry_band;
   reg  [12*ENTRIES-1:0] entry_bank;
@@ -129,6 +132,18 @@ module write_queue (
           entry_tag[4*slot +: 4] <= arrived[3:0];
         end
       end
+
+      // Compare the row with the read mark a cycle ahead of the pick. A seam clears every flag,
+      // because the old band's mark must not admit a write into the half that the seam makes the
+      // read band's.
+      always @(posedge clk) begin
+        if (reset || seam)
+          below_mark[slot] <= 1'b0;
+        else if (insert_slot[slot])
+          below_mark[slot] <= in_row < read_mark;
+        else
+          below_mark[slot] <= entry_row[8*slot +: 8] < read_mark;
+      end
     end
   endgenerate
 
@@ -136,7 +151,8 @@ module write_queue (
   always @(*) begin
     for (index = 0; index < ENTRIES; index = index + 1) begin
       band_distance = entry_band[2*index +: 2] - read_band;
-      band_ok[index] = band_distance == 2'd0 || band_distance == 2'd1;
+      band_ok[index] = band_distance == 2'd0 || band_distance == 2'd1
+                       || (band_distance == 2'd2 && below_mark[index]);
       bank_free[index] = !(|(entry_bank[12*index +: 12] & bank_busy));
       eligible[index] = valid[index] && (entry_skip[index] || (band_ok[index] && bank_free[index]));
     end
