@@ -256,8 +256,18 @@ word leaves the parser, so a line that an error cuts before its first word
 takes no place in a band and is not walked.
 
 A stripe accepts the writes of its current read band and of the next one. A
-write of the band after that waits in the queue until the stripe has carried
-out the seam that ends the reads of the earlier band in its half.
+write of the band after that goes to the half being read, so it waits in the
+queue until every word of the read band in its row (word address / 6) has been
+read, or until the stripe has carried out the seam that ends the read band.
+The stripe tracks this with its read mark, the row of the first word of the
+read band that it has not read yet. The mark is 0 after a core reset and after
+each seam, and each read sets it to the row of the word after the last word
+read. Parts are stored and read at rising addresses within a band, so the
+mark never falls within a band and every word in a row below it has been
+read. A write of the band two ahead passes the band hold once its row is below
+the mark, at the earliest two cycles after the read that moved the mark past
+its row, because the queue compares each entry with the mark of the previous
+cycle. Parts of a dropped frame that are never read only keep the mark lower.
 
 No write reaches a stripe more than two bands ahead of that stripe's read band.
 The band field has two bits, so a stripe would take a write four bands ahead
@@ -470,7 +480,8 @@ Stripe (hop 1 to 4):
      - ``BAND_HOLD``
      - RW
      - 0
-     - Cycles in which the oldest queued write waited for its half
+     - Cycles in which the oldest queued write waited for the band hold (see
+       Band store)
    * - 0x03
      - ``FIFO_DEPTH``
      - RO
@@ -540,8 +551,10 @@ Where requests meet
    * - A ring write and a status count on one register
      - The write wins; that count is lost.
    * - A band seam with writes queued
-     - Writes of the band being read and of the next band go on. Writes of the
-       band two ahead wait until the seam has been carried out.
+     - Writes of the band being read and of the next band go on, and so do
+       writes of the band two ahead whose row is below the read mark. The
+       other writes of the band two ahead wait until the seam has been
+       carried out.
    * - A descriptor list handed over while the parser writes
      - Cannot happen: a list passes only after its last descriptor is written,
        and the parser writes only the other list.

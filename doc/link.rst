@@ -503,6 +503,11 @@ sent before the held word, so the hold always ends. It can still last as long
 as a stripe takes to read a whole part, and the link overruns if it keeps
 sending meanwhile.
 
+A write of the band two ahead passes the dispatcher and waits in the stripe's
+own queue until the stripe has read every word of the read band in the
+write's row, or has left the read band (interface specification, Band store).
+The dispatcher sees that wait only as missing credits of that stripe.
+
 Credit loop
 ^^^^^^^^^^^
 

@@ -8,9 +8,8 @@ case: a write refused 16 times takes its bank, and the read waits a cycle
 (specification, Revision B). This chapter matches the two forms path for path,
 following the method of *Verification of Scheduling in High-level Synthesis*
 (Karfa, Mandal, Sarkar, Pentakota and Reade, ISQED 2006), section Verification
-Algorithm. The frozen RTL (revision A, commit d581678, whose stripe is that of
-the first freeze f8ccf23) is machine M0 and the patched RTL of
-``make revb-rtl`` is machine M1.
+Algorithm. The RTL of revision A in ``rtl/`` is machine M0 and the patched RTL
+of ``make revb-rtl`` is machine M1.
 
 The match here is stricter than the paper's. The paper allows a path of one
 machine to be matched by a longer or shorter path of the other, since a
@@ -34,8 +33,9 @@ FIFO's ``word_sent``.
      - In M0
      - In M1
    * - Queue entries
-     - ``valid``, ``entry_skip``, ``entry_band``, ``entry_bank``,
-       ``entry_row``, ``entry_data``, ``entry_tag``, the age pairs
+     - ``valid``, ``below_mark``, ``entry_skip``, ``entry_band``,
+       ``entry_bank``, ``entry_row``, ``entry_data``, ``entry_tag``, the age
+       pairs
      - yes
      - yes
    * - Queue results
@@ -43,8 +43,8 @@ FIFO's ``word_sent``.
      - yes
      - yes
    * - Sequencer
-     - cursor, request queue, ``room``, ``read_band``, ``read_enable``,
-       read rows, ``credit``
+     - cursor, request queue, ``room``, ``read_band``, ``read_mark``,
+       ``read_enable``, read rows, ``credit``
      - yes
      - yes
    * - Revision B
@@ -103,16 +103,19 @@ the last two.
        take the state of the oldest entry.
    * - with Issue
      - ``(cursor_valid or (start and not start_seam)) and room != 0``
-     - ``read_enable`` takes the read's bank selects, the rows and cursor
-       advance, ``room`` goes down by one, a starting request leaves the
-       request queue.
+     - ``read_enable`` takes the read's bank selects, the rows, cursor and
+       ``read_mark`` advance, ``room`` goes down by one, a starting request
+       leaves the request queue.
    * - with No issue
      - the negation of Issue
-     - ``read_enable`` is cleared, the cursor and rows hold, and a seam at the
-       head, if there is one, is carried out.
+     - ``read_enable`` is cleared, the cursor, rows and ``read_mark`` hold,
+       and a seam at the head, if there is one, is carried out and clears
+       ``read_mark`` and every ``below_mark`` flag.
 
 In all six paths the arriving write takes the lowest free slot, the age pairs
 record it, ``arrived`` counts a closed part and ``room`` counts ``word_sent``.
+Outside a seam cycle every ``below_mark`` flag takes the compare of its
+entry's row (or the arriving row) with ``read_mark``.
 
 Revision B changes one expression of these paths and adds one register update:
 
@@ -145,8 +148,8 @@ state. Every condition of M1 is the M0 condition conjoined with either
    * - Empty, Retire or Hold, with Issue
      - same condition, same transformation
      - **differs**: no read is issued, ``read_enable`` is cleared, the cursor,
-       rows and ``room`` hold, and a starting request stays in the request
-       queue
+       rows, ``read_mark`` and ``room`` hold, and a starting request stays in
+       the request queue
 
 The update of ``wait_count`` splits each M1 path three ways (refused, band
 hold, other), but ``wait_count`` is read only by ``take_bank`` and by its own
@@ -205,10 +208,13 @@ A restructured pick
 The stripe chapter (Timing) names two ways to shorten the pick loop without
 changing a cycle: keep each entry's band hold result in a register, and compare
 the entries with the banks that the sequencer will read in the next cycle.
-Neither is needed after the revision B trial (run record 009). If one is made,
-it is matched in the same way. The new registers become variables of the
-restructured machine, each path keeps its condition with the stored flag in
-place of the expression it replaces, and the match needs one more fact at the
-cutpoint: that the flag equals the expression over the current state. That fact
-is an invariant to prove, like the paper's handling of code motion, and the
-lockstep run must then pass against the frozen RTL over the whole bench.
+Neither is needed after the revision B trial (run record 009). The entries'
+``below_mark`` flags are registered in this way, but they decide when a write
+of the band two ahead may go, so they belong to both machines and are not a
+restructuring. If one is made, it is matched in the same way. The new registers
+become variables of the restructured machine, each path keeps its condition
+with the stored flag in place of the expression it replaces, and the match
+needs one more fact at the cutpoint: that the flag equals the expression over
+the current state. That fact is an invariant to prove, like the paper's
+handling of code motion, and the lockstep run must then pass against the frozen
+RTL over the whole bench.

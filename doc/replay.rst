@@ -181,9 +181,10 @@ requested, and its walk passes a part only when it is complete. Every write of
 the old band has therefore reached the stripe's banks before the stripe moves
 its reads to the next band. The seam waits for the line's first part to be
 complete (step 1), in whatever stripe that part is, because only then is the
-line known to be placed by the parser. A write two bands ahead, which waits
-for the seam, comes after that part at the earliest, as in a frame that opens
-a band right behind a line that opened one.
+line known to be placed by the parser. A write two bands ahead that waits for
+the seam, because the stripe has not yet read its row of the old band
+(interface specification, Band store), comes after that part at the earliest,
+as in a frame that opens a band right behind a line that opened one.
 
 The merge queue holds eight parts. ``part_ready`` is high while at least two
 entries are free, since the merge's walk decides one cycle before its part

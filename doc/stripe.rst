@@ -46,8 +46,9 @@ Write path
 A write is split into bank and row while it sits in the input register, and
 it becomes a queue entry in the next cycle. An entry holds the data, the row,
 the bank as a one-hot 12-bit select (half taken from bit 0 of ``wr_band``),
-the band, a skip flag and a part tag. Entries stay in their slot until they
-retire. A 28-bit age matrix records which of every two slots was filled first.
+the band, a skip flag, a part tag and a flag that its row is below the read
+mark (see Read mark). Entries stay in their slot until they retire. A 28-bit
+age matrix records which of every two slots was filled first.
 
 .. list-table::
    :header-rows: 1
@@ -66,8 +67,8 @@ retire. A 28-bit age matrix records which of every two slots was filled first.
 
 An entry is eligible when both hold:
 
-* its band is the read band or the next one, that is (band - read band)
-  modulo 4 is 0 or 1 (the band hold),
+* it passes the band hold: (band - read band) modulo 4 is 0 or 1, or it is 2
+  and the entry's mark flag is set,
 * its bank is not in the sequencer's busy mask for this cycle.
 
 A skip entry is always eligible. It retires without a bank write and returns
@@ -151,11 +152,31 @@ Seam
 
 A seam command waits until it is the oldest item in the sequencer, which is
 after all reads of the earlier requests have been issued. It then takes one
-cycle with no read. The read band advances by one (modulo 4) and
-``rq_credit`` pulses in the next cycle. From that cycle the pick accepts
-writes of the new read band and the one after it. The bank carries out the
-last read of the old band in the seam cycle, so a write to the half just left
-comes one cycle after it at the earliest.
+cycle with no read. The read band advances by one (modulo 4) and ``rq_credit``
+pulses in the next cycle. From that cycle the pick accepts writes of the new
+read band and the one after it, and a write of the band after those once the
+reads of the new read band have passed its row (see Read mark). The bank
+carries out the last read of the old band in the seam cycle, so a write to the
+half just left comes one cycle after it at the earliest.
+
+Read mark
+^^^^^^^^^
+
+The sequencer keeps ``read_mark``, the row of the first word of the read band
+that it has not read yet. The core reset and every seam set it to 0, and each
+read issued sets it to the row that the cursor moves to. Within a band the
+parts are stored and read at rising addresses, so the mark never falls until
+the seam, and every word of the read band in a row below the mark has been
+read.
+
+The write queue compares the row of each entry with ``read_mark`` in every
+cycle and registers the result as the entry's mark flag. An arriving write is
+compared as it is inserted. A seam cycle clears every flag, so that a flag
+left from the old band never admits a write into the half that the seam makes
+the read band's. The flag is thus a cycle behind the mark, which only holds a
+write one cycle longer. A write of the band two ahead is written two cycles
+after the read that passed its row at the earliest, after the bank read of
+that row.
 
 FIFO room
 ^^^^^^^^^
@@ -203,6 +224,8 @@ Bounds
      - 1 cycle
    * - Seam at the head of the sequencer to ``rq_credit`` and new read band
      - 1 cycle
+   * - Read issued to a write of the band two ahead in the row that it passed
+     - 2 cycles at the earliest
    * - Reads in one cycle
      - at most 2 banks, all in the read band's half
    * - Bank writes in one cycle
@@ -212,16 +235,16 @@ Resets
 ------
 
 ``stripe`` registers ``rst_n`` and ``ring_rst_n`` once more (the second stage
-of each reset tree) and likewise ``core_rst_ring`` and ``ring_rst_core``.
-The core reset clears the input valid bits, queue valid bits, part counts,
-credits, request queue, cursor, read band, room count, packer, FIFO pointers
-and level, grant count, output valid and status counters. Queue data, rows,
-tags, the age matrix, FIFO words and the output data keep their contents and
-are ignored until written again, which lets synthesis gate their clocks. No
-write, request or grant is taken while the core reset is asserted, because the
-input valid bits are held clear. The ring reset clears the ring input
-register and the node's ring side. The ring input is registered at the edge,
-so a packet passes a stripe in two ring cycles.
+of each reset tree) and likewise ``core_rst_ring`` and ``ring_rst_core``. The
+core reset clears the input valid bits, queue valid bits, mark flags, part
+counts, credits, request queue, cursor, read band, read mark, room count,
+packer, FIFO pointers and level, grant count, output valid and status counters.
+Queue data, rows, tags, the age matrix, FIFO words and the output data keep
+their contents and are ignored until written again, which lets synthesis gate
+their clocks. No write, request or grant is taken while the core reset is
+asserted, because the input valid bits are held clear. The ring reset clears
+the ring input register and the node's ring side. The ring input is registered
+at the edge, so a packet passes a stripe in two ring cycles.
 
 Timing
 ------
@@ -238,13 +261,16 @@ take more than the remaining 0.1 ns, so the first netlist is expected to miss
 this loop. It can be closed without changing any cycle of the behaviour, for
 example by registering each entry's band hold result whenever the entry or the
 read band changes, and by comparing the entries with the banks that the
-sequencer will read in the next cycle.
+sequencer will read in the next cycle. The band hold reads only the registered
+mark flags, so the compare of the rows with the read mark stays out of the
+loop.
 
 The next paths run from the request address through the address split to the
-cycle 1 read rows and the cursor (0.65 to 0.71 ns by the same estimate), then to
-the status counters, the grant count and ``part_done``. The address split
-divides bits 10 to 6 and bits 5 to 0 separately, so that only one short add
-follows two small tables.
+cycle 1 read rows and the cursor (0.65 to 0.71 ns by the same estimate), then
+to the status counters, the grant count and ``part_done``. The write address
+passes the same split and a compare with the read mark on its way to the mark
+flag of a new entry. The address split divides bits 10 to 6 and bits 5 to 0
+separately, so that only one short add follows two small tables.
 
 Size
 ----
@@ -255,9 +281,9 @@ Size
    * - Unit
      - Flip-flops at ``OUT_FIFO_DEPTH`` 16
    * - Write queue
-     - 791
+     - 799
    * - Replay sequencer
-     - 150
+     - 158
    * - Output FIFO and packer
      - 1,809 (98 for each FIFO word)
    * - Status registers
