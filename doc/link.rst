@@ -406,10 +406,12 @@ The skip write goes to that stripe right behind the frame's last pixel word,
 with ``wr_skip`` and ``wr_last`` both set and the band of the line in progress.
 Its address and data are don't-care. Each part of the line in progress thus
 ends, in its stripe, with either its own last word or the skip, and counts
-once in that stripe's ``part_done``. The placer has stepped for
-``abort_lines`` lines, plus one more when ``abort_parts`` is not zero, and the
-generator must step its own copy for the same lines to stay in step with the
-parser. The abort may come before or after the list's hand-over.
+once in that stripe's ``part_done``. A stripe outside ``abort_parts`` receives
+nothing of the line, and its ``part_done`` does not count it. The placer has
+stepped for ``abort_lines`` lines, plus one more when ``abort_parts`` is not
+zero, and the generator must step its own copy for the same lines to stay in
+step with the parser. The abort may come before or after the list's
+hand-over.
 
 Band placement
 --------------

@@ -234,6 +234,16 @@ complete, and that never happens to a line that the parser did not start.
 Seams follow the placement, so every band that the parser opened also gets
 its seams.
 
+A stripe's walk leaves a line as soon as it has passed its own part, or at
+once if the line has no part in its stripe, so it can pass the line in
+progress before the abort arrives. It has then counted a part in every stripe
+of the line, including the later stripes outside ``abort_parts``, which never
+receive one. Two cycles after the abort pulse such a walk is beyond the line,
+and it takes back one part in each of those stripes in the next cycle. The
+walks that are still at the line count only the parts in ``abort_parts``.
+They end one cycle after that decision at the earliest, so the list is never
+released before every count is right.
+
 The complete parts of the line in progress can be on the bus before the abort
 arrives, so they are always replayed in a started frame, which makes the
 outcome the same whatever the timing. The cut part never is. Its skip write

@@ -1,5 +1,7 @@
 // Replay list walk
-module line_walk (
+module line_walk #(
+  parameter EARLY_EXIT = 1'b1
+) (
   input  wire        clk,
   input  wire        core_reset,
 
@@ -71,6 +73,10 @@ module line_walk (
   reg  [1:0]  first_wanted;
   reg  [1:0]  open_stripe;
   reg  [11:0] walked [0:3];
+  reg  [3:0]  counted;
+  reg         settled;
+  wire [3:0]  unsent;
+  reg  [3:0]  take_back;
 
   // Step the walk
   assign line_exit = state == ISSUE && line_end;
@@ -242,6 +248,19 @@ module line_walk (
     end
   endgenerate
 
+  // Allow the take-back only during the walk, because the next list's abort
+  // can show before its walk starts. The decision comes two cycles after the
+  // abort pulse, and the walks still at the cut line end a cycle later at
+  // the earliest.
+  always @(posedge clk) begin
+    if (core_reset)
+      settled <= 1'b1;
+    else if (walk_go)
+      settled <= 1'b0;
+    else if (walk_end || unsent != 4'd0)
+      settled <= 1'b1;
+  end
+
   // Count the parts walked in each stripe. A part is complete while the
   // stripe's count is ahead of the walk's, and the walk may pass a line
   // before a later stripe's part of it is complete, so the difference is
@@ -254,11 +273,35 @@ module line_walk (
       wire        one_ahead = !ahead[11] && ahead != 12'd0;
       wire        two_ahead = !ahead[11] && ahead[10:1] != 10'd0;
 
+      // Keep the stripes of the last line passed
+      always @(posedge clk) begin
+        if (line_exit)
+          counted[g] <= line_mask[g];
+      end
+
+      // A stripe's walk can pass a line before an abort cuts it, and has
+      // then counted parts in the stripes outside abort_parts that never
+      // come. Once beyond the cut line it takes those back, a cycle after
+      // this decision. Stripe 0 never needs it, since a line with no word in
+      // stripe 0 is never passed.
+      assign unsent[g] = EARLY_EXIT && g != 0 && aborted && beyond && !settled
+                         && counted[g] && !abort_parts[g];
+
+      always @(posedge clk) begin
+        if (core_reset)
+          take_back[g] <= 1'b0;
+        else
+          take_back[g] <= unsent[g];
+      end
+
+      // A walk beyond the cut line passes no line, so the two never meet
       always @(posedge clk) begin
         if (core_reset)
           walked[g] <= 12'd0;
         else if (passed)
           walked[g] <= walked[g] + 12'd1;
+        else if (take_back[g])
+          walked[g] <= walked[g] - 12'd1;
       end
 
       always @(posedge clk) begin

@@ -45,8 +45,12 @@ module part_walker (
   wire        part_go;
 
   // Walk the list
+  // This walk leaves a line only once all its parts are complete, so it
+  // never takes a count back
   /* verilator lint_off PINCONNECTEMPTY */
-  line_walk u_walk (
+  line_walk #(
+    .EARLY_EXIT (1'b0)
+  ) u_walk (
     .clk            (clk),
     .core_reset     (core_reset),
     .walk_go        (walk_go),
