@@ -16,7 +16,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=narrow", "+test=panel60", "+test=errors", "+test=ring",
                  "+test=core_reset", "+test=ring_reset", "+test=resets_min", "+test=pace",
-                 "+test=seam", "+test=window"]
+                 "+test=seam", "+test=window", "+test=cut"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bridge.py",

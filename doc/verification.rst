@@ -69,29 +69,45 @@ ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
        right behind
    * - ``seam``
      - A full line and then narrow lines of one stripe that open a second
-       band (lines 102 to 110 of groups 790 to 816, and lines 501 to 511 of
-       groups 260 to 283), with a full-line frame right behind whose band is
-       two ahead of stripe 0's read band until stripe 0 gets its seam
+       band, with a frame right behind whose band is two ahead of the read
+       band of a stripe that still reads the first band. The narrow lines
+       are lines 102 to 110 of groups 790 to 816, lines 501 to 511 of groups
+       260 to 283 and lines 885 to 897 of groups 120 to 138, each with a
+       full line behind, lines 18 to 23 of groups 879 to 919 with lines 17 to
+       20 of those groups behind, and in each stripe lines of 1, 8, 24 and 40
+       groups with one line of that stripe's 240 groups behind, or of the
+       next stripe's. In three more cases a whole part of stripe 0, 1 or 2
+       and a full line fill the band of that stripe, so one narrow line opens
+       the next band while stripe 3 still reads its part of the full line,
+       and the frame behind is one line of stripe 3
    * - ``window``
      - Long start windows. With ``TE_WINDOW`` at 0x0011_0000 a frame sent
        70,000 cycles after the pulse starts at once, which needs the upper
        half of the count. With 0x0002_0001, whose lower half is odd and
        wraps twice, a frame sent 6,000 cycles before the end starts at once
        and one sent after the end waits for the next pulse
+   * - ``cut``
+     - Two full lines whose line in progress a lost or uncorrectable block
+       cuts in stripe 1 or stripe 2, with a frame right behind whose lines
+       start in a later stripe and then have parts in the stripes before it.
+       The complete parts of the cut line must appear, since the frame has
+       started, and the frame behind must be on the bus whole and counted
+       in ``FRAMES_DONE``
 
-``pace`` and ``seam`` consist of cases. Before each case both resets are held
-for their minimum length, and a tearing pulse opens the window with
+``pace``, ``seam`` and ``cut`` consist of cases. Before each case both resets
+are held for their minimum length, and a tearing pulse opens the window with
 ``TE_WINDOW`` at its reset value. Every block is then sent at one link word a
 cycle, with no idle cycle, and frames follow each other with no gap. After
 each case the bench reads ``LINK_STALL``, the top's counters and every
 stripe's ``BAND_HOLD`` and prints them. A case passes when every line of its
 frames is on the bus, ``OVERRUN`` reads 0 and the other counters equal the
-model's, so ``FRAMES_DROPPED`` and ``UNCORRECTABLE`` read 0 and
-``FRAMES_DONE`` reads the number of frames sent. ``LINK_STALL`` and
-``BAND_HOLD`` are not judged, because a short hold that the codeword buffer
-absorbs is allowed. A failing case prints the frames and lines that are
-missing, and the run goes on with the next case. The run fails at its end
-and names every case that failed.
+model's. In ``pace`` and ``seam`` ``FRAMES_DROPPED`` and ``UNCORRECTABLE``
+therefore read 0 and ``FRAMES_DONE`` reads the number of frames sent. In
+``cut`` each case drops its first frame and counts the second in
+``FRAMES_DONE``. ``LINK_STALL`` and ``BAND_HOLD`` are not judged, because a
+short hold that the codeword buffer absorbs is allowed. A failing case prints
+the frames and lines that are missing, and the run goes on with the next case.
+The run fails at its end and names every case that failed.
 
 ``make bench`` runs all eleven on the RTL. ``make sweep`` repeats the workload at
 ``OUT_FIFO_DEPTH`` 8, 16 and 24. To add other runs at each depth, name them

@@ -322,6 +322,7 @@ class FrameResult:
         self.payload = []
         self.status = 'open'
         self.list_complete = False
+        self.started = False
 
     def complete_lines(self):
         complete = 0
@@ -331,11 +332,16 @@ class FrameResult:
         return complete
 
     def expected(self):
-        """Bus words that the specification requires for this frame."""
+        """Bus words that the specification requires for this frame.
+
+        The complete parts of the line in progress are required only when the
+        frame is known to have started, which the model cannot tell by itself.
+        """
         if self.status == 'done':
             return replay_words(self.regions, self.payload)
         if self.status == 'bad block' and self.list_complete:
-            return replay_words(self.regions, self.payload, self.complete_lines())
+            received = len(self.payload) if self.started else None
+            return replay_words(self.regions, self.payload, self.complete_lines(), received)
         return []
 
     def allowed(self):

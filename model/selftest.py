@@ -200,6 +200,11 @@ def test_frames(rng):
           'complete stripe 0 part of the line in progress not allowed')
     report('complete parts of the line in progress are allowed')
 
+    # Once the frame has started, the same parts are required
+    frame.started = True
+    check(frame.expected() == frame.allowed(), 'complete parts of a started frame not required')
+    report('complete parts of a started frame are required')
+
     # Frame after a bad last block, and a block cut short
     payload, words = random_frame(rng, [bridge.Region(30, 30, 0, 9)])
     blocks = encode(encoder, words, rng)

@@ -3,10 +3,10 @@
 
 module bridge_tb;
 
-  localparam int LINK_DEPTH = 65536;
-  localparam int EXPECT_DEPTH = 65536;
-  localparam int FRAME_DEPTH = 64;
-  localparam int SEGMENT_DEPTH = 16;
+  localparam int LINK_DEPTH = 262144;
+  localparam int EXPECT_DEPTH = 262144;
+  localparam int FRAME_DEPTH = 128;
+  localparam int SEGMENT_DEPTH = 64;
 
   // Top registers
   localparam logic [7:0] ID = 8'h00;
@@ -1543,11 +1543,40 @@ module bridge_tb;
     cases_verdict();
   endtask
 
-  // Each stripe's seam into the second band of the first frame must not wait for another
-  // stripe's reads, or the second frame's writes are held for it
+  // Narrow lines of one stripe open band 1 behind a full line, and the next frame right behind
+  // opens band 2. Its writes may be held only as long as the codeword buffer absorbs.
   task automatic run_seam();
+    int widths [0:3];
+    int segment;
+    widths = '{1, 8, 24, 40};
     pace_case(0, "line 101 full, lines 102 to 110 groups 790 to 816, then line 29 full");
     pace_case(1, "line 500 full, lines 501 to 511 groups 260 to 283, then line 600 full");
+    pace_case(2, "line 884 full, lines 885 to 897 groups 120 to 138, then line 556 full");
+    pace_case(3, "line 17 full, lines 18 to 23 groups 879 to 919, then lines 17 to 20 of them");
+    segment = 4;
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      foreach (widths[index]) begin
+        for (int other = 0; other < 2; other++) begin
+          pace_case(segment, $sformatf("full line, %0d-group lines in stripe %0d, then a line of stripe %0d",
+                                       widths[index], stripe, (stripe + other) % 4));
+          segment++;
+        end
+      end
+    end
+    pace_case(segment, "line 600 of stripe 0, line 601 full, a line of 1 group in stripe 0, then a line of stripe 3");
+    pace_case(segment + 1, "line 600 of stripe 1, line 601 full, a line of 24 groups in stripe 1, then a line of stripe 3");
+    pace_case(segment + 2, "line 600 of stripe 2, line 601 full, a line of 40 groups in stripe 2, then a line of stripe 3");
+    cases_verdict();
+  endtask
+
+  // A walk that passed the cut line early must not wait at a later line for a part of that line
+  // that never came
+  task automatic run_cut();
+    pace_case(0, "lines 237 and 238 full, cut in stripe 1, then lines 994 and 995 in stripes 3 and 0");
+    pace_case(1, "lines 300 and 301 full, cut in stripe 1, then lines 400 to 403 from stripe 2");
+    pace_case(2, "lines 500 and 501 full, bad block in stripe 1, then lines 510 and 511 from stripe 3");
+    pace_case(3, "lines 600 and 601 full, cut in stripe 2, then lines 700 to 704 from stripe 3");
+    pace_case(4, "lines 800 and 801 full, bad block in stripe 2, then lines 805 and 806 from stripe 3");
     cases_verdict();
   endtask
 
@@ -1665,6 +1694,7 @@ module bridge_tb;
       "workload": watchdog_ns = 120000.0;
       "panel60": watchdog_ns = 260000.0;
       "window": watchdog_ns = 260000.0;
+      "seam": watchdog_ns = 1200000.0;
       default: watchdog_ns = 150000.0;
     endcase
     fork
@@ -1686,6 +1716,7 @@ module bridge_tb;
       "pace": run_pace();
       "seam": run_seam();
       "window": run_window();
+      "cut": run_cut();
       default: fail({"unknown test ", test_name});
     endcase
 
