@@ -183,3 +183,23 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
      - A stripe's seams and requests wait only for that stripe's own credits
        and parts, in a walk of its own.
      - ``seam``
+   * - R16
+     - A stripe's walk leaves a line once its own part has gone and counts a
+       part in every stripe of the line. When an error then cuts the line in
+       a later stripe, the parts after the cut never come, and that walk
+       stays a part ahead in those stripes. It then waits for good at the
+       next line whose first part lies there, and the list is never freed.
+     - serious
+     - A walk that passed the cut line takes back its count in each stripe
+       outside ``abort_parts``.
+     - ``cut``
+   * - R17
+     - A stripe holds a write of the band two ahead of its read band until its
+       seam, although the rows that the write goes to were read long before.
+       A frame right behind narrow lines that opened a band waits there for
+       the full-width line ahead of them on the bus, and the codeword buffer
+       overruns.
+     - serious
+     - The stripe takes a write of the band two ahead once its row lies below
+       the read mark, the row of the first word of the read band not yet read.
+     - ``seam``, and ``make sweep`` at ``OUT_FIFO_DEPTH`` 8, 16 and 24

@@ -953,6 +953,7 @@ module bridge_tb;
     longint write_start [0:4];
     longint write_end [0:4];
     logic [7:0] last_address;
+    int stripe0_words;
     start_run();
 
     // Hold stripe 0 line 4 in the queue: LINK_STALL and BAND_HOLD count every cycle
@@ -1131,6 +1132,7 @@ module bridge_tb;
       ring_write(3'(hop), WRITE_REFUSED, 32'd0);
       ring_write(3'(hop), BAND_HOLD, 32'd0);
     end
+    stripe0_words = stripe_words[0];
     ring_write(3'd0, TE_WINDOW, 32'd0);
     te_pulse();
     send_segment(8);
@@ -1147,8 +1149,15 @@ module bridge_tb;
     send_segment(9);
     wait_replay(frame_count, 20000);
 
-    // Stripe 0 writes here only the half that it does not read, or writes that wait for a seam
-    check_read(3'd1, WRITE_REFUSED, 32'd0, "WRITE_REFUSED of a stripe that never writes the half it reads");
+    // Bound the refusals by the reads. Stripe 0 takes the next frame's writes two bands ahead
+    // below its read mark, in the half that it reads, and a read refuses at most one write.
+    ring_read(3'd1, WRITE_REFUSED, value);
+    if (value > 32'(stripe_words[0] - stripe0_words)) begin
+      fail($sformatf("WRITE_REFUSED of stripe 0 reads %0d for %0d pixel words read", value,
+                     stripe_words[0] - stripe0_words));
+    end
+    note($sformatf("stripe 0: %0d writes refused for %0d pixel words read", value,
+                   stripe_words[0] - stripe0_words));
     check_counters(0, 9);
   endtask
 
