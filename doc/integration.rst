@@ -513,7 +513,7 @@ this case.
 Revisions
 ---------
 
-Revision A is built from the RTL frozen at commit d581678. Revision B adds one
+Revision A is built from the RTL frozen at commit 5010196. Revision B adds one
 rule to the stripe's write pick (Specification, Revision B). A write that has
 waited 16 cycles takes its bank ahead of the read while the stripe's output
 FIFO holds at least eight words. Its count needs six flip-flops.

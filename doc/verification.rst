@@ -361,7 +361,7 @@ Lockstep run against the frozen RTL
 
 ``make lockstep`` runs every bench run of ``design.json`` with two copies of
 the top side by side: the RTL in ``rtl/`` (or ``LOCKSTEP_RTL``) and the RTL of
-commit d581678, the freeze, extracted with ``git archive`` and renamed to ``ref_*``. Both
+commit 5010196, the freeze, extracted with ``git archive`` and renamed to ``ref_*``. Both
 copies take the same inputs. In every core cycle the check compares the top's
 outputs and, for each stripe, its outputs, the write queue's ``pick`` and the
 write and read pins that the bank array receives (enables, rows and write

@@ -518,15 +518,17 @@ the clock tree and routing.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d581678, which keeps the replay at the link's
-pace (review findings R14 and R15). It is the RTL of commit b9c51d8 with the
-top's scan ports widened from 47 to 57 bits, and it matches b9c51d8 cycle for
-cycle on every compared signal over all eleven bench runs, scan bits 47 to 56
-aside (``make lockstep`` of commit 134be15). The first freeze, commit f8ccf23,
-holds the RTL of runs 9 to 37, and its stripe is the stripe of d581678. Later RTL
-changes need a reason from a report, a review or a failing test, and must
-match the frozen RTL cycle for cycle over the whole bench
-(``make lockstep``).
+The RTL is frozen at commit 5010196. It holds the replay mend of commit
+b9c51d8 (review findings R14 and R15), the top's 57 scan bits of commit
+d581678, the walks' take-back of counts after an error cuts a line (R16) and
+the stripe's read mark (R17). Against d581678 it matches cycle for cycle
+over nine of the twelve bench runs. It differs in ``ring``, where stripe 0
+writes a word two bands ahead below its read mark, and in ``cut`` and
+``seam``, whose new cases the frozen RTL fails (``make lockstep
+LOCKSTEP_COMMIT=d581678`` on commit 648ce1f). The first freeze, commit f8ccf23,
+holds the RTL of runs 9 to 37. Later RTL changes need a reason from a
+report, a review or a failing test, and must match the frozen RTL cycle for
+cycle over the whole bench (``make lockstep``).
 
 Records
 -------

@@ -1,7 +1,7 @@
 # Lockstep run against the frozen RTL
 
 LOCKSTEP_RTL ?= rtl
-LOCKSTEP_COMMIT ?= d581678
+LOCKSTEP_COMMIT ?= 5010196
 LOCKSTEP_DIR ?= build/lockstep
 FAULT_DIR ?= build/faults
 

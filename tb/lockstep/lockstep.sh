@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 current=${LOCKSTEP_RTL:-rtl}
-commit=${LOCKSTEP_COMMIT:-d581678}
+commit=${LOCKSTEP_COMMIT:-5010196}
 out=${LOCKSTEP_DIR:-build/lockstep}
 jobs=${LOCKSTEP_JOBS:-2}
 limit=${LOCKSTEP_TIMEOUT:-120}
