@@ -109,9 +109,9 @@ short hold that the codeword buffer absorbs is allowed. A failing case prints
 the frames and lines that are missing, and the run goes on with the next case.
 The run fails at its end and names every case that failed.
 
-``make bench`` runs all eleven on the RTL. ``make sweep`` repeats the workload at
+``make bench`` runs all twelve on the RTL. ``make sweep`` repeats the workload at
 ``OUT_FIFO_DEPTH`` 8, 16 and 24. To add other runs at each depth, name them
-all, for example ``make sweep SWEEP_TESTS="workload pace seam"``. Coverage
+all, for example ``make sweep SWEEP_TESTS="workload pace seam narrow cut"``. Coverage
 over all runs and the mutant runs are made by ``signoff`` (groups ``coverage``
 and ``mutants``), and both run in CI.
 
@@ -369,7 +369,7 @@ data). The first difference stops the run with its cycle and signal. Both
 copies start from zeros, so that registers without reset agree before their
 first load and every signal is compared in every cycle, valid or not.
 
-The run of the eleven bench runs took 88 s at the freeze. The signals
+The run of the twelve bench runs took 253 s at four jobs on commit 402c849. The signals
 compared are listed in ``tb/lockstep/lockstep_check.sv``. A restructured pick
 that renames or moves them must update that list.
 

@@ -12,34 +12,30 @@ integration starts from its Integration chapter.
 
 ![Routed stripe partition: twelve banks in four columns, logic in the channels and the south band](runs/stripe_routed.png)
 
-The RTL is frozen at commit b9c51d8. It keeps the replay at the link's pace
-for every line shape, where the RTL of the first freeze (commit f8ccf23) lost
-frames of narrow lines sent at one link word a cycle (review findings R14 and
-R15, bench runs `pace` and `seam`). The stripe's RTL is that of the first
-freeze. The design is built with release 1.0's flow.
+The RTL is frozen at commit 5010196. It keeps the replay at the link's pace
+for every line shape and every sequence of frames that the interface allows,
+where the RTL of the first freeze (commit f8ccf23) lost frames of narrow lines
+sent at one link word a cycle (review findings R14 and R15), and where the RTL
+of commit d581678 hung a later frame after an error cut a line (R16) and lost
+a frame right behind narrow lines that opened a band (R17). The fix of R17 is
+in the stripe, so the stripe's RTL is no longer that of the first freeze. The
+top is built with its designed clock structure, and repair may use SLVT cells.
 
-The mended RTL is not signed off yet. Run 42 signed off its stripe, which is
-unchanged, at both revisions again, and laid out its top with release 1.0's
-flow as far as global route: the top's clock tree step left setup at
--180.8 ps, from about 340 ps of skew between the ungated and the gated
-leaves of `clk`, and global routing stopped with 199 overflows. A trial of
-the designed clock structure on that placement (run 43) left -59.5 ps and
-80 overflows, most of them where the channel between stripes 0 and 1 meets
-the south strip (run record 025). The layout figures below therefore come from run 37, one uninterrupted clean
+The mended RTL is not signed off yet. Its stripe and its top have not been
+laid out together on one commit, and no `make signoff` has run on it. The
+layout figures below therefore come from run 37, one uninterrupted clean
 `make signoff` of commit 0f0956b on the RTL of commit f8ccf23, which gave
 SIGNOFF PASS for both levels of both revisions (run record 022). Even then
 the design was not signed off as a whole, because the project's clock report
-misses the timing plan's 35 ps of skew at both levels (see Status). The
-top's designed clock structure of runs 38 to 41 missed sign-off and is kept
-outside the build in `flow/tree_structure`, which runs in place at commit
-4d9e5c0 (run record 024).
+misses the timing plan's 35 ps of skew at both levels (see Status). The trials
+of the mended top since then are in run records 025 to 027.
 
 ## Targets and results
 
 Layout figures come from run 37 (commit 0f0956b, the RTL of f8ccf23) unless
 the row names another source. Run 34, the run of release 1.0, reads the same
 figure in every row that both runs measure. Bench figures come from the RTL
-of commit b9c51d8. Paths through the SRAMs rest on typical-only views
+of commit 5010196 (the runs on commit 402c849). Paths through the SRAMs rest on typical-only views
 with a 10% derate, so their slack is an estimate.
 
 | Target | Required | Measured | Check, run |
@@ -49,12 +45,13 @@ with a 10% derate, so their slack is an estimate.
 | Flat timing, top with its stripes | at least 0 | setup +5.8 ps, hold +1.6 ps at FF (revision B +5.5 ps and +1.8 ps) | `make flat-timing`, `make flat-timing-revb`, run 37 |
 | Pick loop | closes in one cycle | +8.3 ps into the bank pins at SS | `make report-pick`, run 37 |
 | Link throughput | no stall, full-width 16-line update | `link_stall_cycles` 0 | bench `workload` |
-| Replay pace | every line shape at one link word a cycle, no frame lost | every line and frame on the bus, `LINK_STALL` 0, `OVERRUN` 0 (one group a line full height; two groups; narrow frames back to back; a frame behind narrow lines that opened a band) | bench `pace` and `seam` |
-| Throughput over FIFO depth | 8 to 24 words | `workload`, `pace` and `seam` pass at 8, 16 and 24, 0 stall cycles | `make sweep SWEEP_TESTS="workload pace seam"` |
+| Replay pace | every line shape at one link word a cycle, no frame lost | every line and frame on the bus, `LINK_STALL` 0, `OVERRUN` 0 (one group a line full height; two groups; narrow frames back to back; a frame behind narrow lines that opened a band, in every stripe, with narrow lines of 1 to 40 groups) | bench `pace` and `seam` |
+| Frames after an error | every later frame replayed whole and counted | both parts of the next frame on the bus and `FRAMES_DONE` counts it, after a cut in stripe 1 or 2 with later first parts in each later stripe | bench `cut` |
+| Throughput over FIFO depth | 8 to 24 words | `workload`, `pace`, `seam`, `narrow` and `cut` pass at 8, 16 and 24, 0 stall cycles in `workload` | `make sweep SWEEP_TESTS="workload pace seam narrow cut"` on commit 402c849 |
 | Replay latency | at most 10 cycles | 8 cycles; a full-width line with all four parts waiting takes 1,920 bus cycles | Replay path chapter, cycle table; bench `panel60` |
-| Cycle-exact match | the frozen RTL over the whole bench | LOCKSTEP PASS against commit b9c51d8 over all eleven runs | `make lockstep`, in CI |
+| Cycle-exact match | the frozen RTL over the whole bench | LOCKSTEP PASS against commit 5010196 over all twelve runs | `make lockstep`, in CI |
 | Cells, stripe | about 20,000 | 10,477 after synthesis, 13,258 routed | sign-off, run 37 |
-| Cells, top | about 15,000 | 23,221 after synthesis, 27,565 routed (RTL of f8ccf23); 43,361 after synthesis on the RTL of b9c51d8 | sign-off, run 37; run 42 |
+| Cells, top | about 15,000 | 23,221 after synthesis, 27,565 routed (RTL of f8ccf23); 43,371 after synthesis on the RTL of d581678 | sign-off, run 37; run 45 |
 | Cells, whole bridge | about 95,000 | 65,129 after synthesis, 80,597 routed (RTL of f8ccf23) | sign-off, run 37 |
 | Utilisation, stripe | 56% | 57.7%, within the check's 3-point band | `make check-final`, run 37 |
 | Utilisation, top free area | 56% | 24.7%, known miss (review finding R13) | `make check-final`, run 37 |
@@ -65,7 +62,7 @@ with a 10% derate, so their slack is an estimate.
 | Static IR drop, top | 2.5% of the 3% | 2.33% (VDD), 2.21% (VSS), both levels together 2.58% and 2.44% | sign-off, `make ir-sum`, run 37 |
 | Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required, DRC and LVS pass at both levels | sign-off, run 37 |
 | Clock skew | 35 ps (timing plan) for setup at SS; 24 ps for hold at FF (Verification chapter) | launch and capture pairs, with the derates: setup up to 79.9 ps within the stripe, 181.6 ps within the top and 172.9 ps across the stripes' edges; hold up to 46.4, 99.3 and 94.4 ps; misses | `make clock-report` of commit 552ff87 on run 37's files |
-| Coverage | 90% lines and branches | 99.0% lines, 99.0% branches | `signoff run signoff/bridge.toml --only coverage,mutants` on commit b9c51d8 |
+| Coverage | 90% lines and branches | 99.2% lines, 99.1% branches | `signoff run signoff/bridge.toml --only coverage,mutants` on commit 402c849 |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 of 30 and 20 of 20 (survivor 28 changes no port, `make equivalence`); stripe draw 28 of 30 and 15 of 20, and 29 of 30 and 19 of 20 with the stripe bench that its sign-off counts (`--release` does not) | the same run; stripe: sign-off, run 37 |
 
 ## Revisions
@@ -107,7 +104,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | `make stripe-revb-final`, `make bridge-revb-final` | Revision B's functional ECO on the routed revision A stripe, and the revision A top merged with it |
 | `make own-checks` | `check-final`, `ir-sum`, `flat-timing`, `cg-enables`, `report-pick` and `clock-report` on the final levels |
 | `make scan-check`, `make xcheck`, `make xcheck-gates` | The scan shift through every chain, and the four-state reset simulation on the RTL and on the final netlists |
-| `make bench`, `make sweep`, `make lockstep` | The bench's eleven runs; the workload (or the runs in `SWEEP_TESTS`) at three FIFO depths; the cycle-by-cycle comparison with the RTL of commit b9c51d8 |
+| `make bench`, `make sweep`, `make lockstep` | The bench's twelve runs; the workload (or the runs in `SWEEP_TESTS`) at three FIFO depths; the cycle-by-cycle comparison with the RTL of commit 5010196 |
 | `make revb-check`, `make equivalence`, `make queue-depth` | Revision B's bench runs and proofs, the proofs that two top mutants change no port, and the fill of a write queue to seven and eight entries |
 | `make handoff` | Every hand-off view of both revisions and levels into `build/handoff`, with a manifest |
 | `make images`, `make model`, `make cases` | The layout pictures in `runs/`, the Murphi models (outside CI), and the bench's cases from the reference model |
