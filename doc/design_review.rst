@@ -135,7 +135,9 @@ flow run that covers it. Bench runs are named by their ``+test`` argument.
        bypasses the band hold.
      - Revision B variant of the pick cycle model, which takes the bank at
        the first refusal and never passes the band hold; ``make revb-check``,
-       whose ``band_hold`` and ``overwrite`` proofs show it on the changed RTL
+       whose ``band_hold`` proof shows the pick and the read mark on the
+       changed RTL and whose ``overwrite`` proof shows that no write, of the
+       band two ahead either, lands on an unread word
    * - S4
      - After a bad last block or a core reset the descrambler's wrong history
        destroys the marker, and a good frame is lost.

@@ -284,9 +284,14 @@ You run it with ``make stripe-bench`` (about 15 s, most of it the build).
      - Band 2 held from word 3 in all eight slots, three parts queued. The
        top starts every band at word 0, but the stripe's ports take any
        word. A seam releases the band while its next words arrive behind the
-       last slots. Then band 0 held in seven slots, and band 1, two bands
-       ahead, sent right behind the seam that releases band 0. Every word is
-       read back.
+       last slots. Band 2 is then read up to word 20, so the read mark is
+       row 3. Band 0, two bands ahead, goes in at row 2 three cycles after
+       each word is sent, as an unheld write does. Its rows 3 and 4 wait, row
+       3 although its band 2 words were read, and each row goes once a read
+       moves the mark past it. The band 2 words under them must read back as
+       band 2's. Then band 0 held in seven slots above the mark until the
+       seam, and band 1, two bands ahead, sent right behind the seam that
+       releases band 0. Every word is read back, with its own band's data.
    * - ``ring``
      - One write of band 2 held, and ``BAND_HOLD`` read four times while it
        counts. The value must be exactly the one that the Specification's
@@ -353,8 +358,10 @@ caught 28 of 30 and 15 of 20 with the top's bench alone, and 29 of 30 and
 release, where the first figures bind. 93 stays a survivor in both counts,
 since ``signoff``'s own proof does not decide it.
 
-The bench was seen to fail on mutant 100 as sign-off writes it
-(``make stripe-bench-fault``, see ``tests/faults``).
+The bench was seen to fail on mutant 100 as sign-off writes it, on a queue
+that takes a write two bands ahead at any row and on a read mark that moves
+to the next row after every read (``make stripe-bench-fault``, see
+``tests/faults``).
 
 Lockstep run against the frozen RTL
 -----------------------------------
@@ -418,26 +425,46 @@ outputs, because the pick and the sequencer read no state of theirs.
      - The count equals the refusals of the oldest write since it became the
        oldest, saturated at 16 and cleared when it retires. It reads 0 in the
        cycle after a takeover, in which that write retires.
-     - A seam only after its band's writes have retired
+     - A seam only after its band's writes have retired, reads forward from
+       the mark
    * - ``takeover``
      - A takeover only at a count of 16 with at least eight FIFO words in the
        cycle before. Reads are held only by a takeover.
      - none
    * - ``band_hold``
-     - Every bank write is of an entry that passes the band hold.
+     - The read mark is the row of the word after the last word read, 0
+       after a reset or seam, and counts a read from the cycle in which it
+       holds its banks. The pick takes exactly the oldest entry that is a
+       skip, or passes the band hold and finds its bank free. A write two
+       bands ahead passes once its row is below the mark of the cycle before.
      - none
    * - ``overwrite``
      - A word written to a bank is not written again until it has been read
-       or its band has been left.
+       or its band has been left, so no write two bands ahead lands on an
+       unread word of the read band. Every word is written once a band.
      - One write a word in each band, no write more than two bands ahead or
-       of a band already left, a seam only after its band's writes
+       of a band already left, a seam only after its band's writes. Reads go
+       forward from the mark within the band's 1,440 words and never pass a
+       stored word unread or a word whose write is queued, and no write of
+       the read band arrives for a word already passed
    * - ``port_bound``
      - With requests of a multiple of three words the count never passes 2.
-     - That request size, a seam only after its band's writes
+     - That request size, a seam only after its band's writes, reads forward
+       from the mark
 
-All five are proved by k-induction at depth 6. Two cover tasks reach a
-takeover, a write issued after it, a count of 16 held at 7 FIFO words, and a
-count of 2 with legal request sizes. The top's bound of 1 rests on the order
+All five are proved by k-induction at depth 6, in about 70 s together with
+the covers. Three cover tasks reach a takeover, a write issued after it, a
+count of 16 held at 7 FIFO words, a count of 2 with legal request sizes, a
+word written two bands ahead after its read band's word was read, and a
+write two bands ahead that waited at the mark and went before the seam.
+Reads that move forward matter because the mark follows the last read. A
+read that went back would lower it and hold an entry again that had already
+passed, with its count kept.
+
+The properties that each task states carry labels that start with
+``claim_``. The bounded checks of depth 32 that ``make revb-fault`` runs on
+the mutants keep only those as assertions and take the other assertions as
+assumptions, except the two on the mark, which a mutant of the mark breaks. The top's bound of 1 rests on the order
 of its requests and is measured by the bench, not proved.
 
 Own checks of the finished levels

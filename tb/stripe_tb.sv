@@ -10,6 +10,7 @@ module stripe_tb;
   localparam logic [7:0] BAND_HOLD = 8'h02;
   localparam logic [31:0] STRIPE_ID = 32'h5354_5250;
   localparam int RING_TIMEOUT = 200;
+  localparam int WRITE_CYCLES = 3;
 
   // Ports
   logic        clk;
@@ -120,15 +121,16 @@ module stripe_tb;
     cycle <= cycle + 1;
   end
 
-  // Band store as written, by half and word address
-  logic [63:0] stored [0:1][0:1439];
+  // Band store as sent, by band and word address. A write two bands ahead shares its half
+  // with the read band, so the read band's words must read back as its own.
+  logic [63:0] stored [0:3][0:1439];
 
   function automatic logic [63:0] word_data(input int band, input int address);
     return {8'hB0 | 8'(band), 8'(address >> 8), 8'(address), 8'h5A, 32'(address * 40503 + band * 977)};
   endfunction
 
-  // Write credits and the parts that they complete. The runs never read a half while it is
-  // written, so no write is refused, the queue retires in arrival order and the n-th credit is
+  // Write credits and the parts that they complete. No run reads a bank while a write to it
+  // waits, so no write is refused, the queue retires in arrival order and the n-th credit is
   // the n-th word sent.
   int credits;
   bit sent_last [$];
@@ -160,7 +162,7 @@ module stripe_tb;
     wr_band = 2'(band);
     wr_addr = 11'(address);
     wr_data = word_data(band, address);
-    stored[band % 2][address] = wr_data;
+    stored[band][address] = wr_data;
     credits--;
     sent_last.push_back(last);
     @(negedge clk);
@@ -182,6 +184,15 @@ module stripe_tb;
       @(negedge clk);
     end
     fail($sformatf("%s: %0d writes outstanding, expected %0d", what, CREDITS - credits, outstanding));
+  endtask
+
+  // Check the writes outstanding after a fixed wait
+  task automatic expect_outstanding(input int cycles, input int outstanding, input string what);
+    repeat (cycles) @(negedge clk);
+    if (CREDITS - credits != outstanding) begin
+      fail($sformatf("%s: %0d writes outstanding after %0d cycles, expected %0d", what,
+                     CREDITS - credits, cycles, outstanding));
+    end
   endtask
 
   // Requests and seams
@@ -229,9 +240,9 @@ module stripe_tb;
     logic [63:0] w1;
     logic [63:0] w2;
     for (int group = 0; group < groups; group++) begin
-      w0 = stored[read_band % 2][first + 3 * group];
-      w1 = stored[read_band % 2][first + 3 * group + 1];
-      w2 = stored[read_band % 2][first + 3 * group + 2];
+      w0 = stored[read_band][first + 3 * group];
+      w1 = stored[read_band][first + 3 * group + 1];
+      w2 = stored[read_band][first + 3 * group + 2];
       expected.push_back({w1[31:0], w0});
       expected.push_back({w2, w1[63:32]});
     end
@@ -391,6 +402,45 @@ module stripe_tb;
     read_groups(3, 5);
     wait_pixels();
 
+    // Band 0 is two ahead of band 2 in the same half. The mark is the row of the word after
+    // the last one read, and a row below it takes band 0 at once.
+    note("band 2 words 18 to 29 written, 18 to 20 read, mark at row 3");
+    write_part(2, 18, 3);
+    write_part(2, 21, 3);
+    write_part(2, 24, 3);
+    write_part(2, 27, 3);
+    wait_credits(0, "band 2 words 18 to 29");
+    read_groups(18, 1);
+    wait_pixels();
+
+    note("band 0 words 12 to 17 below the mark written at once");
+    write_part(0, 12, 3);
+    write_part(0, 15, 3);
+    expect_outstanding(WRITE_CYCLES, 0, "band 0 row 2 below the mark");
+
+    note("band 0 words 18 to 20 and 24 to 26 held at and above the mark");
+    write_part(0, 18, 3);
+    write_part(0, 24, 3);
+    expect_outstanding(20, 6, "band 0 rows 3 and 4 held");
+
+    note("band 2 words 21 to 23 read, mark at row 4, band 0 row 3 written");
+    read_groups(21, 1);
+    wait_pixels();
+    expect_outstanding(WRITE_CYCLES, 3, "band 0 row 3 below the mark");
+
+    note("band 2 words 24 to 26 read back unchanged, band 0 row 4 still held");
+    read_groups(24, 1);
+    wait_pixels();
+    expect_outstanding(20, 3, "band 0 row 4 held");
+
+    note("band 2 words 27 to 29 read, mark at row 5, band 0 row 4 written");
+    read_groups(27, 1);
+    wait_pixels();
+    expect_outstanding(WRITE_CYCLES, 0, "band 0 row 4 below the mark");
+    if (parts_done != 13) begin
+      fail($sformatf("%0d parts complete, expected 13", parts_done));
+    end
+
     // The next band held in seven slots, and the band after it sent right behind the seam while
     // slot 6 still waits
     note("band 0 held in seven slots");
@@ -411,14 +461,17 @@ module stripe_tb;
 
     note("seam to band 0, band 0 read back, band 1 released");
     seam();
+    read_groups(12, 3);
+    read_groups(24, 1);
+    wait_pixels();
     read_groups(300, 3);
     wait_pixels();
     wait_credits(0, "band 1 released");
     seam();
     read_groups(600, 2);
     wait_pixels();
-    if (parts_done != 10) begin
-      fail($sformatf("%0d parts complete, expected 10", parts_done));
+    if (parts_done != 18) begin
+      fail($sformatf("%0d parts complete, expected 18", parts_done));
     end
   endtask
 

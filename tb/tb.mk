@@ -85,6 +85,15 @@ stripe-bench-fault:
 	bash tests/faults/stripe_slot_row.sh $(FAULT_DIR)/stripe_rtl
 	! STRIPE_BENCH_RTL=$(FAULT_DIR)/stripe_rtl bash tb/stripe_bench.sh $(FAULT_DIR)/stripe_bench
 	grep -q '^BENCH FAIL .*pixel word' $(FAULT_DIR)/stripe_bench/held.log
+	bash tests/faults/band_mark.sh any_row $(FAULT_DIR)/band_mark_any_row
+	! STRIPE_BENCH_RTL=$(FAULT_DIR)/band_mark_any_row STRIPE_BENCH_RUNS=held \
+	  bash tb/stripe_bench.sh $(FAULT_DIR)/stripe_bench_any_row
+	grep -q '^BENCH FAIL .*band 2 held: 0 writes outstanding' $(FAULT_DIR)/stripe_bench_any_row/held.log
+	bash tests/faults/band_mark.sh mark_ahead $(FAULT_DIR)/band_mark_mark_ahead
+	! STRIPE_BENCH_RTL=$(FAULT_DIR)/band_mark_mark_ahead STRIPE_BENCH_RUNS=held \
+	  bash tb/stripe_bench.sh $(FAULT_DIR)/stripe_bench_mark_ahead
+	grep -q '^BENCH FAIL .*band 0 rows 3 and 4 held: 3 writes outstanding' \
+	  $(FAULT_DIR)/stripe_bench_mark_ahead/held.log
 
 # Write queue depth of every stripe over one bench run
 QUEUE_TEST ?= ring

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 rtl=${REVB_RTL:-build/revb/rtl}
 out=${REVB_FORMAL_DIR:-build/revb/formal}
-tasks=${REVB_FORMAL_TASKS:-count takeover band_hold overwrite port_bound cover port_reach}
+tasks=${REVB_FORMAL_TASKS:-count takeover band_hold overwrite port_bound cover port_reach overwrite_reach}
 limit=${REVB_FORMAL_TIMEOUT:-600}
 
 fail() {
@@ -52,7 +52,7 @@ for task in $tasks; do
       fi
       [ "$status" = PASS ] || failed=$((failed + 1))
       ;;
-    cover | port_reach)
+    cover | *_reach)
       reached=$(grep -c 'summary:   reached cover statement' "$out/$task.log")
       total=$(grep -c '^; yosys-smt2-cover' "$out/revb_$task/model/design_smt2.smt2" 2>/dev/null)
       echo "revb-formal: $task: ${status:-no status}, $reached of $total covers reached, $seconds s"

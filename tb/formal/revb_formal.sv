@@ -87,6 +87,13 @@ module revb_formal (
                                        && u_stripe.u_replay_sequencer.room != 5'd0;
   wire                  reads_held = u_stripe.u_replay_sequencer.hold_reads && read_waiting;
   wire [4:0]            fifo_level = u_stripe.u_output_fifo.level;
+  wire                  cursor_valid = u_stripe.u_replay_sequencer.cursor_valid;
+  wire [2:0]            cursor_bank = u_stripe.u_replay_sequencer.cursor_bank;
+  wire [1:0]            queue_valid = u_stripe.u_replay_sequencer.queue_valid;
+  wire [1:0]            queue_seam = u_stripe.u_replay_sequencer.queue_seam;
+  wire [5:0]            queue_bank = u_stripe.u_replay_sequencer.queue_bank;
+  wire [7:0]            read_mark = u_stripe.read_mark;
+  wire [ENTRIES-1:0]    below_mark = u_stripe.u_write_queue.below_mark;
 
   // Judge only after a core reset
   reg ready = 1'b0;
@@ -100,9 +107,62 @@ module revb_formal (
 
   wire active = ready && !core_reset;
 
+  // Banks read in this cycle, first and last in read order. A read of two banks takes
+  // bank a and a + 1, or banks 5 and 0 with bank 0 on the next row.
+  wire [5:0] read_banks = read_band[0] ? read_enable[11:6] : read_enable[5:0];
+  reg  [2:0] first_bank;
+  reg  [2:0] last_bank;
+
+  always @(*) begin
+    first_bank = 3'd0;
+    last_bank = 3'd0;
+    for (index = 5; index >= 0; index = index - 1)
+      if (read_banks[index])
+        first_bank = index[2:0];
+    for (index = 0; index < 6; index = index + 1)
+      if (read_banks[index])
+        last_bank = index[2:0];
+    if (read_banks[0] && read_banks[5]) begin
+      first_bank = 3'd5;
+      last_bank = 3'd0;
+    end
+  end
+
+  wire [7:0] first_row = read_on_next_row[first_bank] ? read_row_next : read_row;
+  wire [7:0] last_row = read_on_next_row[last_bank] ? read_row_next : read_row;
+  wire [2:0] after_bank = last_bank == 3'd5 ? 3'd0 : last_bank + 3'd1;
+  wire [7:0] after_row = last_bank == 3'd5 ? last_row + 8'd1 : last_row;
+
+  // Keep the word after the last word read in the read band, word 0 after a reset or seam
+  reg [7:0] mark = 8'd0;
+  reg [2:0] mark_bank = 3'd0;
+
+  always @(posedge clk) begin
+    if (core_reset || seam_now) begin
+      mark <= 8'd0;
+      mark_bank <= 3'd0;
+    end else if (|read_banks) begin
+      mark <= after_row;
+      mark_bank <= after_bank;
+    end
+  end
+
+  // The sequencer moves its mark when it issues a read, so the mark already counts the read
+  // that holds the banks. The queue compares rows with it a cycle later.
+  wire [7:0] mark_now = |read_banks ? after_row : mark;
+
+  // Rows of the entries below the mark
+  reg [ENTRIES-1:0] rows_below_mark;
+
+  always @(*) begin
+    for (index = 0; index < ENTRIES; index = index + 1)
+      rows_below_mark[index] = row[8*index +: 8] < mark;
+  end
+
   // Band distance, refusal and band hold of each entry
   reg [1:0]         distance [0:ENTRIES-1];
   reg [ENTRIES-1:0] passes_hold;
+  reg [ENTRIES-1:0] two_ahead;
   reg [ENTRIES-1:0] bank_read;
   reg [ENTRIES-1:0] first;
   reg               any_older;
@@ -110,7 +170,9 @@ module revb_formal (
   always @(*) begin
     for (index = 0; index < ENTRIES; index = index + 1) begin
       distance[index] = band[2*index +: 2] - read_band;
-      passes_hold[index] = distance[index] == 2'd0 || distance[index] == 2'd1;
+      two_ahead[index] = distance[index] == 2'd2;
+      passes_hold[index] = distance[index] == 2'd0 || distance[index] == 2'd1
+                           || (two_ahead[index] && rows_below_mark[index]);
       bank_read[index] = |(bank[12*index +: 12] & read_enable);
       any_older = 1'b0;
       for (other = 0; other < ENTRIES; other = other + 1) begin
@@ -170,9 +232,14 @@ module revb_formal (
   always @(*) begin
     if (active) begin
       assert (banks_formed);
-      assert (reads_formed);
+      claim_reads_in_half: assert (reads_formed);
       assert (age_ordered);
       assert (wait_count <= 5'd16);
+      helper_mark: assert (read_mark == mark_now);
+      helper_below_mark: assert (below_mark == rows_below_mark);
+      assert (!cursor_valid || cursor_bank < 3'd6);
+      assert (!queue_valid[0] || queue_seam[0] || queue_bank[2:0] < 3'd6);
+      assert (!queue_valid[1] || queue_seam[1] || queue_bank[5:3] < 3'd6);
     end
   end
 
@@ -185,6 +252,15 @@ module revb_formal (
       if (valid[index] && !skip[index] && band[2*index +: 2] == read_band)
         read_band_write = 1'b1;
   end
+
+`ifdef READS_FORWARD
+  // Read each band forward from the mark and within its 1,440 words, so the mark never falls
+  always @(*) begin
+    if (active && |read_banks)
+      assume ((first_row > mark || (first_row == mark && first_bank >= mark_bank))
+              && first_row < 8'd240 && last_row < 8'd240);
+  end
+`endif
 
 `ifdef SEAM_AFTER_BAND
   // Send a seam only after every write of the old band has retired (interface, Requests)
@@ -214,9 +290,9 @@ module revb_formal (
   always @(*) begin
     if (active) begin
       assert (refusals <= 5'd16);
-      assert (refusals == 5'd0 || |(first & ~skip & in_read_band));
-      assert (wait_count == (took ? 5'd0 : refusals));
-      assert (!took_refused || oldest_retires);
+      assert (refusals == 5'd0 || |(first & ~skip & passes_hold));
+      claim_count: assert (wait_count == (took ? 5'd0 : refusals));
+      claim_retire: assert (!took_refused || oldest_retires);
     end
   end
 `endif
@@ -230,31 +306,38 @@ module revb_formal (
 
   always @(*) begin
     if (active && was_active) begin
-      assert (fifo_high == (level_before >= 5'd8));
-      assert (!take_bank || (wait_count == 5'd16 && level_before >= 5'd8));
-      assert (!reads_held || take_bank);
+      claim_level: assert (fifo_high == (level_before >= 5'd8));
+      claim_takeover: assert (!take_bank || (wait_count == 5'd16 && level_before >= 5'd8));
+      claim_reads_held: assert (!reads_held || take_bank);
     end
   end
 `endif
 
 `ifdef CHECK_BAND_HOLD
-  // Write only entries that pass the band hold
-  reg [11:0] picked_banks;
+  // Pick the oldest entry that is a skip, or passes the band hold and finds its bank free
+  reg [ENTRIES-1:0] eligible;
+  reg [ENTRIES-1:0] expected_pick;
+  reg [11:0]        picked_banks;
 
   always @(*) begin
-    picked_banks = 12'd0;
     for (index = 0; index < ENTRIES; index = index + 1)
+      eligible[index] = valid[index] && (skip[index] || (passes_hold[index] && !bank_read[index]));
+    picked_banks = 12'd0;
+    for (index = 0; index < ENTRIES; index = index + 1) begin
+      expected_pick[index] = eligible[index];
+      for (other = 0; other < ENTRIES; other = other + 1)
+        if (other != index && eligible[other] && older[other * ENTRIES + index])
+          expected_pick[index] = 1'b0;
       if (pick[index] && !skip[index])
         picked_banks = picked_banks | bank[12*index +: 12];
+    end
   end
 
   always @(*) begin
     if (active) begin
-      assert ((pick & (pick - 8'd1)) == 8'd0);
-      assert (write_enable == picked_banks);
-      for (index = 0; index < ENTRIES; index = index + 1)
-        if (pick[index] && !skip[index])
-          assert (valid[index] && passes_hold[index]);
+      claim_mark: assert (read_mark == mark_now);
+      claim_pick: assert (pick == expected_pick);
+      claim_write_banks: assert (write_enable == picked_banks);
     end
   end
 `endif
@@ -301,6 +384,14 @@ module revb_formal (
     end
   end
 
+  // Words of the read band that the reads have passed, before and with this cycle's read
+  wire word_in_read_half = word_half == read_band[0];
+  wire word_passed = word_in_read_half
+                     && (word_row < mark || (word_row == mark && word_bank < mark_bank));
+  wire word_passed_now = word_in_read_half
+                         && (word_row < mark_now
+                             || (word_row == mark_now && word_bank < (|read_banks ? after_bank : mark_bank)));
+
   // Claim the word for a band at the arrival of its write, until the seam that leaves the band
   reg [3:0] claimed = 4'd0;
   reg       stored = 1'b0;
@@ -329,13 +420,29 @@ module revb_formal (
     end
   end
 
-  // Write each word once in a band, no more than two bands ahead and never for a
-  // band already left (interface, Band store and Where requests meet)
+  // Write each word once in a band, no more than two bands ahead and never for a band
+  // already left. A part is read only once it is complete, and the reads of a band take
+  // every stored word, so the reads never pass a stored word unread or a word whose write
+  // is queued, and no write arrives for a word that they have passed (interface, Band store,
+  // Requests and Where requests meet).
+  reg read_band_queued;
+
+  always @(*) begin
+    read_band_queued = 1'b0;
+    for (index = 0; index < ENTRIES; index = index + 1)
+      if (to_word[index] && distance[index] == 2'd0)
+        read_band_queued = 1'b1;
+  end
+
   always @(*) begin
     if (active) begin
       assume (!(arrival_to_word && claimed[arrival_band]));
       if (arrival && !arrival_skip)
         assume (arrival_band - read_band != 2'd3);
+      assume (!(arrival_to_word && arrival_band == read_band && word_passed_now));
+      assume (!(word_read && read_band_queued));
+      if (word_passed_now && !word_passed)
+        assume (!read_band_queued && !(stored && stored_band == read_band && !word_read));
     end
   end
 
@@ -349,11 +456,42 @@ module revb_formal (
           one_per_band = 1'b0;
   end
 
+  // Show a word written two bands ahead once its read band's copy is read, and a write two
+  // bands ahead that waits at the mark and goes before the seam
+  reg word_read_before = 1'b0;
+  reg mark_held = 1'b0;
+  wire oldest_at_mark = |(first & ~skip & two_ahead & ~passes_hold);
+
+  always @(posedge clk) begin
+    if (core_reset || seam_now) begin
+      word_read_before <= 1'b0;
+      mark_held <= 1'b0;
+    end else begin
+      if (word_read && stored && stored_band == read_band)
+        word_read_before <= 1'b1;
+      if (oldest_at_mark)
+        mark_held <= 1'b1;
+    end
+  end
+
   always @(*) begin
     if (active) begin
-      assert (!(word_written && stored));
-      assert (one_per_band);
-      assert (!stored || (stored_band - read_band == 2'd0 || stored_band - read_band == 2'd1));
+      cover (word_written && word_read_before && picked_band - read_band == 2'd2);
+      cover (mark_held && |(pick & ~skip & two_ahead) && |read_banks);
+    end
+  end
+
+  // Never write over a stored word that is unread. A word of the read band stays ahead of
+  // the reads until it is read, and a word of the band two ahead lies below the mark.
+  always @(*) begin
+    if (active) begin
+      claim_no_overwrite: assert (!(word_written && stored));
+      claim_one_write: assert (one_per_band);
+      assert (mark_bank < 3'd6 && mark <= 8'd240);
+      assert (!stored || stored_band - read_band != 2'd3);
+      assert (!stored || stored_band != read_band || !word_passed);
+      assert (!stored || stored_band - read_band != 2'd2 || word_row < mark);
+      assert (!read_band_queued || !word_passed);
       assert (!stored || claimed[stored_band]);
       assert (!stored || stored_band[0] == word_half);
       assert ((claimed & (word_half ? 4'b0101 : 4'b1010)) == 4'd0);
@@ -379,11 +517,8 @@ module revb_formal (
   end
 
   // Word counts left in the sequencer: a pair read follows a multiple of three, a single read one more
-  wire       cursor_valid = u_stripe.u_replay_sequencer.cursor_valid;
   wire       cursor_pair = u_stripe.u_replay_sequencer.cursor_pair;
   wire [9:0] cursor_words = u_stripe.u_replay_sequencer.cursor_words;
-  wire [1:0] queue_valid = u_stripe.u_replay_sequencer.queue_valid;
-  wire [1:0] queue_seam = u_stripe.u_replay_sequencer.queue_seam;
   wire [19:0] queue_words = u_stripe.u_replay_sequencer.queue_words;
 
   always @(*) begin
@@ -393,7 +528,8 @@ module revb_formal (
 
   always @(*) begin
     if (active) begin
-      assert (wait_count <= 5'd2);
+      claim_bound: assert (wait_count <= 5'd2);
+      assert (wait_count == 5'd0 || |(first & ~skip & passes_hold));
       assert (queue_valid != 2'b10);
       if (cursor_valid)
         assert (cursor_pair ? cursor_words % 10'd3 == 10'd0 && cursor_words != 10'd0

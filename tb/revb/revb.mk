@@ -51,5 +51,15 @@ revb-fault: revb-rtl
 	test "$$(cat $(REVB_FAULT_DIR)/formal_band_hold_bypass/revb_band_hold_trace/status | cut -d' ' -f1)" = FAIL
 	$(REVB_FAULT) same_cycle $(REVB_FAULT_DIR)/same_cycle $(REVB_CHECK_RTL)
 	! REVB_RTL=$(REVB_FAULT_DIR)/same_cycle REVB_FORMAL_DIR=$(REVB_FAULT_DIR)/formal_same_cycle \
-	  REVB_FORMAL_TASKS="overwrite overwrite_trace" bash tb/formal/revb_formal.sh
-	test "$$(cat $(REVB_FAULT_DIR)/formal_same_cycle/revb_overwrite_trace/status | cut -d' ' -f1)" = FAIL
+	  REVB_FORMAL_TASKS="overwrite band_hold band_hold_trace" bash tb/formal/revb_formal.sh
+	grep -q 'failed assertion revb_formal.claim_pick ' $(REVB_FAULT_DIR)/formal_same_cycle/band_hold_trace.log
+	bash tests/faults/band_mark.sh any_row $(REVB_FAULT_DIR)/any_row $(REVB_CHECK_RTL)
+	! REVB_RTL=$(REVB_FAULT_DIR)/any_row REVB_FORMAL_DIR=$(REVB_FAULT_DIR)/formal_any_row \
+	  REVB_FORMAL_TASKS="band_hold overwrite band_hold_trace overwrite_trace" bash tb/formal/revb_formal.sh
+	grep -q 'failed assertion revb_formal.claim_pick ' $(REVB_FAULT_DIR)/formal_any_row/band_hold_trace.log
+	grep -q 'failed assertion revb_formal.claim_no_overwrite ' $(REVB_FAULT_DIR)/formal_any_row/overwrite_trace.log
+	bash tests/faults/band_mark.sh mark_ahead $(REVB_FAULT_DIR)/mark_ahead $(REVB_CHECK_RTL)
+	! REVB_RTL=$(REVB_FAULT_DIR)/mark_ahead REVB_FORMAL_DIR=$(REVB_FAULT_DIR)/formal_mark_ahead \
+	  REVB_FORMAL_TASKS="band_hold overwrite band_hold_trace overwrite_trace" bash tb/formal/revb_formal.sh
+	grep -q 'failed assertion revb_formal.claim_mark ' $(REVB_FAULT_DIR)/formal_mark_ahead/band_hold_trace.log
+	grep -q 'failed assertion revb_formal.claim_no_overwrite ' $(REVB_FAULT_DIR)/formal_mark_ahead/overwrite_trace.log
