@@ -51,7 +51,7 @@ with a 10% derate, so their slack is an estimate.
 | Replay latency | at most 10 cycles | 8 cycles; a full-width line with all four parts waiting takes 1,920 bus cycles | Replay path chapter, cycle table; bench `panel60` |
 | Cycle-exact match | the frozen RTL over the whole bench | LOCKSTEP PASS against commit 5010196 over all twelve runs | `make lockstep`, in CI |
 | Cells, stripe | about 20,000 | 10,477 after synthesis, 13,258 routed | sign-off, run 37 |
-| Cells, top | about 15,000 | 23,221 after synthesis, 27,565 routed (RTL of f8ccf23); 43,371 after synthesis on the RTL of d581678 | sign-off, run 37; run 45 |
+| Cells, top | about 15,000 | 23,221 after synthesis, 27,565 routed (RTL of f8ccf23); 44,097 after synthesis on the RTL of 5010196 | sign-off, run 37; run 46 |
 | Cells, whole bridge | about 95,000 | 65,129 after synthesis, 80,597 routed (RTL of f8ccf23) | sign-off, run 37 |
 | Utilisation, stripe | 56% | 57.7%, within the check's 3-point band | `make check-final`, run 37 |
 | Utilisation, top free area | 56% | 24.7%, known miss (review finding R13) | `make check-final`, run 37 |
@@ -129,26 +129,24 @@ word a cycle.
 ## Status
 
 Closed: the specification, models, bench and RTL, with the replay mended to
-keep the link's pace (RTL freeze b9c51d8); both levels of both revisions to
-GDS on the first freeze's RTL, each SIGNOFF PASS in one clean
-`make signoff` (run 37); revision B's patch, proofs and ECO; the lockstep
-match, scan and reset simulations; flat timing and the outline, IR sum,
-clock gate and pick loop checks; the hand-off views and the integration
-guide.
+keep the link's pace and to replay every frame after an error (RTL freeze
+5010196, review findings R14 to R17); both levels of both revisions to GDS
+on the first freeze's RTL, each SIGNOFF PASS in one clean `make signoff`
+(run 37); revision B's patch, proofs and ECO; the lockstep match, scan and
+reset simulations; flat timing and the outline, IR sum, clock gate and pick
+loop checks; the hand-off views and the integration guide.
 
 Open, each a row of `signoff/pending` with its figure:
 - `clean_signoff_mended_rtl`: no `make signoff` has run on the RTL of commit
-  b9c51d8. Its top missed at the clock tree in run 42 (-180.8 ps of setup,
-  skew of the ungated register leaves) and stopped at global route with 199
-  overflows, so the top's tree and congestion are to be mended before one
-  clean run lays out and signs off both levels of both revisions with the
-  hand-off.
+  5010196. One clean run is to lay out and sign off both levels of both
+  revisions with the hand-off (trial run 46, run record 027).
 - `stripe_clock_skew` and `bridge_clock_skew`: launch and capture pairs miss
   the timing plan's 35 ps at SS and 24 ps at FF at both levels (run 37's
   files). Three stripe trees and five top trees missed it, the designed
   structure of runs 38 to 41 among them.
-- `clock_structure_flow`: that structure missed sign-off (run 38) or did
-  not reach it (run 41), so the build uses release 1.0's tree and repairs.
+- `clock_structure_flow`: the top's designed clock structure, which the
+  build uses, missed sign-off in run 38 and did not reach it in run 41. On
+  the mended top it reached global route with no overflow (run 45).
 - `bridge_free_area_utilisation`: 24.7% of the top's free area against 56%,
   which no outline of about 3:1 around four 1.2:1 stripes can reach (review
   finding R13).
@@ -158,16 +156,21 @@ Open, each a row of `signoff/pending` with its figure:
 Known weaknesses:
 - The top keeps 5.8 ps of setup, and 1.6 ps of hold on a path out of stripe 2
   in flat timing, where sign-off on the stripes' views reads 8.5 ps (run 37).
-- Release 1.0's clock tree step moves a leaf buffer to its flip-flops and
-  buffers the long input wire that this leaves, but balances only the
-  branches of port registers. On the mended top those leaves came about
-  340 ps after the gated ones (run 42).
+- The read mark works in whole bank rows, so a write two bands ahead waits
+  for up to five words that were already read. No bound is derived for the
+  dispatcher's hold of a band three ahead; no bench run or long random run
+  met it.
+- The Murphi models still hold the stripe's band hold until the seam, and
+  their message model has a single walk, so they show neither the read mark
+  nor the take-back.
+- A walk's take-back after a cut line is decided two cycles after the
+  abort, and rests on the walks still at the cut line not ending sooner.
 - A walk takes five cycles for each descriptor, so a frame of many
   single-line descriptors is walked slower than its lines arrive. The host's
   rule of one list in use bounds the lag to a frame. Three back-to-back
   frames of 120 single-line descriptors lose nothing (bench `pace`), but no
   bound for a longer run of such frames is derived.
-- The top's own logic grows from 23,221 cells after synthesis to 43,361 with
+- The top's own logic grows from 23,221 cells after synthesis to 44,097 with
   the five walks and the merge's 32 held words, each walk keeping its own
   copy of the descriptor's clip and widths.
 - `u_stripe0/ring_clk` sees 91.9 ps of slew at FF (run 34), which the
