@@ -87,12 +87,22 @@ ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
        wraps twice, a frame sent 6,000 cycles before the end starts at once
        and one sent after the end waits for the next pulse
    * - ``cut``
-     - Two full lines whose line in progress a lost or uncorrectable block
-       cuts in stripe 1 or stripe 2, with a frame right behind whose lines
-       start in a later stripe and then have parts in the stripes before it.
-       The complete parts of the cut line must appear, since the frame has
-       started, and the frame behind must be on the bus whole and counted
-       in ``FRAMES_DONE``
+     - A frame whose line in progress a lost or uncorrectable block cuts in
+       one of its stripes, with a frame right behind whose lines start in
+       a later stripe and then have parts in the stripes before it. In
+       cases 0 to 4 the cut frame is two full lines, cut in stripe 1 or 2.
+       In case 5 a full line is cut in stripe 2 and the next descriptor's
+       line lies in stripe 1, so a walk that passed the cut line is at other stripes when the abort
+       arrives and must still take back its count of stripe 3. In case 6
+       the cut falls in stripe 0 of the second descriptor's first line.
+       Stripe 1's walk leaves that line while stripe 3's walk is still on
+       its way from the line before, and it must not take back a count of
+       stripe 2 then. A second frame, cut in stripe 3 of its last full line,
+       shows a walk that is a part behind, because that walk would place the
+       next line of stripe 2, which the parser never placed, and open a band
+       for it. The complete parts of the cut line must appear, since the
+       frame has started, and the frame behind must be on the bus whole and
+       counted in ``FRAMES_DONE``
 
 ``pace``, ``seam`` and ``cut`` consist of cases. Before each case both resets
 are held for their minimum length, and a tearing pulse opens the window with
@@ -170,33 +180,44 @@ and inversion, not shift timing, which sign-off's ``shift`` mode covers.
 Survivors of the top's draw
 ---------------------------
 
-On the RTL of commit b9c51d8 the top's draw is caught 29 of 30 and 20 of 20.
-The one survivor, 28, inverts the codeword buffer's write clock and changes
-no port (next section). The draw is made from the design, so its numbers
-change with the RTL. Two mutants of the draw of commit 754ca84 needed checks
-of their own, and both checks stay in the bench.
+On the RTL of commit 5010196 the top's draw is caught 29 of 30 and 20 of 20,
+with 99.3% of lines and 99.2% of branches covered. The one survivor, 28,
+inverts the codeword buffer's write clock and changes no port (next section).
+The draw is made from the design, so its numbers change with the RTL. Three
+mutants needed checks of their own, and every check stays in the bench.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant (draw of 754ca84)
+   * - Mutant
      - What it changes
      - Caught by
-   * - 10 (also 10 in the draw of b9c51d8)
+   * - 3 of the draw of 5010196
+     - Stripe 1's walk keeps the stripes of its current line in ``counted``
+       instead of those of the last line passed, so bit 2 no longer holds
+       the cut line's stripes. After a line cut in stripe 0 or 1, the walk
+       takes back a count of stripe 2 that it never made whenever another
+       walk ends two or more cycles after it. It is then a part behind in
+       stripe 2.
+     - ``cut``, case 6: the walk places a line of stripe 2 that the parser
+       never placed and sends a seam for it, and the full line of the next
+       frame is lost with ``OVERRUN`` 3,451
+   * - 10 of the draw of 754ca84 (also 10 in the draw of b9c51d8)
      - Bit 4 of the upper half of the start window count (``window_high``)
        toggles in every cycle in which the lower half counts down. The other
        runs load an even count below 65,536, after which the bit is back at
        0, or all ones, which does not close within a run.
      - ``window``: the window of 0x0011_0000 closes after 65,537 cycles, so
        the frame sent at 70,000 cycles is never replayed
-   * - 106
+   * - 106 of the draw of 754ca84
      - ``grant_done`` is set in every cycle in which the merge takes no part
        that is not granted in full. The pixel words stay correct, but a long
        part goes out with idle cycles.
      - ``panel60``: the waiting frame's full line takes 2,687 cycles on the
        bus against the limit of 1,935
 
-Both checks were seen to fail on a copy of the RTL with the one line changed.
+Every check was seen to fail on a copy of the RTL with the one line changed.
+For mutant 3 the copy changes bit 2 of ``counted`` in stripe 1's walk only.
 
 Mutants that no port shows
 --------------------------

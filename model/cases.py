@@ -685,6 +685,26 @@ def cut_frame(case, first_line, block, stripe, error):
     assert len(frame.expected()) == 2 * stripe * STRIPE_WORDS // 3
 
 
+def cut_part(case, regions, block, error, line, stripe):
+    """A frame of any regions, dropped by a cut or bad block in one stripe's part of one line."""
+    received = block * bridge.DATA_WORDS - 3 - len(regions)
+    for region in regions:
+        if line in region.lines():
+            before = sum(bridge.stripe_words(region, s) for s in range(stripe))
+            width = bridge.stripe_words(region, stripe)
+    first = [first for number, first, _ in bridge.line_spans(regions) if number == line][0]
+    assert first + before < received < first + before + width
+    blocks = case.encode(regions)
+    if error == 'cut':
+        case.send(blocks, cut=(block, 5))
+    else:
+        uncorrectable(case, blocks[block])
+        case.send(blocks)
+    frame = case.check_last('bad block')
+    case.started()
+    assert len(frame.payload) == received
+
+
 def cut():
     case = Case('cut', 12)
 
@@ -723,6 +743,23 @@ def cut():
     case.begin(core_reset=True)
     cut_frame(case, 800, 71, 2, 'bad')
     case.frame([Region(805, 805, 959, 959), Region(806, 806, 0, 719)])
+    case.check_last('done')
+
+    # Cut in stripe 2 of a full line whose next line, in the next descriptor, lies in stripe 1
+    # only, then a line of stripe 3 and a line of stripe 1
+    case.begin(core_reset=True)
+    cut_part(case, [full(640, 640), Region(641, 641, 300, 303)], 70, 'cut', 640, 2)
+    case.frame([Region(650, 650, 850, 853), Region(651, 651, 300, 303)])
+    case.check_last('done')
+
+    # Cut in stripe 0 of a line of the second descriptor, which stripe 1's walk leaves while the
+    # stripe 3 walk is still on its way from the line before. Then two full lines with a bad block
+    # in stripe 3 of the second, whose next line lies in stripe 2 and would open a band, and a
+    # full line
+    case.begin(core_reset=True)
+    cut_part(case, [Region(200, 200, 0, 957), Region(201, 201, 0, 500)], 96, 'cut', 201, 0)
+    cut_part(case, [full(300, 301), Region(302, 302, 480, 483)], 170, 'bad', 301, 3)
+    case.frame([full(310, 310)])
     case.check_last('done')
     return case
 

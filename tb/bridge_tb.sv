@@ -1586,6 +1586,8 @@ module bridge_tb;
     pace_case(2, "lines 500 and 501 full, bad block in stripe 1, then lines 510 and 511 from stripe 3");
     pace_case(3, "lines 600 and 601 full, cut in stripe 2, then lines 700 to 704 from stripe 3");
     pace_case(4, "lines 800 and 801 full, bad block in stripe 2, then lines 805 and 806 from stripe 3");
+    pace_case(5, "line 640 full, cut in stripe 2, line 641 in stripe 1, then lines 650 and 651 in stripes 3 and 1");
+    pace_case(6, "lines 200 and 201, cut in stripe 0 of 201, lines 300 and 301 full, bad block in stripe 3 of 301, then line 310 full");
     cases_verdict();
   endtask
 
