@@ -514,6 +514,16 @@ the clock tree and routing.
      - 0
      - not measured
      - 7,918 (global route, 55,990 cells)
+   * - 46
+     - 402c849 (RTL of 5010196, SLVT for repair, chains ended near their ports; placed on the placed stripe's views, tree and global route on run 46's routed stripe, 6 threads; trial, run record 027)
+     - bridge
+     - global route
+     - -37.4 (global route)
+     - -39.6
+     - +0.19 ps (global route)
+     - 0
+     - not run
+     - 7,646 (global route, 47,629 cells without taps)
 
 RTL freeze
 ----------
@@ -595,11 +605,15 @@ Records
 - :doc:`026_bridge_tree_and_congestion`: runs 44 and 45, the top's clock tree
   trials, the congestion at the second descriptor list, and the scan order
   along the tree.
+- :doc:`027_cut_line_and_read_mark`: the walks' take-back after a cut line,
+  the stripe's read mark, the freeze at 5010196 and run 46, a trial of the
+  mended stripe and top.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
 ``stripe_routed.png`` from the final stripe of run 23 (run 28's stripe has
 the same netlist), ``bridge_routed.png`` from run 34's final top, and
-``stripe_revb_routed.png`` from run 20's. The routed ones come from
+``stripe_revb_routed.png`` from run 20's, and ``bridge_grt_run46.png`` from
+run 46's top after global route. The routed ones come from
 ``scripts/layout_image.tcl`` with ``IMAGE_DB`` set to the final database,
 reduced with ``convert`` as ``make images`` does.
