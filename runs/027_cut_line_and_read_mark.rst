@@ -136,7 +136,7 @@ stripe before the stripe's routed repair, at 6 threads.
        ``scan_out[56]``), hold +10.0 ps with 215 hold buffers
    * - Global route
      - 0 overflows, setup -37.4 ps (TNS -39.6 ps: ``scan_out[56]`` and
-       one internal path at -2.0 ps), hold +0.19 ps, 550,438 um of wire,
+       internal paths down to -2.0 ps), hold +0.19 ps, 550,438 um of wire,
        47,629 cells without taps and fill (380 SLVT, 0.8%)
 
 Ending each chain on its flip-flop nearest its port put 11 of the 21 chain
