@@ -72,7 +72,9 @@ On the RTL of 5010196 every case of both runs puts both frames on the bus with
 ``LINK_STALL`` 0. The bench's ``ring`` run had held stripe 0's
 ``WRITE_REFUSED`` at 0 after its held frame, which assumed the old hold, and
 now bounds it by the pixel words that stripe 0 reads (5 refused for 1,446
-words read).
+words read). The new bound was seen to fail once, on a copy of the RTL whose
+``WRITE_REFUSED`` counter steps by 512 (2,560 for 1,446 words read); that
+copy is not kept as a fault target.
 
 Checks on the mended RTL
 ------------------------
@@ -148,7 +150,31 @@ misses of up to 190.9 ps over the 320 ps limit on three pins, on estimated
 wires. Detailed routing of the top was not started, because it could not
 end before the session's landing.
 
+The stripe was signed off on commit e9ec527, whose bench still held stripe
+0's ``WRITE_REFUSED`` at 0 in ``ring`` (the check changed after it). Its
+layout checks pass: DRC, LVS, grid, drop, routing, electrical, clocks and
+the SDC checks. It missed on these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup -1.0 ps at SS on one of 8,714 endpoints,
+       ``read_enable[11]`` to ``u_bank_array.store[11].u_bank.u_macro/addr_in[2]``;
+       hold +10.7 ps at FF
+   * - ``bench``, ``gatesim``, ``coverage``, ``mutants``
+     - the ``ring`` run's old ``WRITE_REFUSED`` check, on RTL, synthesis and
+       final netlists alike (5 refused, 0 expected)
+   * - ``record``
+     - 10,721 cells after synthesis against 10,477 recorded for the first
+       freeze's stripe
+
+The stripe's cell area is 2,582.3 um2 and its wire 188,980 um. Revision B's
+stripe ECO was started beside the stripe's sign-off and stopped, since it
+reads the parasitics that the sign-off writes.
+
 What was not run: detailed routing, repair, extraction and sign-off of the
-top; flat timing; the scan and reset simulations on netlists; and the
-hand-off. The stripe's figures follow in the runs table once its sign-off
-has run.
+top; revision B at both levels; flat timing; the scan and reset simulations
+on netlists; and the hand-off.

@@ -524,6 +524,16 @@ the clock tree and routing.
      - 0
      - not run
      - 7,646 (global route, 47,629 cells without taps)
+   * - 46
+     - e9ec527 (stripe of the freeze at 5010196, 8 threads; trial, run record 027)
+     - stripe
+     - sign-off (SIGNOFF FAIL on slack, the ring check of e9ec527's bench and record)
+     - -1.0 (sign-off)
+     - -1.0
+     - +10.7 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 2,582.3
 
 RTL freeze
 ----------
