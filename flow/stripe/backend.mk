@@ -42,11 +42,13 @@ export POST_FINAL_REPORT_TCL = flow/scripts/stripe_final.tcl
 
 # Repair on the routed database, in ps
 # Flat timing at the top reads hold inside a block a few ps worse than the
-# block alone, so the repair keeps 5 ps in hand. Setup is repaired to 10 ps by
+# block alone, so the repair keeps 5 ps in hand. Setup is repaired to 20 ps by
 # threshold swaps and sizing alone, since any change routes every signal net
-# again, and that moved the worst setup slack by 2 ps in run 22.
+# again. That moved the worst setup slack by 2 ps in run 22 and by 10.9 ps in
+# run 46, whose repair left 9.85 ps at a margin of 10 ps and whose routed
+# stripe read -1.0 ps in both the flow's extraction and sign-off.
 export STRIPE_ECO_HOLD_MARGIN = 5
-export STRIPE_ECO_SETUP_MARGIN = 10
+export STRIPE_ECO_SETUP_MARGIN = 20
 # Slew and capacitance margin in percent
 export STRIPE_ECO_SLEW_MARGIN = 10
 
