@@ -50,7 +50,12 @@ export SETUP_SLACK_MARGIN = 0
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/bridge_route_prepare.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/scripts/bridge_report.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/bridge_grt_finish.tcl
+# A scan output is taken from its chain's last flip-flop, past the repair
+# buffers, when that flip-flop stands within this many um of the scan output's
+# buffer. On run 46's global route every chain end within 60 um went so, and
+# the farther ones keep their buffers.
+export BRIDGE_SCAN_TAP_DISTANCE = 60
 
 # Finishing
 # The stripe's own layout is merged into the top's GDS.
