@@ -4,7 +4,7 @@ BRIDGE_ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=flow/bridge/route.mk WORK_HOME=build/b
 BRIDGE_ECO_FLOW = $(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco
 BRIDGE_ECO_RESULTS = build/bridge/results/asap7/bridge/eco
 
-.PHONY: bridge-route bridge-final bridge-eco bridge-eco-parasitics bridge-eco2
+.PHONY: bridge-route bridge-detail bridge-final bridge-eco bridge-eco-parasitics bridge-eco2
 .PHONY: bridge-eco2-parasitics bridge-eco3
 
 # Take the placed top through the clock tree and global routing
@@ -16,14 +16,39 @@ BRIDGE_FINISH_STEPS = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-
 bridge-route:
 	$(BRIDGE_ROUTE_FLOW) $(BRIDGE_ROUTE_STEPS)
 
-# Route the placed top in detail, finish it, repair hold and keep the final files
-bridge-final: bridge-route
+bridge-detail:
 	$(BRIDGE_ROUTE_FLOW) $(BRIDGE_FINISH_STEPS)
-	$(MAKE) --no-print-directory bridge-eco
-	$(MAKE) --no-print-directory bridge-eco-parasitics
-	$(MAKE) --no-print-directory bridge-eco2
-	$(MAKE) --no-print-directory bridge-eco2-parasitics
-	$(MAKE) --no-print-directory bridge-eco3
+
+# Route the placed top in detail, finish it, repair hold and keep the final files
+# Each stage notes a digest of the files that it reads once it has ended, and
+# runs again only when they differ or its result is missing. The stages take
+# about six hours together, longer than a stop may leave, so a run that a stop
+# cut short goes on from the last stage that ended. A stage that a stop cut
+# short has no note and runs again; a new placement changes every digest after
+# it. Every digest also covers the stripe's views and the top's flow files,
+# constraints and sign-off configuration.
+BRIDGE_STAGES = build/bridge/stages
+BRIDGE_STAGE_FILES = $(STRIPE_VIEW_FILES) $(sort $(wildcard flow/flow.mk flow/bridge/*.mk flow/scripts/*.tcl \
+  flow/scripts/*.py constraints/bridge/*.sdc)) signoff/bridge.toml
+bridge_stage = digest=$$(cat $(2) $(BRIDGE_STAGE_FILES) | sha256sum | cut -c1-16) && \
+	if [ -s $(3) ] && [ "$$(cat $(BRIDGE_STAGES)/$(1) 2>/dev/null)" = "$$digest" ]; then \
+	  echo "bridge-final: $(1) ran before on the same files, kept"; \
+	else \
+	  mkdir -p $(BRIDGE_STAGES) && rm -f $(BRIDGE_STAGES)/$(1) && \
+	  $(MAKE) --no-print-directory $(1) && echo "$$digest" > $(BRIDGE_STAGES)/$(1); \
+	fi
+
+bridge-final:
+	$(call bridge_stage,bridge-route,$(BRIDGE_RESULTS)/3_place.odb $(BRIDGE_RESULTS)/3_place.sdc,$(BRIDGE_RESULTS)/5_1_grt.odb)
+	$(call bridge_stage,bridge-detail,$(BRIDGE_RESULTS)/5_1_grt.odb,$(BRIDGE_RESULTS)/6_final.odb)
+	$(call bridge_stage,bridge-eco,$(BRIDGE_RESULTS)/6_final.odb,$(BRIDGE_ECO_RESULTS)/6_final.odb)
+	$(call bridge_stage,bridge-eco-parasitics,$(BRIDGE_ECO_RESULTS)/6_final.odb,$(BRIDGE_ECO_PARASITICS)/parasitics/FF.spef)
+	$(call bridge_stage,bridge-eco2,$(BRIDGE_ECO_RESULTS)/6_final.odb $(BRIDGE_ECO_PARASITICS)/parasitics/SS.spef $(BRIDGE_ECO_PARASITICS)/parasitics/FF.spef,$(BRIDGE_ECO2_RESULTS)/6_final.odb)
+	$(call bridge_stage,bridge-eco2-parasitics,$(BRIDGE_ECO2_RESULTS)/6_final.odb,$(BRIDGE_ECO2_PARASITICS)/parasitics/FF.spef)
+	$(call bridge_stage,bridge-eco3,$(BRIDGE_ECO2_RESULTS)/6_final.odb $(BRIDGE_ECO2_PARASITICS)/parasitics/SS.spef $(BRIDGE_ECO2_PARASITICS)/parasitics/FF.spef,$(BRIDGE_ECO3_RESULTS)/6_final.odb)
+	for suffix in odb gds v sdc spef; do \
+	  cp -p $(BRIDGE_ECO3_RESULTS)/6_final.$$suffix build/bridge/final.$$suffix || exit 1; \
+	done
 
 # Repair hold on the routed and extracted top, then extract, report and stream again
 bridge-eco:
