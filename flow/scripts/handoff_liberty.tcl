@@ -29,8 +29,8 @@ write_timing_model -library_name ${design}_$corner $model_file
 
 # Measure each clock's earliest and latest flip-flop
 # write_timing_model picks the extreme sink with a stripe's own tree added, but
-# writes only the delay to the stripe's pin, so run 34's clk max arc at SS was
-# 212.4 ps, below its min. The arcs are written again from the flip-flops, with
+# writes only the delay to the stripe's pin, so a clock's max arc can come out
+# below its min. The arcs are written again from the flip-flops, with
 # the stripes' trees taken from their views.
 source [file dirname [info script]]/handoff_arcs.tcl
 set block_arcs {}

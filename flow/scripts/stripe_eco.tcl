@@ -9,9 +9,9 @@ read_db $source_dir/6_final.odb
 
 # Read the extraction ahead of the constraints
 # The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick as they are read. Picked before the wires were
-# read, it was another register than sign-off's, and a port path's hold read
-# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
+# which the constraints pick as they are read. Picked before the wires are
+# read, it can be another register than sign-off's, and a port path's slack
+# then differs from sign-off's by tens of ps.
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $source_dir/6_final.spef
@@ -42,14 +42,14 @@ remove_fillers
 global_route -start_incremental
 
 # Repair slew and capacitance
-# The scan links between branches of the tree are long, and one of them ended
-# 4 ps over the slew limit after routing in run 18.
+# The scan links between branches of the tree are long, and the new routes
+# can take one of them a few ps over the slew limit, hence the margin.
 repair_design -slew_margin $::env(STRIPE_ECO_SLEW_MARGIN) -cap_margin $::env(STRIPE_ECO_SLEW_MARGIN)
 
 # Repair setup by threshold swaps and sizing
-# No buffer is added or removed, so every hold buffer stays in place. In run
-# 18 the worst path ran through two BUFx2 hold buffers, each driving a long
-# wire to a bank pin.
+# No buffer is added or removed, so every hold buffer stays in place; a path
+# through hold buffers that drive long wires to bank pins is mended by sizing
+# them up.
 repair_timing -setup -setup_margin $::env(STRIPE_ECO_SETUP_MARGIN) -sequence "vt_swap,sizeup,swap" \
   -skip_buffer_removal -skip_gate_cloning -verbose
 report_worst_slack -max

@@ -8,9 +8,9 @@ read_db $::env(ECO_SOURCE)
 
 # Read the extraction ahead of the constraints
 # The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick as they are read. Picked before the wires were
-# read, it was another register than sign-off's, and a port path's hold read
-# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
+# which the constraints pick as they are read. Picked before the wires are
+# read, it can be another register than sign-off's, and a port path's slack
+# then differs from sign-off's by tens of ps.
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(REVB_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(REVB_SPEF_DIR)/FF.spef

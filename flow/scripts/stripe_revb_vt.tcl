@@ -9,9 +9,9 @@ read_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # Read the extraction ahead of the constraints
 # The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick as they are read. Picked before the wires were
-# read, it was another register than sign-off's, and a port path's hold read
-# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
+# which the constraints pick as they are read. Picked before the wires are
+# read, it can be another register than sign-off's, and a port path's slack
+# then differs from sign-off's by tens of ps.
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
