@@ -51,9 +51,9 @@ export CORE_AREA = 1.08 1.08 558.63 185.49
 export MACRO_PLACEMENT_TCL = flow/scripts/bridge_macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
-# Rows stop 1.62 um below the stripes. At 1.08 the last row's VSS rail lay on
-# the edge of the stripes' grid halo, where the M5 straps end, and was fed
-# along 128 um of M1 from the channels (72.6 mV of drop under stripe 2).
+# Rows stop 1.62 um below the stripes. At 1.08 the last row's VSS rail lies on
+# the edge of the stripes' grid halo, where the M5 straps end, and is fed
+# along 128 um of M1 from the channels (about 73 mV of drop under stripe 2).
 export MACRO_ROWS_HALO_Y = 1.62
 export POST_MACRO_PLACE_TCL = flow/scripts/bridge_pins.tcl
 export PDN_TCL = flow/scripts/bridge_pdn.tcl
@@ -66,9 +66,8 @@ export PRE_RESIZE_TCL = flow/scripts/bridge_place_prepare.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/bridge_place_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/place_checks.tcl
-# Bit 46 is the ring_clk chain. The clk chains take bits 36 to 45 and, since
-# the replay mend of the freeze at b9c51d8 nearly doubled the top's
-# flip-flops (ten chains of 915), also bits 47 to 56.
+# Bit 46 is the ring_clk chain. The clk chains take bits 36 to 45 and 47 to
+# 56, since ten chains would hold about 915 flip-flops each.
 export SCAN_CHAINS = clk 36 37 38 39 40 41 42 43 44 45 47 48 49 50 51 52 53 54 55 56 ring_clk 46
 # Chains of about 500 flip-flops, taken as at most 550
 export SCAN_CHAIN_LIMIT = 500

@@ -22,11 +22,11 @@ bridge-detail:
 # Route the placed top in detail, finish it, repair hold and keep the final files
 # Each stage notes a digest of the files that it reads once it has ended, and
 # runs again only when they differ or its result is missing. The stages take
-# about six hours together, longer than a stop may leave, so a run that a stop
-# cut short goes on from the last stage that ended. A stage that a stop cut
-# short has no note and runs again; a new placement changes every digest after
-# it. Every digest also covers the stripe's views and the top's flow files,
-# constraints and sign-off configuration.
+# about six hours together, so an interrupted run goes on from the last stage
+# that ended, and the stage that was cut short has no note and runs again. A
+# new placement changes every digest after it. Every digest also covers the
+# stripe's views and the top's flow files, constraints and sign-off
+# configuration.
 BRIDGE_STAGES = build/bridge/stages
 BRIDGE_STAGE_FILES = $(STRIPE_VIEW_FILES) $(sort $(wildcard flow/flow.mk flow/bridge/*.mk flow/scripts/*.tcl \
   flow/scripts/*.py constraints/bridge/*.sdc)) signoff/bridge.toml
@@ -77,8 +77,7 @@ bridge_extract = sed -e '/^\[files\]/,/^$$/s|^odb = .*|odb = "$(1)/6_final.odb"|
 bridge-eco-parasitics:
 	$(call bridge_extract,$(BRIDGE_ECO_RESULTS),$(BRIDGE_ECO_PARASITICS))
 
-# Repair what the first repair left, rerouting only the changed nets
-# The clock nets keep their wires, so the arrivals that the repair timed stay.
+# Repair what the first repair left and route every signal net again
 bridge-eco2:
 	mkdir -p $(BRIDGE_ECO2_RESULTS)
 	$(BRIDGE_ROUTE_FLOW) FLOW_VARIANT=eco2 ECO_SOURCE=$(BRIDGE_ECO_RESULTS) \

@@ -80,9 +80,10 @@ proc structure_hang {port taps} {
 
 # Repeat a run from the root toward the spine's centre
 # The run is cut into equal pieces of at most the reach, with a buffer at the
-# start of each piece after the first. Run 38's ring_clk root drove 195 um
-# alone and its far end read 358 ps of slew at TT, over the 320 ps limit, where
-# the spine's branches of 138 um read at most 148 ps. Returns the last net.
+# start of each piece after the first. A root driving the 195 um to ring_clk's
+# centre alone gives its far end about 360 ps of slew at TT, over the 320 ps
+# limit, where the spine's branches of 138 um give at most about 150 ps.
+# Returns the last net.
 proc structure_reach {name master from to y reach input} {
   set length [expr {abs($to - $from)}]
   set pieces [expr {max(1, int(ceil($length / $reach)))}]

@@ -444,8 +444,8 @@ estimate_parasitics -placement
 
 # Order the scan chains along the tree
 # Placement chained the flip-flops by location, so most scan links join two
-# leaves. Such a link pays the derates below the leaves' common point, and the
-# mended top's tree step took 4,233 hold buffers (run 43).
+# leaves. Such a link pays the derates below the leaves' common point, and
+# the tree step would need thousands of hold buffers for them.
 source flow/scripts/scan_reorder.tcl
 estimate_parasitics -placement
 
@@ -492,7 +492,7 @@ write_db $::env(RESULTS_DIR)/4_0_cts_tree.odb
 
 # Repair setup and hold against the tree
 # The resizer stops at a fifth of the cell count in new buffers, which the
-# first hold repair of the top passed, so the bound is raised.
+# top's hold repair can pass, so the bound is raised.
 repair_timing_helper -hold_margin $::env(BRIDGE_CTS_HOLD_MARGIN) -max_buffer_percent 35
 source flow/scripts/bridge_port_check.tcl
 

@@ -9,9 +9,9 @@ read_db $source_dir/6_final.odb
 
 # Read the extraction ahead of the constraints
 # The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick as they are read. Picked before the wires were
-# read, it was another register than sign-off's, and a port path's hold read
-# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
+# which the constraints pick as they are read. Picked before the wires are
+# read, it can be another register than sign-off's, and a port path's slack
+# then differs from sign-off's by tens of ps.
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $source_dir/6_final.spef
@@ -49,12 +49,11 @@ repair_design -slew_margin $::env(BRIDGE_ECO_SLEW_MARGIN) -cap_margin $::env(BRI
 repair_timing -setup -setup_margin $::env(BRIDGE_ECO_SETUP_MARGIN) -verbose
 # Keep more hold on ring_clk's paths in the hold repair
 # Flat timing counts a port's budget from another register than sign-off on
-# the stripe's views, and derates the stripe's own clock and data paths. On
-# run 38 the ring_clk scan inputs into stripes 0 and 1 read +16.0 ps of hold
-# at FF on the views and -7.1 ps flat: 16.0 ps from the reference register
-# (413.6 ps against 397.6 ps) and 7.1 ps from the derates (Floorplan chapter,
-# Timing budgets). ring_clk runs at 10 ns, so its paths take the extra hold
-# margin at no cost in setup. The constraints' 8 ps is restored after.
+# the stripe's views, and derates the stripe's own clock and data paths, so
+# a ring_clk scan input into a stripe reads hold up to about 23 ps lower flat
+# than on the views (Floorplan chapter, Timing budgets). ring_clk runs at
+# 10 ns, so its paths take the extra hold margin at no cost in setup. The
+# constraints' 8 ps is restored after.
 set_clock_uncertainty -hold [expr {8 + $::env(BRIDGE_RING_HOLD_EXTRA)}] [get_clocks ring_clk]
 repair_timing -hold -hold_margin $::env(BRIDGE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
@@ -102,12 +101,12 @@ foreach inst [$block getInsts] {
 }
 
 # Route every signal net again along its guides
-# Rerouting only the touched nets stopped with DRT-1231 (a pin without access
-# point) on nets that no new cell was near. A detailed route of the whole top
+# Rerouting only the touched nets stops with DRT-1231 (a pin without access
+# point) on nets that no new cell is near. A detailed route of the whole top
 # from the kept guides starts from clean access points.
 # Leave what congestion remains to the detailed router: a fresh session's
-# incremental route counts every routed net against the guides, and stopped
-# with GRT-0116 on a 59-cell repair.
+# incremental route counts every routed net against the guides, and stops
+# with GRT-0116 even on a repair of a few dozen cells.
 global_route -end_incremental -allow_congestion
 set rerouted 0
 foreach net [$block getNets] {

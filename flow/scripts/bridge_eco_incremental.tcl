@@ -10,18 +10,17 @@ read_db $source_dir/6_final.odb
 
 # Read the extraction ahead of the constraints
 # The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick as they are read. Picked before the wires were
-# read, it was another register than sign-off's, and a port path's hold read
-# 69 ps at SS in the repair and -1.4 ps at sign-off (run 21).
+# which the constraints pick as they are read. Picked before the wires are
+# read, it can be another register than sign-off's, and a port path's slack
+# then differs from sign-off's by tens of ps.
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 
 # Estimate again each net that the repair changes
-# With no source, a net that the repair splits kept its whole extraction and
-# a new net had no wire: run 32's second repair read a hold path at +39.7 ps
-# that sign-off then read at +0.5 ps, its launching net at 14.9 fF against
-# 1.4 fF.
+# With no source, a net that the repair splits keeps its whole extraction and
+# a new net has no wire, so the repair can read a hold path tens of ps above
+# sign-off.
 est::set_parasitics_src placement
 
 # Read the constraints with the tree built
@@ -74,12 +73,11 @@ repair_design -slew_margin $::env(BRIDGE_ECO2_SLEW_MARGIN) -cap_margin $::env(BR
 repair_timing -setup -setup_margin $::env(BRIDGE_ECO2_SETUP_MARGIN) -verbose
 # Keep more hold on ring_clk's paths in the hold repair
 # Flat timing counts a port's budget from another register than sign-off on
-# the stripe's views, and derates the stripe's own clock and data paths. On
-# run 38 the ring_clk scan inputs into stripes 0 and 1 read +16.0 ps of hold
-# at FF on the views and -7.1 ps flat: 16.0 ps from the reference register
-# (413.6 ps against 397.6 ps) and 7.1 ps from the derates (Floorplan chapter,
-# Timing budgets). ring_clk runs at 10 ns, so its paths take the extra hold
-# margin at no cost in setup. The constraints' 8 ps is restored after.
+# the stripe's views, and derates the stripe's own clock and data paths, so
+# a ring_clk scan input into a stripe reads hold up to about 23 ps lower flat
+# than on the views (Floorplan chapter, Timing budgets). ring_clk runs at
+# 10 ns, so its paths take the extra hold margin at no cost in setup. The
+# constraints' 8 ps is restored after.
 set_clock_uncertainty -hold [expr {8 + $::env(BRIDGE_RING_HOLD_EXTRA)}] [get_clocks ring_clk]
 repair_timing -hold -hold_margin $::env(BRIDGE_ECO2_HOLD_MARGIN) -setup_margin 0 -verbose
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
@@ -155,8 +153,8 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -allow_congestion
 
 # Remove the wires of every signal net
-# Routing only the touched nets stopped with DRT-1231 (a pin without access
-# point) on an untouched net that a later pass of the router tore up, and a
+# Routing only the touched nets stops with DRT-1231 (a pin without access
+# point) on an untouched net that a later pass of the router tears up, and a
 # second route in the same session with DRT-0300. A detailed route of every
 # signal net from the kept guides starts from clean access points.
 set rerouted 0
@@ -202,10 +200,10 @@ proc bridge_hold_wire {net} {
 
 # Hold the clock nets' wires, or only note them
 # As special nets the router takes them as fixed obstacles, and their guides
-# go, since it finds no pin of a special net to join them to (DRT-0218). On
-# run 15's top such a route ended with 0 violations and then crashed (double
-# free) before it returned, so by default the clock nets stay ordinary nets
-# and the router may move them.
+# go, since it finds no pin of a special net to join them to (DRT-0218).
+# Such a route can end with no violation and then crash (double free) before
+# it returns, so by default the clock nets stay ordinary nets and the router
+# may move them.
 set held {}
 set noted {}
 foreach net $clock_nets {
@@ -238,8 +236,8 @@ foreach {net sum} $noted {
 utl::info FLW 945 "The router changed $changed of [expr {[llength $noted] / 2}] clock nets that it was free to move"
 
 # Write the routed database and the held wires' sums
-# The clock nets get their own wires back in a session of their own: the
-# session that had routed crashed while freeing them (double free).
+# The clock nets get their own wires back in a session of their own, since
+# the session that routed can crash while freeing them (double free).
 write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 set stream [open $::env(RESULTS_DIR)/6_0_eco_held.txt w]
 puts $stream $held

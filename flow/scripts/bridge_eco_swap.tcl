@@ -173,12 +173,11 @@ if {![llength $swapped]} {
 }
 
 # Write the swaps into a fresh copy of the routed top
-# This session's own figures after the swaps are not trusted: it read
-# +5.0 ps where a new session and sign-off read -20.1 ps (run 32). With the
-# incremental global router open, the resizer also drops the wires of every
-# net on a cell that it swaps (136 nets in run 32), so this session's
-# database is not written. The copy keeps every wire, since a threshold swap
-# keeps the cell's pins.
+# This session's own figures after the swaps are not trusted, since they can
+# read tens of ps above a new session's and sign-off's. With the incremental
+# global router open, the resizer also drops the wires of every net on a cell
+# that it swaps, so this session's database is not written. The copy keeps
+# every wire, since a threshold swap keeps the cell's pins.
 set routed [odb::dbDatabase_create]
 odb::read_db $routed $database
 set routed_block [[$routed getChip] getBlock]

@@ -26,8 +26,7 @@ foreach enable [lrange $enables 0 9] index {1 2 3 4 5 6 7 8 9 10} {
 # Only the clock tree and global route stop on a miss. The routed database
 # ahead of its repairs reports its enables alone: it misses setup elsewhere
 # too, which the routed repairs are there to mend, and sign-off judges the
-# result (run 41's routed top read -4.4 ps into _39472_ before its first
-# repair).
+# result.
 set worst [lindex $enables 0 0]
 if {$worst < 0} {
   set message [format "%s: a clock gate enable misses setup by %.1f ps" $::enable_stage [expr {-$worst}]]

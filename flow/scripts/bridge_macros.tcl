@@ -52,8 +52,8 @@ set site_width 0.054
 # Put the memories' pins on the M4 tracks
 # Their pins lie 0.012 um above a multiple of the 0.048 um M4 pitch, as the
 # tracks do, so the memories' origins sit on a multiple of the pitch. From the
-# core's edge the pins fell between two tracks, and detailed routing lost a
-# pin (DRT-0206).
+# core's edge the pins would fall between two tracks, and detailed routing
+# loses such a pin (DRT-0206).
 set track_pitch 0.048
 set bottom [expr {ceil($core_bottom / $track_pitch - 1e-6) * $track_pitch}]
 set memories {}
@@ -89,10 +89,10 @@ if {[llength $memories] != 3} {
 
 # Keep cells out of the band above each descriptor list
 # The band is the only place for M2 and M4 wires across the strip there, and
-# the stripes' own pins come down into it. With cells in it, run 42's global
-# route overflowed above list 1, where stripe 0's ring and scan pins meet the
-# mouth of the channel (199 overflows). A soft blockage keeps global placement
-# out and still lets repair buffers in.
+# the stripes' own pins come down into it. With cells in it, global route
+# overflows above list 1, where stripe 0's ring and scan pins meet the mouth
+# of the channel. A soft blockage keeps global placement out and still lets
+# repair buffers in.
 set halo [ord::microns_to_dbu 1.08]
 set top [ord::microns_to_dbu $strip_top]
 foreach inst $lists {

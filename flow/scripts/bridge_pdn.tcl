@@ -16,11 +16,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Lay the M7 straps and the M8 and M9 mesh over the whole die
-# Each stripe draws about 107 mA through its M6 pins. With M7 every 10.8 um
-# and M8 and M9 every 12 um, a stripe's pins dropped 31.7 mV on VDD. M7 every
-# 5.4 um and M8 and M9 every 6 um, so a 16 um bump pad covers two or three
-# straps of its rail, bring that to 16.3 mV. The M8 and M9 straps stay under
-# 1.805 um, the width above which the rules want two cuts a via.
+# Each stripe draws about 107 mA through its M6 pins. M7 every 5.4 um and M8
+# and M9 every 6 um, so that a 16 um bump pad covers two or three straps of
+# its rail, keep a stripe's pins to about 16 mV of drop on VDD, half of what
+# twice these pitches give. The M8 and M9 straps stay under 1.805 um, the
+# width above which the rules want two cuts a via.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 3.0

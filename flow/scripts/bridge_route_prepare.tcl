@@ -7,5 +7,6 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 
 # Route the clock trees on M4 to M7
 # The tree was built and repaired with its wires estimated on M5. Routed on M2
-# and M3, its arrivals moved enough to break hold again at 761 endpoints.
+# and M3, its arrivals move enough to break hold again at hundreds of
+# endpoints.
 set_routing_layers -clock M4-M7

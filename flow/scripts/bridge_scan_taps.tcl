@@ -3,9 +3,9 @@
 # Each scan output has its own buffer beside the port buffer, on the net of
 # its chain's last flip-flop, which also drives functional loads. The repairs
 # buffer that net as one tree and may hang the scan output's buffer at the far
-# end of it: in run 46, scan_out[56]'s chain ended 5 um from its port, but its
-# buffer was fed through two repair buffers and five wire buffers that ran out
-# to the functional loads about 220 um away and back (-37.4 ps at global route).
+# end of it. A chain that ends beside its port can then feed the scan output
+# through buffers that run out to functional loads some 200 um away and back,
+# and the scan output misses setup.
 #
 # For each scan output whose buffer is fed through repair buffers from a
 # flip-flop within BRIDGE_SCAN_TAP_DISTANCE um, the buffer's input is moved to
