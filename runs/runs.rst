@@ -534,6 +534,46 @@ the clock tree and routing.
      - 0
      - 0 (sign-off ``drc``)
      - 2,582.3
+   * - 47
+     - 20b96cd (clean ``make signoff``, stripe at 8 threads; stopped by the session's end, run record 028)
+     - stripe
+     - routed repair's route (repair +19.85 ps, hold +8.51 ps)
+     - -20.77 (before the routed repair)
+     - not kept
+     - +8.51 ps (routed repair)
+     - 0
+     - 0 (detailed route)
+     - not kept
+   * - 48
+     - ce70b68, resumed on 27685b1 (clean ``make signoff``, stripe at 10 threads, run record 028)
+     - stripe
+     - sign-off (SIGNOFF FAIL on the cell record alone, 27 passed)
+     - +3.8 (sign-off)
+     - 0.0
+     - +7.5 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 2,583.3
+   * - 48
+     - 27685b1 (clean ``make signoff``, top at 14 threads, run record 028)
+     - bridge
+     - global route, stopped by GRT-0116 in the scan output step
+     - -142.9 (clock tree step, five ``scan_out`` ports)
+     - -250.9
+     - +10.04 ps (clock tree step)
+     - 0 (first route), congestion after the scan output step
+     - not run
+     - 44,097 cells (synthesis)
+   * - t2
+     - 27685b1's top on views of run 48's placed stripe (5 threads; trial, run record 028)
+     - bridge
+     - detailed route, first pass (24,753 violations), then stopped
+     - -134.7 (clock tree step, trial views)
+     - -3,120.8
+     - +8.80 ps (clock tree step)
+     - 0
+     - 24,753 (first pass)
+     - 8,035 cells' area without taps (global route)
 
 RTL freeze
 ----------
@@ -618,6 +658,10 @@ Records
 - :doc:`027_cut_line_and_read_mark`: the walks' take-back after a cut line,
   the stripe's read mark, the freeze at 5010196 and run 46, a trial of the
   mended stripe and top.
+- :doc:`028_clean_signoff_run48`: the stripe's routed setup margin, the scan
+  outputs after global route and the top's kept stages, runs 47 and 48 of
+  ``make signoff`` on the mended RTL, and where the top's detailed route
+  spends its time.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

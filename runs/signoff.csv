@@ -34,19 +34,19 @@ bridge_revb,wire_length_um,308205
 stripe,bench_link_stall_cycles,0
 stripe,bench_workload_end_ns,47822
 stripe,bench_workload_start_ns,861
-stripe,cell_area_um2,2566.62
+stripe,cell_area_um2,2583.31
 stripe,core_area_um2,19199.8
 stripe,die_area_um2,19805.6
 stripe,excepted_endpoints,300
 stripe,exceptions,6
-stripe,hold_slack_ns,0.012732
+stripe,hold_slack_ns,0.007455
 stripe,max_delays_ns,10.9412
 stripe,period_ns,0.941176
-stripe,power_mw,74.8117
-stripe,setup_slack_ns,0.00828
-stripe,synth_cells,10477
-stripe,timed_endpoints,17622
-stripe,wire_length_um,187928
+stripe,power_mw,74.8111
+stripe,setup_slack_ns,0.003793
+stripe,synth_cells,10721
+stripe,timed_endpoints,17686
+stripe,wire_length_um,188966
 stripe_revb,bench_link_stall_cycles,0
 stripe_revb,bench_workload_end_ns,47822
 stripe_revb,bench_workload_start_ns,861

@@ -21,14 +21,17 @@ a frame right behind narrow lines that opened a band (R17). The fix of R17 is
 in the stripe, so the stripe's RTL is no longer that of the first freeze. The
 top is built with its designed clock structure, and repair may use SLVT cells.
 
-The mended RTL is not signed off yet. Its stripe and its top have not been
-laid out together on one commit, and no `make signoff` has run on it. The
-layout figures below therefore come from run 37, one uninterrupted clean
-`make signoff` of commit 0f0956b on the RTL of commit f8ccf23, which gave
-SIGNOFF PASS for both levels of both revisions (run record 022). Even then
+The mended RTL is not signed off yet. The last layout that finished and
+passed sign-off is run 37's, one clean `make signoff` of commit 0f0956b on the
+RTL of commit f8ccf23 (run record 022). That RTL still loses frames of narrow
+lines sent at one link word a cycle and a frame sent right behind narrow
+lines that opened a band (R14, R15 and R17), so its databases and hand-off
+views carry both faults. The layout figures below come from run 37. Even then
 the design was not signed off as a whole, because the project's clock report
-misses the timing plan's 35 ps of skew at both levels (see Status). The trials
-of the mended top since then are in run records 025 to 027.
+misses the timing plan's 35 ps of skew at both levels (see Status).
+Run 48, a clean `make signoff` of the mended RTL, is the furthest that its
+layout has gone (run record 028, and the row `clean_signoff_mended_rtl` of
+`signoff/pending`).
 
 ## Targets and results
 
@@ -99,7 +102,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations, bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
-| `make signoff` | Rebuilds both levels of both revisions to GDS, signs off each, and runs the own checks, flat timing of revision B's top and the hand-off. With `NUM_CORES=14 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7` a clean run took 5 h 34 min on 15 cores (run 37). `SIGNOFF_RESUME=1` goes on after a stop and skips the steps that passed with the same files |
+| `make signoff` | Rebuilds both levels of both revisions to GDS, signs off each, and runs the own checks, flat timing of revision B's top and the hand-off. With `NUM_CORES=14 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7` a clean run took 5 h 34 min on 15 cores on the first freeze's RTL (run 37). On the mended RTL the stripe takes about 4 h at 10 threads (run 48), and the top's detailed route takes several hours, so a run spans several stops. `SIGNOFF_RESUME=1` goes on after a stop and skips the steps that passed with the same files |
 | `make stripe-final`, `make bridge-final` | A level from placement to its routed, repaired database and GDS under `build/`, and `make stripe-views` the stripe's LEF and Liberty for the top |
 | `make stripe-revb-final`, `make bridge-revb-final` | Revision B's functional ECO on the routed revision A stripe, and the revision A top merged with it |
 | `make own-checks` | `check-final`, `ir-sum`, `flat-timing`, `cg-enables`, `report-pick` and `clock-report` on the final levels |
@@ -113,6 +116,18 @@ Each own check has a bad input in `tests/faults/` on which it fails, and the
 README there gives the commands. `build/` is a link to a folder under
 `/var/cache` on the development machine, made by hand. A fresh checkout makes
 it a plain folder.
+
+## Trial scripts
+
+Four trials whose changes are not in the flow stand in `runs/`, outside the
+build and CI. Each applies to the commit that its run record names.
+
+| File | Applies to | Run record |
+| --- | --- | --- |
+| `runs/010_stripe_scan_order.patch` | the stripe flow of commit 939892d (`git apply`) | 010 |
+| `runs/015_bridge_tree_trial.patch` | the top flow of commit 1cbd860 (`git apply`) | 015 |
+| `runs/016_threshold_trial.tcl` | run 23's routed top (commit 1cbd860), as a flow `RUN_SCRIPT` | 016 |
+| `runs/017_def_reroute_trial.patch` | the top flow of commit 087f216 (`git apply`) | 017 |
 
 ## Releases
 
@@ -137,16 +152,21 @@ reset simulations; flat timing and the outline, IR sum, clock gate and pick
 loop checks; the hand-off views and the integration guide.
 
 Open, each a row of `signoff/pending` with its figure:
-- `clean_signoff_mended_rtl`: no `make signoff` has run on the RTL of commit
-  5010196. One clean run is to lay out and sign off both levels of both
-  revisions with the hand-off (trial run 46, run record 027).
+- `clean_signoff_mended_rtl`: no `make signoff` has passed on the RTL of
+  commit 5010196. In run 48 (run record 028) the mended stripe missed
+  sign-off on the cell record alone (setup +3.8 ps, hold +7.5 ps, 27 checks
+  passed), and the record was renewed from that build. The top left
+  -142.9 ps on five `scan_out` ports after its tree step, and its global route stopped with GRT-0116 in the step that takes scan outputs from their flip-flops.
+  Revision B's stripe ECO was cut short by the stop, and flat timing, the
+  netlist simulations and the hand-off were not run.
 - `stripe_clock_skew` and `bridge_clock_skew`: launch and capture pairs miss
   the timing plan's 35 ps at SS and 24 ps at FF at both levels (run 37's
   files). Three stripe trees and five top trees missed it, the designed
   structure of runs 38 to 41 among them.
 - `clock_structure_flow`: the top's designed clock structure, which the
   build uses, missed sign-off in run 38 and did not reach it in run 41. On
-  the mended top it reached global route with no overflow (run 45).
+  the mended top it reached global route with no overflow (runs 45 and 46),
+  and no routed top of it has been measured.
 - `bridge_free_area_utilisation`: 24.7% of the top's free area against 56%,
   which no outline of about 3:1 around four 1.2:1 stripes can reach (review
   finding R13).
@@ -186,8 +206,16 @@ Known weaknesses:
   splits. Its threshold swaps stop the flow when they lower hold below 5 ps,
   instead of undoing the swap. Revision B's swap rounds print stale
   worst-slack figures.
-- The routed repairs and revision B's patch route every signal net again,
-  about 40 minutes each on the top.
+- The routed repairs and revision B's patch route every signal net again.
+  On run 37's top that took about 40 minutes each. On the mended top the
+  detailed route's first pass alone takes 50 to 80 minutes and leaves about
+  24,700 violations on M2 and M3, and later passes gain little, because 91%
+  of the top's cells stand in the 30 um strip under the stripes (run record
+  028). No routed mended top exists yet.
+- The tree step orders each top chain along the tree and so moves chain
+  ends up to 233 um from their `scan_out` ports again, where placement had
+  ended them on the flip-flop nearest the port (run 48). The scan output
+  step after global route takes back only ends within 60 um.
 - Equal results at 6, 12 and 14 threads (runs 34, 36 and 37) are a
   comparison, not a proof (run record 023).
 - Mutants that survive the bench are listed in the Verification chapter.
