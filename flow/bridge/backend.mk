@@ -42,8 +42,12 @@ export BRIDGE_CTS_HOLD_MARGIN = 10
 # Scan links between branches rise by at most this many ps once the chains
 # follow the tree
 export SCAN_ORDER_WINDOW = 10
-# Each chain then ends on its flip-flop nearest its scan_out port
+# Each chain then ends on its flip-flop nearest its scan_out port, and a
+# chain whose share of the walk keeps no flip-flop within this many um of its
+# port, which stands at the middle of the south edge, ends on the nearest
+# flip-flop of another share (flow/scripts/bridge_scan_ends.tcl).
 export SCAN_END_NEAR_PORT = 1
+export BRIDGE_SCAN_END_REACH = 20
 export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 

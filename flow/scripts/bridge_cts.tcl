@@ -447,6 +447,7 @@ estimate_parasitics -placement
 # leaves. Such a link pays the derates below the leaves' common point, and
 # the tree step would need thousands of hold buffers for them.
 source flow/scripts/scan_reorder.tcl
+source flow/scripts/bridge_scan_ends.tcl
 estimate_parasitics -placement
 
 # Measure the port budgets against the built tree
