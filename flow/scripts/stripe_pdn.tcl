@@ -23,6 +23,3 @@ set halo $::env(MACRO_ROWS_HALO_X)
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
   -orient {R0 R180 MX MY} -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid banks -layers {M4 M5}
-
-# Keep M6 corridors between the strap pairs free for the top's wiring
-source [file join [file dirname [info script]] stripe_corridors.tcl]
