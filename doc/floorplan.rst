@@ -195,10 +195,12 @@ M6 corridors
 
 The stripes cover the top's die from its south strip upwards, so without
 help every horizontal wire of the top runs in that strip of about 30 um. The
-stripe therefore keeps the middle of each gap between two M6 strap pairs free
-of its own wiring: 28 corridors across the core's width, each 2.33 um high
-(the gap of 4.73 um less 1.2 um kept for the stripe on each side), 65 um of
-the core's 152 um in all. A routing obstruction in the stripe's floorplan
+stripe therefore keeps the middle of every second gap between two M6 strap
+pairs free of its own wiring, from the south edge up: 14 corridors across the
+core's width, each 2.33 um high (the gap of 4.73 um less 1.2 um kept for the
+stripe on each side), 32.6 um of the core's 152 um in all. A corridor in every
+gap would leave the stripe half of its M6, too little for its own long wires
+to the banks. A routing obstruction in the stripe's floorplan
 holds them (``flow/scripts/stripe_corridors.tcl``). The stripe's layout view
 blocks M1 to M6 whole but for these corridors, each narrowed by a guard of
 0.1 um on each side, so that a top wire and a stripe wire never meet at a

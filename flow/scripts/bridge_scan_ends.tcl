@@ -115,7 +115,7 @@ dict for {clock indices} $scan_order::chains_of {
       utl::warn FLW 938 "Chain $index holds [llength $chain] flip-flops, over $::env(SCAN_CHAIN_LIMIT)"
     }
     set last_pin [scan_order::output_pin $index]
-    if {[[$last_pin getNet] getName] ne [[[lindex $chain end] findITerm QN] getNet] getName]} {
+    if {[[$last_pin getNet] getName] ne [[[[lindex $chain end] findITerm QN] getNet] getName]} {
       utl::error FLW 956 "scan_out\[$index\] is not fed from its chain's last flip-flop"
     }
     incr after [llength $chain]

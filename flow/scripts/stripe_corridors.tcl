@@ -11,7 +11,8 @@
 # STRIPE_CORRIDOR_KEEP is the width in um that the stripe keeps on each side
 # of each strap pair for its own M6 wiring and its vias to the straps. Only
 # gaps between two strap pairs inside the core become corridors, across the
-# core's width.
+# core's width, and of those every STRIPE_CORRIDOR_STEP-th from the south
+# edge, where the top's strip lies.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -51,7 +52,7 @@ foreach span $spans {
 }
 set count 0
 set width 0
-for {set i 1} {$i < [llength $merged]} {incr i} {
+for {set i 1} {$i < [llength $merged]} {incr i $::env(STRIPE_CORRIDOR_STEP)} {
   set low [expr {[lindex $merged [expr {$i - 1}] 1] + $keep}]
   set high [expr {[lindex $merged $i 0] - $keep}]
   if {$high <= $low} {
