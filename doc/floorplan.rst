@@ -190,23 +190,6 @@ rows beside the bank halos were fed along up to 5.3 um of rail and dropped
 0.61% (run record 007), so the straps stand 2.7 um apart. The stripe uses no layer
 above M6, for signals or supply.
 
-M6 corridors
-^^^^^^^^^^^^
-
-The stripes cover the top's die from its south strip upwards, so without
-help every horizontal wire of the top runs in that strip of about 30 um. The
-stripe therefore keeps the middle of every second gap between two M6 strap
-pairs free of its own wiring, from the south edge up: 14 corridors across the
-core's width, each 2.33 um high (the gap of 4.73 um less 1.2 um kept for the
-stripe on each side), 32.6 um of the core's 152 um in all. A corridor in every
-gap would leave the stripe half of its M6, too little for its own long wires
-to the banks. A routing obstruction in the stripe's floorplan
-holds them (``flow/scripts/stripe_corridors.tcl``). The stripe's layout view
-blocks M1 to M6 whole but for these corridors, each narrowed by a guard of
-0.1 um on each side, so that a top wire and a stripe wire never meet at a
-corridor's edge. The top reaches a corridor from M7. Revision B's patch is routed
-around the same obstructions, and its view opens the same corridors.
-
 Spares
 ^^^^^^
 
@@ -547,8 +530,18 @@ in equal parts, as placement cut the rows, and every chain keeps its ports and
 its clock. The order is written to ``scan_chains_cts.txt`` beside the tree's
 database. Links within a leaf then share their whole clock path and need no
 delay. The walk lengthens the scan wiring from about 6,400 um to about
-20,400 um, because sibling leaves of a clock gate can stand apart. The top
-keeps the order of placement.
+20,400 um, because sibling leaves of a clock gate can stand apart.
+
+The top's chains are cut the same way in its tree step. Its scan ports stand
+together at the middle of the south edge, and a scan output keeps half the
+period in ``func``, so each chain ends on its flip-flop nearest its
+``scan_out`` port, and a chain whose share of the walk has none within
+``BRIDGE_SCAN_END_REACH`` (20 um) ends on the nearest flip-flop of another
+share, which leaves that share's chain (``flow/scripts/bridge_scan_ends.tcl``).
+The two links that such a move makes join leaves, and the tree step's hold
+repair follows. After global route's repairs, each scan output is taken from
+its chain's last flip-flop again, past the buffers that the repairs put on
+that flip-flop's functional net (``flow/scripts/bridge_scan_taps.tcl``).
 
 .. list-table::
    :header-rows: 1

@@ -45,16 +45,6 @@ export PDN_TCL = flow/scripts/stripe_pdn.tcl
 # drop against 0.5%). The 2.7 um pitch halves that run. The bank placement
 # reads the straps too, to keep them off the bank pins.
 export STRIPE_M5_STRAPS = 0.12 0.072 2.7 0.3
-# M6 corridors for the top's horizontal wiring (flow/scripts/stripe_corridors.tcl)
-# The stripe keeps this many um of M6 on each side of each strap pair, and the
-# view opens each corridor less a guard of this many um on each side.
-# A corridor in every gap would leave the stripe half of its M6, too little
-# for its own long wires to the banks, so the corridors take every second gap.
-# They are laid once the grid is built.
-export POST_PDN_TCL = flow/scripts/stripe_corridors.tcl
-export STRIPE_CORRIDOR_KEEP = 1.2
-export STRIPE_CORRIDOR_GUARD = 0.1
-export STRIPE_CORRIDOR_STEP = 2
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 
 # Placement
