@@ -574,6 +574,46 @@ the clock tree and routing.
      - 0
      - 24,753 (first pass)
      - 8,035 cells' area without taps (global route)
+   * - c1
+     - efd26d4 (stripe with 28 M6 corridors, 10 threads; trial start of ``make signoff``, run record 029)
+     - stripe
+     - detailed route, first pass, then stopped
+     - -69.5 (global route)
+     - -2,238.2
+     - +12.3 ps (global route)
+     - 0
+     - 11,507 (first pass)
+     - 2,684.5
+   * - c2
+     - 843caa5 (stripe with 14 M6 corridors, 10 threads; trial start of ``make signoff``, run record 029)
+     - stripe
+     - detailed route, second pass, then stopped
+     - -44.5 (global route)
+     - -1,065.0
+     - +6.3 ps (global route)
+     - 0
+     - 9,367 and 2,101 (passes 0 and 1)
+     - 2,674.7
+   * - t3
+     - 843caa5's top flow on a stripe view with 28 corridors (5 threads; trial, run record 029)
+     - bridge
+     - global route
+     - -94.0 (global route, trial views)
+     - -415.3
+     - -0.17 ps (global route)
+     - 0
+     - not run
+     - 
+   * - t4
+     - 843caa5's top flow, the same as daa9b6d's, on a stripe view with 14 corridors (4 to 6 threads; trial, run record 029)
+     - bridge
+     - detailed route, first pass (second pass running when run record 029 was written)
+     - -103.8 (global route, trial views)
+     - -1,527.5
+     - +0.02 ps (global route)
+     - 0
+     - 25,666 (first pass)
+     - 
 
 RTL freeze
 ----------
@@ -662,12 +702,16 @@ Records
   outputs after global route and the top's kept stages, runs 47 and 48 of
   ``make signoff`` on the mended RTL, and where the top's detailed route
   spends its time.
+- :doc:`029_chain_ends_and_corridors`: the top's chain ends beside their
+  ports, the M6 corridors over the stripes that were tried and taken back,
+  trials t3 and t4 and run 49.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
 ``stripe_routed.png`` from the final stripe of run 23 (run 28's stripe has
 the same netlist), ``bridge_routed.png`` from run 34's final top, and
 ``stripe_revb_routed.png`` from run 20's, and ``bridge_grt_run46.png`` from
-run 46's top after global route. The routed ones come from
+run 46's top after global route, and ``bridge_grt_t4.png`` from trial t4's
+top after global route (run record 029). The routed ones come from
 ``scripts/layout_image.tcl`` with ``IMAGE_DB`` set to the final database,
 reduced with ``convert`` as ``make images`` does.

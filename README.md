@@ -119,7 +119,7 @@ it a plain folder.
 
 ## Trial scripts
 
-Four trials whose changes are not in the flow stand in `runs/`, outside the
+Five trials whose changes are not in the flow stand in `runs/`, outside the
 build and CI. Each applies to the commit that its run record names.
 
 | File | Applies to | Run record |
@@ -128,6 +128,7 @@ build and CI. Each applies to the commit that its run record names.
 | `runs/015_bridge_tree_trial.patch` | the top flow of commit 1cbd860 (`git apply`) | 015 |
 | `runs/016_threshold_trial.tcl` | run 23's routed top (commit 1cbd860), as a flow `RUN_SCRIPT` | 016 |
 | `runs/017_def_reroute_trial.patch` | the top flow of commit 087f216 (`git apply`) | 017 |
+| `runs/029_stripe_corridors_trial.patch` | the stripe flow of commit daa9b6d (`git apply`), written by `git diff daa9b6d 843caa5` on the stripe's files | 029 |
 
 ## Releases
 
@@ -156,9 +157,16 @@ Open, each a row of `signoff/pending` with its figure:
   commit 5010196. In run 48 (run record 028) the mended stripe missed
   sign-off on the cell record alone (setup +3.8 ps, hold +7.5 ps, 27 checks
   passed), and the record was renewed from that build. The top left
-  -142.9 ps on five `scan_out` ports after its tree step, and its global route stopped with GRT-0116 in the step that takes scan outputs from their flip-flops.
-  Revision B's stripe ECO was cut short by the stop, and flat timing, the
-  netlist simulations and the hand-off were not run.
+  -142.9 ps on five `scan_out` ports after its tree step, and its global
+  route stopped with GRT-0116 in the step that takes scan outputs from their
+  flip-flops. Revision B's stripe ECO was cut short by the stop, and flat
+  timing, the netlist simulations and the hand-off were not run. The top's
+  chains now end beside their ports after the tree order, and the scan
+  output step passed in trials t3 and t4 (run record 029), but the top's
+  detailed route still leaves about 25,700 violations after its first pass,
+  all but a few hundred on M2 to M4 in the south strip. Run 49, a clean
+  `make signoff` of commit daa9b6d, had repeated run 48's stripe into its
+  detailed route when run record 029 was written.
 - `stripe_clock_skew` and `bridge_clock_skew`: launch and capture pairs miss
   the timing plan's 35 ps at SS and 24 ps at FF at both levels (run 37's
   files). Three stripe trees and five top trees missed it, the designed
@@ -212,10 +220,13 @@ Known weaknesses:
   24,700 violations on M2 and M3, and later passes gain little, because 91%
   of the top's cells stand in the 30 um strip under the stripes (run record
   028). No routed mended top exists yet.
-- The tree step orders each top chain along the tree and so moves chain
-  ends up to 233 um from their `scan_out` ports again, where placement had
-  ended them on the flip-flop nearest the port (run 48). The scan output
-  step after global route takes back only ends within 60 um.
+- A top chain whose share of the tree walk lies far from the scan ports
+  ends on another share's flip-flop beside its port, and the two links that
+  the move makes join leaves of the tree, which the tree step's hold repair
+  pays for (run record 029). The scan output step after global route routes
+  its changes incrementally, without the extra iterations that remove
+  overflow: it stopped run 48's global route with GRT-0116 and passed in
+  trials t3 and t4.
 - Equal results at 6, 12 and 14 threads (runs 34, 36 and 37) are a
   comparison, not a proof (run record 023).
 - Mutants that survive the bench are listed in the Verification chapter.
