@@ -187,8 +187,8 @@ What this leaves
   after the tree step in t3 and t4. Chain 46 keeps 34.4 um, within its ring
   period.
 - The strip is bound by its local wiring: the first pass of the detailed
-  route leaves about 25,700 violations, nearly all on M2 to M4, whatever the
-  long wires may do. What the later passes leave, and where, is the next
+  route leaves about 25,700 violations, all but about 700 on M2 to M4 and
+  their vias, whatever the long wires may do. What the later passes leave, and where, is the next
   thing to measure: with ``-drc_report_iter_step 1`` this router wrote no
   report after the first pass.
 - The top's worst paths in the trials (``panel_te`` into its synchroniser,

@@ -164,9 +164,9 @@ Open, each a row of `signoff/pending` with its figure:
   chains now end beside their ports after the tree order, and the scan
   output step passed in trials t3 and t4 (run record 029), but the top's
   detailed route still leaves about 25,700 violations after its first pass,
-  all but a few hundred on M2 to M4 in the south strip. Run 49, a clean
-  `make signoff` of commit daa9b6d, had repeated run 48's stripe into its
-  detailed route when run record 029 was written.
+  all but about 700 on M2 to M4 and their vias (where they lie was not
+  measured). Run 49, a clean `make signoff` of commit daa9b6d, had repeated
+  run 48's stripe into its detailed route when run record 029 was written.
 - `stripe_clock_skew` and `bridge_clock_skew`: launch and capture pairs miss
   the timing plan's 35 ps at SS and 24 ps at FF at both levels (run 37's
   files). Three stripe trees and five top trees missed it, the designed
