@@ -158,7 +158,9 @@ and run 46's (24,267) had, with the chain ends moved and 14 corridors open::
   Short                0   2211     83    637     35    773     33    106      4    124      0      2
   eolKeepOut           0   6603      0    800      0   1227      0    114      0     15      0      3
 
-Wire: 460,134 um in all, 118,529 um on M2 and 119,311 um on M3.
+Wire: 460,134 um in all, 118,529 um on M2 and 119,311 um on M3. The second
+pass had reached half of its work with 16,809 violations after 36 minutes
+when the session landed; run 46's top had left 3,714 after its second pass.
 
 Run 49
 ------

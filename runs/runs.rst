@@ -607,7 +607,7 @@ the clock tree and routing.
    * - t4
      - 843caa5's top flow, the same as daa9b6d's, on a stripe view with 14 corridors (4 to 6 threads; trial, run record 029)
      - bridge
-     - detailed route, first pass (second pass running when run record 029 was written)
+     - detailed route, first pass (second pass at half its work, 16,809, when run record 029 was written)
      - -103.8 (global route, trial views)
      - -1,527.5
      - +0.02 ps (global route)
