@@ -172,7 +172,7 @@ JOBS=3 TOP_JOBS=7``::
   signoff: commit daa9b6daae71444674507b6e9c8a8986fe2ef022, build files 57f628370ea7ddd2 (stripe 58e8082d92ad1796), checked files 7180fca4f0863ac4
 
 Its stripe has run 48's files and thread count, and its detailed route read
-run 48's counts pass for pass: 8,576, 1,683, 1,446 and 84 violations. The
+run 48's counts pass for pass: 8,576, 1,683, 1,446, 84, 13, 12 and 12 violations. The
 session landed while that route went on, so nothing later of run 49 is
 recorded here. Four earlier starts of ``make signoff`` in this session are
 the trials above: one on a02b85b, stopped at the stripe's global route to
