@@ -41,7 +41,15 @@ ends each run with a pass or fail line. A run is chosen with ``+test=NAME``.
        them are printed and not judged
    * - ``errors``
      - Corrected and uncorrectable blocks, descriptor errors, cut blocks, an
-       overrun, dropped frames, and a good frame after a bad last block
+       overrun, dropped frames, and a good frame after a bad last block.
+       Error case 8 is a frame of two full lines whose blocks 1 to 128 carry
+       one correctable byte in every lane, so that each of the four pairs of
+       ``gf_log`` tables takes every nonzero value once as S0 and once as S1
+       (the generator asserts it). A wrong entry moves a fix to another word
+       or makes the block uncorrectable, and a pixel word or a counter differs
+       from the model's. The entry for zero reaches no output, since the
+       decoder flags a zero syndrome apart and neither the fix nor the block
+       decision reads its logarithm then
    * - ``ring``
      - The registers of every node: reset values, reads, writes, and
        writes to read-only registers. Each stripe is held in turn for a band

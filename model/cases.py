@@ -369,6 +369,13 @@ def errors():
     case.send(blocks)
     case.check_last('done')
 
+    # Every logarithm table entry, as S0 and as S1, in every lane
+    case.begin()
+    blocks = case.encode([full(500, 501)])
+    syndrome_values(blocks[1:1 + 128])
+    case.send(blocks)
+    case.check_last('done')
+
     # Band field wrap. Stripe 3 reads its part of line 401 last, behind four parts of stripes 1 and
     # 2, and its seam waits behind that read. Two dropped frames that never start open three bands
     # in stripe 0, and the stripe 3 line of the next frame opens the band four ahead of stripe 3's
@@ -404,6 +411,31 @@ def errors():
     case.send(blocks[2:])
     case.check_last('done')
     return case
+
+
+def syndrome_values(blocks):
+    """Correctable errors that give every lane table each nonzero S0 and S1.
+
+    Lanes l and l + 4 share the logarithm tables of lane l, a cycle apart. In
+    block k, lane l gets the magnitude alpha^(k + 60 l) and lane l + 4 the
+    magnitude alpha^(k + 128 + 60 l), both in the same word, so S0 runs through
+    all 255 powers over the 128 blocks. S1 is S0 times alpha^(31 - word), which
+    runs through them too. A wrong logarithm moves the fix to another word or
+    makes the block uncorrectable, and the pixels or counters show it.
+    """
+    assert len(blocks) == 128
+    words = (2, 13, 21, 28)
+    for k, block in enumerate(blocks):
+        for lane in range(4):
+            for high, power in ((0, k), (1, k + 128)):
+                if power < 255:
+                    magnitude = bridge.EXP[(power + 60 * lane) % 255]
+                    block[words[lane]] ^= magnitude << (8 * (lane + 4 * high))
+    for table in range(4):
+        for role in range(2):
+            seen = {bridge.lane_syndromes(bridge.lane_bytes(block, lane))[role]
+                    for block in blocks for lane in (table, table + 4)}
+            assert seen - {0} == set(range(1, 256)), (table, role, 255 - len(seen - {0}))
 
 
 def uncorrectable(case, block):

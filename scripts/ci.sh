@@ -46,6 +46,9 @@ check make --no-print-directory equivalence
 step "stripe bench of held bands and counter reads"
 check make --no-print-directory stripe-bench
 
+step "bench on a logarithm table with one wrong entry, which must fail"
+check make --no-print-directory bench-fault
+
 step "write queue filled to seven and eight entries"
 check make --no-print-directory queue-depth
 

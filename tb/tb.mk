@@ -10,7 +10,7 @@ CELL_MODELS = $(VERIF_DIR)/cells/asap7_cells.v
 export VERIF_DIR
 
 .PHONY: cell-models scan-check scan-check-stripe scan-check-bridge xcheck xcheck-gates
-.PHONY: scan-fault xcheck-fault equivalence equivalence-fault stripe-bench stripe-bench-fault
+.PHONY: scan-fault xcheck-fault equivalence equivalence-fault stripe-bench stripe-bench-fault bench-fault
 
 # Cell models from the Liberty files
 cell-models: $(CELL_MODELS)
@@ -94,6 +94,12 @@ stripe-bench-fault:
 	  bash tb/stripe_bench.sh $(FAULT_DIR)/stripe_bench_mark_ahead
 	grep -q '^BENCH FAIL .*band 0 rows 3 and 4 held: 3 writes outstanding' \
 	  $(FAULT_DIR)/stripe_bench_mark_ahead/held.log
+
+# The bench's errors run on a logarithm table with one wrong entry
+bench-fault:
+	bash tests/faults/gf_log_entry.sh $(FAULT_DIR)/gf_log_rtl
+	! BENCH_RTL=$(FAULT_DIR)/gf_log_rtl BENCH_RUNS=errors bash tb/bench_rtl.sh $(FAULT_DIR)/bench_gf_log
+	grep -q '^BENCH FAIL pixel word .* line 500 ' $(FAULT_DIR)/bench_gf_log/errors.log
 
 # Write queue depth of every stripe over one bench run
 QUEUE_TEST ?= ring

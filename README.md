@@ -101,7 +101,7 @@ Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the proofs),
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations, bench runs and proofs; the equivalence proofs and the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
+| `make ci` | The test command: lock, design, bench, coverage and mutants; the four-state reset simulation; the lockstep run; revision B's configurations, bench runs and proofs; the equivalence proofs; the bench on a planted wrong logarithm entry, which must fail; the queue fill; the stripe through placement with its checks; the top's synthesis; `signoff run --early` on both levels |
 | `make signoff` | Rebuilds both levels of both revisions to GDS, signs off each, and runs the own checks, flat timing of revision B's top and the hand-off. With `NUM_CORES=14 STRIPE_NUM_CORES=14 JOBS=4 TOP_JOBS=7` a clean run took 5 h 34 min on 15 cores on the first freeze's RTL (run 37). On the mended RTL the stripe takes about 4 h at 10 threads (run 48), and the top's detailed route takes several hours, so a run spans several stops. `SIGNOFF_RESUME=1` goes on after a stop and skips the steps that passed with the same files |
 | `make stripe-final`, `make bridge-final` | A level from placement to its routed, repaired database and GDS under `build/`, and `make stripe-views` the stripe's LEF and Liberty for the top |
 | `make stripe-revb-final`, `make bridge-revb-final` | Revision B's functional ECO on the routed revision A stripe, and the revision A top merged with it |
