@@ -65,7 +65,7 @@ with a 10% derate, so their slack is an estimate.
 | Static IR drop, top | 2.5% of the 3% | 2.33% (VDD), 2.21% (VSS), both levels together 2.58% and 2.44% | sign-off, `make ir-sum`, run 37 |
 | Routing layers | stripe M1-M6, top to M7, power M8/M9 | as required, DRC and LVS pass at both levels | sign-off, run 37 |
 | Clock skew | 35 ps (timing plan) for setup at SS; 24 ps for hold at FF (Verification chapter) | launch and capture pairs, with the derates: setup up to 79.9 ps within the stripe, 181.6 ps within the top and 172.9 ps across the stripes' edges; hold up to 46.4, 99.3 and 94.4 ps; misses | `make clock-report` of commit 552ff87 on run 37's files |
-| Coverage | 90% lines and branches | 99.3% lines, 99.2% branches | `signoff run signoff/bridge.toml --only coverage,mutants` on the RTL of commit 5010196 with the bench of commit a27b057 |
+| Coverage | 90% lines and branches | 99.3% lines, 99.4% branches | `signoff run signoff/bridge.toml --only coverage,mutants` on commit dbc5402 (the RTL of commit 5010196) |
 | Mutants | 85% of 30, 70% of 20 | top draw 29 of 30 and 20 of 20 (survivor 28 changes no port, `make equivalence`); stripe draw on the first freeze's stripe 28 of 30 and 15 of 20, and 29 of 30 and 19 of 20 with the stripe bench that its sign-off counts (`--release` does not) | top: the same run; stripe: sign-off, run 37 |
 
 ## Revisions
