@@ -503,25 +503,22 @@ stripe so routed left revision B's patch 10.6 ps short of setup (run record
 Revision B's ECO (``flow/scripts/stripe_revb_eco.tcl``) patches the routed
 revision A stripe with the cones that ``flow/scripts/eco_patch.py`` copies
 from revision B's synthesis, on spares where one of the same function lies
-near, and repairs the patch before it routes every signal net again. It reads
-sign-off's extraction of revision A, which has no wires for the patch's new
-nets and none to the pins that old nets gained. The nets whose pins changed
-are therefore estimated from placement before the repair, and so is every net
-that the repair changes; all other nets keep the extraction. On the patch of
-the RTL of 5010196 one old net (driven by ``_15548_``) gains pins of the
-patch, an ``OR3x1`` of the patch drives 20 pins, and the patch's logic lies
-on the path from ``u_replay_sequencer.queue_valid[0]`` to the enable of clock
-gate ``_16837_``. Without the estimate the repair saw none of this, and
-sign-off found 31 pins over the slew limit and that path 142 ps short (run
-record 030). Slew and capacitance are repaired
-to 90% of the limit, as in the routed repair of revision A, since the patch's
-cells are not yet legalised and their routed wires can run longer than the
-estimate; setup to 5 ps and hold to 5 ps. The global route is opened only
-after the repair, because the routed stripe's guides do not reach every pin
-that its wires reach and the repair stops on such a net while they are open;
-every net whose pins changed is then handed to the global route. After the
-route and a new extraction, threshold swaps that keep each cell's footprint
-mend what setup is still short (``flow/scripts/stripe_revb_vt.tcl``).
+near, repairs slew, setup to 5 ps and hold to 5 ps, and routes every signal
+net again. After the route and a new extraction, threshold swaps that keep
+each cell's footprint mend what setup is still short
+(``flow/scripts/stripe_revb_vt.tcl``). The repair reads sign-off's
+extraction of revision A, which has no wires for the patch's new nets and
+none to the pins that old nets gained, so it sees the new cells drive their
+pins' capacitance alone. On the patch of the RTL of 5010196 one old net
+(driven by ``_15548_``) gains pins of the patch, an ``OR3x1`` of the patch
+drives 20 pins, and the patch's logic lies on the path from
+``u_replay_sequencer.queue_valid[0]`` to the enable of clock gate
+``_16837_``. The repair sees none of this, and sign-off of revision B finds
+31 pins over the slew limit and that path 142 ps short (run record 030).
+Estimating the changed nets from placement before the repair shows them
+(-158.9 ps), and the repair then reaches +5.2 ps, but the incremental global
+route that must follow has not yet been made to take the changed nets, so
+that change stands as a trial (run record 030).
 
 Scan
 ----

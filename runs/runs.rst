@@ -614,6 +614,36 @@ the clock tree and routing.
      - 0
      - 25,666 (first pass)
      - 
+   * - 50
+     - 88dafa0 (stripe at 10 threads, in the order of ``make signoff``; run record 030)
+     - stripe
+     - sign-off (SIGNOFF PASS, 28 passed)
+     - +3.8 (sign-off)
+     - 0.0
+     - +7.5 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 2,583.3
+   * - 50
+     - ef63330 (revision B's ECO with the estimate, on run 50's stripe, 10 threads; run record 030)
+     - stripe_revb
+     - ECO's detailed route (0 violations), then stopped with FLW-0993: changed nets left unrouted
+     - +5.17 (ECO repair, estimated wires on the changed nets)
+     - 0.0
+     - +7.45 ps (ECO repair)
+     - not measured
+     - 0 (detailed route)
+     - 
+   * - rb1
+     - ef63330's revision B ECO on run 50's stripe before its routed repair (4 threads; trial, run record 030)
+     - stripe_revb
+     - detailed route, first pass (10,324 violations), then stopped
+     - +5.13 (ECO repair, estimated wires on the changed nets)
+     - 0.0
+     - +5.71 ps (ECO repair)
+     - not measured
+     - 10,324 (first pass)
+     - 
 
 RTL freeze
 ----------
@@ -705,6 +735,9 @@ Records
 - :doc:`029_chain_ends_and_corridors`: the top's chain ends beside their
   ports, the M6 corridors over the stripes that were tried and taken back,
   trials t3 and t4 and run 49.
+- :doc:`030_log_table_case_and_revb_estimate`: the bench case that looks up
+  every logarithm table entry, revision B's ECO estimating the patch's wires
+  before its repair, trial rb1 and run 50.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and

@@ -12,11 +12,8 @@ read_db $::env(ECO_SOURCE)
 # read, it can be another register than sign-off's, and a port path's slack
 # then differs from sign-off's by tens of ps.
 source $::env(PLATFORM_DIR)/setRC.tcl
-proc revb_read_extraction {} {
-  read_spef -corner slow $::env(REVB_SPEF_DIR)/SS.spef
-  read_spef -corner fast $::env(REVB_SPEF_DIR)/FF.spef
-}
-revb_read_extraction
+read_spef -corner slow $::env(REVB_SPEF_DIR)/SS.spef
+read_spef -corner fast $::env(REVB_SPEF_DIR)/FF.spef
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -49,10 +46,10 @@ exec $::env(REVB_PYTHON) $::env(REVB_PATCH_SCRIPT) --routed $dump_file --synth $
   --liberty {*}$::env(SLOW_LIB_FILES) --tcl $patch_file --report $::env(REPORTS_DIR)/revb_patch.txt \
   >@ stdout 2>@ stderr
 
-# Free the filler sites
-# The global route is opened only once the patch is repaired (see below).
+# Open the global route for changes
 source $::env(FASTROUTE_TCL)
 remove_fillers
+global_route -start_incremental
 
 # Patch operations
 # Every net whose pins change is recorded for the reroute.
@@ -273,41 +270,9 @@ global_connect
 report_worst_slack -max
 report_worst_slack -min
 
-# Estimate the wires of the nets whose pins changed
-# Sign-off's extraction has no parasitics for the patch's new nets, and those
-# of a net that gained or lost pins miss the wires to its new pins, so the
-# repair would see the new cells drive their pins' capacitance alone. These
-# nets are estimated from placement, and so is every net that the repair
-# changes; the others keep the extraction, which is read again over the
-# estimate of every net that sets the estimator up. The global route stays
-# closed meanwhile: the routed stripe's guides do not reach every pin that the
-# routes reach, and the repair stops on such a net when the guides are open.
-estimate_parasitics -placement
-revb_read_extraction
-set estimated 0
-foreach net [get_nets *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {![dict exists $revb::touched [$db_net getName]] || [$db_net isSpecial]
-      || [$db_net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  est::estimate_parasitic_net $net
-  incr estimated
-}
-if {$estimated == 0} {
-  utl::error FLW 969 "No net whose pins changed was found for the estimate"
-}
-utl::info FLW 968 "Estimated the wires of $estimated nets from placement"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
-
 # Repair slew, setup and hold
-# The patch's cells are not yet legalised, and their routed wires can run
-# longer than the estimate, so slew and capacitance keep the routed repair's
-# margin of revision A. Hold repair may not trade away the setup slack.
-repair_design -slew_margin $::env(STRIPE_ECO_SLEW_MARGIN) -cap_margin $::env(STRIPE_ECO_SLEW_MARGIN)
+# Hold repair may not trade away the setup slack.
+repair_design
 repair_timing -setup -setup_margin $::env(REVB_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(REVB_HOLD_MARGIN) -setup_margin 0 -verbose
 report_worst_slack -max
@@ -346,9 +311,8 @@ foreach name [dict keys $master_of] {
 }
 utl::info FLW 989 "Cells added $added, resized $resized, removed $removed"
 
-# Open the global route, and place the new and resized cells around the others
+# Place the new and resized cells around the others
 # Every cell that keeps its master is locked, so no untouched wire loses a pin.
-global_route -start_incremental
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $master_of $name] && [dict get $master_of $name] eq [[$inst getMaster] getName]
@@ -386,18 +350,6 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::info FLW 990 "Rerouting $rerouted nets, [dict size $revb::touched] of them with changed pins"
-
-# Give every net whose pins changed a new global route
-# They changed before the global route was opened, so it does not know them.
-set to_route 0
-dict for {name _} $revb::touched {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-    grt::add_net_to_route $net
-    incr to_route
-  }
-}
-utl::info FLW 967 "Global route takes $to_route nets with changed pins"
 global_route -end_incremental -allow_congestion
 set_thread_count $::env(NUM_CORES)
 set drc_report $::env(REPORTS_DIR)/6_0_revb_drc.rpt

@@ -30,8 +30,10 @@ views carry both faults. The layout figures below come from run 37. Even then
 the design was not signed off as a whole, because the project's clock report
 misses the timing plan's 35 ps of skew at both levels (see Status).
 Run 48, a clean `make signoff` of the mended RTL, is the furthest that its
-layout has gone (run record 028, and the row `clean_signoff_mended_rtl` of
-`signoff/pending`).
+top's layout has gone (run record 028, and the row `clean_signoff_mended_rtl`
+of `signoff/pending`). Run 50 built and signed off the mended stripe again
+and tried revision B's stripe ECO with an estimate of its patch's wires,
+which stands as a trial (run record 030).
 
 ## Targets and results
 
@@ -119,7 +121,7 @@ it a plain folder.
 
 ## Trial scripts
 
-Five trials whose changes are not in the flow stand in `runs/`, outside the
+Six trials whose changes are not in the flow stand in `runs/`, outside the
 build and CI. Each applies to the commit that its run record names.
 
 | File | Applies to | Run record |
@@ -129,6 +131,7 @@ build and CI. Each applies to the commit that its run record names.
 | `runs/016_threshold_trial.tcl` | run 23's routed top (commit 1cbd860), as a flow `RUN_SCRIPT` | 016 |
 | `runs/017_def_reroute_trial.patch` | the top flow of commit 087f216 (`git apply`) | 017 |
 | `runs/029_stripe_corridors_trial.patch` | the stripe flow of commit daa9b6d (`git apply`), written by `git diff daa9b6d 843caa5` on the stripe's files | 029 |
+| `runs/030_revb_estimate_trial.patch` | revision B's stripe ECO of commit 88dafa0 and later (`git apply`), written by `git diff 88dafa0` on `flow/scripts/stripe_revb_eco.tcl` | 030 |
 
 ## Releases
 
@@ -165,8 +168,21 @@ Open, each a row of `signoff/pending` with its figure:
   output step passed in trials t3 and t4 (run record 029), but the top's
   detailed route still leaves about 25,700 violations after its first pass,
   all but about 700 on M2 to M4 and their vias (where they lie was not
-  measured). Run 49, a clean `make signoff` of commit daa9b6d, had repeated
-  run 48's stripe into its detailed route when run record 029 was written.
+  measured). Run 50 (run record 030) built the stripe of commit 88dafa0
+  again at 10 threads and signed it off (SIGNOFF PASS, setup +3.8 ps, hold
+  +7.5 ps), and tried revision B's ECO with an estimate of the patch's wires
+  on it.
+- `stripe_revb:slack`, `stripe_revb:electrical` and `stripe_revb:record`:
+  revision B's stripe of commit 88dafa0 missed setup by 142 ps into the
+  enable of clock gate `_16837_` and the slew limit on 31 pins at SS, since
+  its ECO repairs the patch with no wires on the patch's nets. With those
+  wires estimated from placement the repair reached +5.2 ps on run 50's
+  stripe, but the global route after it left 59 of the changed nets without
+  guides and the ECO stopped unrouted (FLW-0993), so the change stands as
+  `runs/030_revb_estimate_trial.patch` and the flow is that of commit
+  88dafa0. The record holds run 37's revision B of the first freeze (54
+  cells added), which the patch of the mended RTL does not repeat (130 added
+  on commit 88dafa0).
 - `stripe_clock_skew` and `bridge_clock_skew`: launch and capture pairs miss
   the timing plan's 35 ps at SS and 24 ps at FF at both levels (run 37's
   files). Three stripe trees and five top trees missed it, the designed
@@ -227,6 +243,9 @@ Known weaknesses:
   its changes incrementally, without the extra iterations that remove
   overflow: it stopped run 48's global route with GRT-0116 and passed in
   trials t3 and t4.
+- Revision B's ECO repairs its patch on sign-off's extraction of revision
+  A, which has no wires for the patch's nets; the threshold swaps after the
+  route keep footprints and cannot mend slew (run record 030).
 - Equal results at 6, 12 and 14 threads (runs 34, 36 and 37) are a
   comparison, not a proof (run record 023).
 - Mutants that survive the bench are listed in the Verification chapter.
