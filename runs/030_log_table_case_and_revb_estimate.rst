@@ -194,8 +194,13 @@ route.
 
 A way to route the changed nets after such a repair is still to be found:
 the incremental global route takes only nets that change while it is open,
-and the repair stops on the routed stripe's guides while it is open. Two
-candidates that were not tried: a whole global route after the repair, with
-the clock nets' wires kept, or the estimate and repair in a session of their
-own that writes the repaired netlist, followed by its replay inside the open
-global route.
+and the repair stops on the routed stripe's guides while it is open. A
+whole global route after the repair (``global_route -allow_congestion`` in
+place of the incremental pair, the trial patch otherwise unchanged) was run
+on run 50's final stripe up to the route: it routed all 13,446 nets in 9 s
+with no overflow (M3 29.2% used, 198,912 um), and no signal net was left
+without guides. Its detailed route, with the clock nets' wires kept and
+every other signal net routed again, was not run, so whether the router
+keeps the clock wires with the new guides is not known. The other candidate,
+the estimate and repair in a session of their own that writes the repaired
+netlist, followed by its replay inside the open global route, was not tried.
