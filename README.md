@@ -177,8 +177,8 @@ Open, each a row of `signoff/pending` with its figure:
   enable of clock gate `_16837_` and the slew limit on 31 pins at SS, since
   its ECO repairs the patch with no wires on the patch's nets. With those
   wires estimated from placement the repair reached +5.2 ps on run 50's
-  stripe, but the global route after it left 59 of the changed nets without
-  guides and the ECO stopped unrouted (FLW-0993), so the change stands as
+  stripe, but the incremental global route after it took none of the changed
+  nets, and the ECO stopped with nets unrouted (FLW-0993), so the change stands as
   `runs/030_revb_estimate_trial.patch` and the flow is that of commit
   88dafa0. The record holds run 37's revision B of the first freeze (54
   cells added), which the patch of the mended RTL does not repeat (130 added
