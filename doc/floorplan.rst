@@ -503,22 +503,23 @@ stripe so routed left revision B's patch 10.6 ps short of setup (run record
 Revision B's ECO (``flow/scripts/stripe_revb_eco.tcl``) patches the routed
 revision A stripe with the cones that ``flow/scripts/eco_patch.py`` copies
 from revision B's synthesis, on spares where one of the same function lies
-near, repairs slew, setup to 5 ps and hold to 5 ps, and routes every signal
-net again. After the route and a new extraction, threshold swaps that keep
-each cell's footprint mend what setup is still short
-(``flow/scripts/stripe_revb_vt.tcl``). The repair reads sign-off's
-extraction of revision A, which has no wires for the patch's new nets and
-none to the pins that old nets gained, so it sees the new cells drive their
-pins' capacitance alone. On the patch of the RTL of 5010196 one old net
-(driven by ``_15548_``) gains pins of the patch, an ``OR3x1`` of the patch
-drives 20 pins, and the patch's logic lies on the path from
+near. Sign-off's extraction of revision A has no wires for the patch's new
+nets and none to the pins that old nets gained, so the ECO estimates every
+net whose pins the patch changed from placement, keeps the extraction for
+the others, and repairs on that: slew and capacitance to 90% of their limits,
+setup to 5 ps and hold to 5 ps without giving up setup. On the patch of the
+RTL of 5010196 the estimate shows what the extraction alone hides: an old net
+(driven by ``_15548_``) that gains pins of the patch, an ``OR3x1`` of the
+patch that drives 20 pins, and the patch's logic on the path from
 ``u_replay_sequencer.queue_valid[0]`` to the enable of clock gate
-``_16837_``. The repair sees none of this, and sign-off of revision B finds
-31 pins over the slew limit and that path 142 ps short (run record 030).
-Estimating the changed nets from placement before the repair shows them
-(-158.9 ps), and the repair then reaches +5.2 ps, but the incremental global
-route that must follow has not yet been made to take the changed nets, so
-that change stands as a trial (run record 030).
+``_16837_``. The new and resized cells are then placed around the locked
+others, every signal net is routed globally anew and in detail along those
+guides, and the clock nets keep their wires. The ECO stops if a net with two
+or more pins comes out of the global route without guides. An incremental
+global route, opened before or after the repair, took none of the changed
+nets or left some without guides (run record 030). After the route and a
+new extraction, threshold swaps that keep each cell's footprint mend what
+setup is still short (``flow/scripts/stripe_revb_vt.tcl``).
 
 Scan
 ----

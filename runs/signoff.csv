@@ -50,17 +50,17 @@ stripe,wire_length_um,188966
 stripe_revb,bench_link_stall_cycles,0
 stripe_revb,bench_workload_end_ns,47822
 stripe_revb,bench_workload_start_ns,861
-stripe_revb,cell_area_um2,2568.5
+stripe_revb,cell_area_um2,2585.7
 stripe_revb,core_area_um2,19199.8
 stripe_revb,die_area_um2,19805.6
-stripe_revb,eco_cells_added_or_moved,54
+stripe_revb,eco_cells_added_or_moved,149
 stripe_revb,excepted_endpoints,300
 stripe_revb,exceptions,6
-stripe_revb,hold_slack_ns,0.010927
+stripe_revb,hold_slack_ns,0.009635
 stripe_revb,max_delays_ns,10.9412
 stripe_revb,period_ns,0.941176
-stripe_revb,power_mw,74.8175
-stripe_revb,setup_slack_ns,0.006634
-stripe_revb,synth_cells,10487
-stripe_revb,timed_endpoints,17646
-stripe_revb,wire_length_um,189454
+stripe_revb,power_mw,74.8179
+stripe_revb,setup_slack_ns,0.008629
+stripe_revb,synth_cells,10691
+stripe_revb,timed_endpoints,17710
+stripe_revb,wire_length_um,187903

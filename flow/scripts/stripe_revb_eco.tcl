@@ -12,8 +12,11 @@ read_db $::env(ECO_SOURCE)
 # read, it can be another register than sign-off's, and a port path's slack
 # then differs from sign-off's by tens of ps.
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $::env(REVB_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(REVB_SPEF_DIR)/FF.spef
+proc revb_read_extraction {} {
+  read_spef -corner slow $::env(REVB_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(REVB_SPEF_DIR)/FF.spef
+}
+revb_read_extraction
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -46,10 +49,11 @@ exec $::env(REVB_PYTHON) $::env(REVB_PATCH_SCRIPT) --routed $dump_file --synth $
   --liberty {*}$::env(SLOW_LIB_FILES) --tcl $patch_file --report $::env(REPORTS_DIR)/revb_patch.txt \
   >@ stdout 2>@ stderr
 
-# Open the global route for changes
+# Free the filler sites
+# The patch is repaired on estimated wires and then routed globally anew
+# (see below).
 source $::env(FASTROUTE_TCL)
 remove_fillers
-global_route -start_incremental
 
 # Patch operations
 # Every net whose pins change is recorded for the reroute.
@@ -270,9 +274,41 @@ global_connect
 report_worst_slack -max
 report_worst_slack -min
 
+# Estimate the wires of the nets whose pins changed
+# Sign-off's extraction has no parasitics for the patch's new nets, and those
+# of a net that gained or lost pins miss the wires to its new pins, so the
+# repair would see the new cells drive their pins' capacitance alone. These
+# nets are estimated from placement, and so is every net that the repair
+# changes; the others keep the extraction, which is read again over the
+# estimate of every net that sets the estimator up. No global route is open
+# meanwhile: the routed stripe's guides do not reach every pin that the routes
+# reach, and the repair stops on such a net when the guides are open.
+estimate_parasitics -placement
+revb_read_extraction
+set estimated 0
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {![dict exists $revb::touched [$db_net getName]] || [$db_net isSpecial]
+      || [$db_net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  est::estimate_parasitic_net $net
+  incr estimated
+}
+if {$estimated == 0} {
+  utl::error FLW 969 "No net whose pins changed was found for the estimate"
+}
+utl::info FLW 968 "Estimated the wires of $estimated nets from placement"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
 # Repair slew, setup and hold
-# Hold repair may not trade away the setup slack.
-repair_design
+# The patch's cells are not yet legalised, and their routed wires can run
+# longer than the estimate, so slew and capacitance keep the routed repair's
+# margin of revision A. Hold repair may not trade away the setup slack.
+repair_design -slew_margin $::env(STRIPE_ECO_SLEW_MARGIN) -cap_margin $::env(STRIPE_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(REVB_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(REVB_HOLD_MARGIN) -setup_margin 0 -verbose
 report_worst_slack -max
@@ -350,7 +386,29 @@ foreach net [$block getNets] {
   incr rerouted
 }
 utl::info FLW 990 "Rerouting $rerouted nets, [dict size $revb::touched] of them with changed pins"
-global_route -end_incremental -allow_congestion
+
+# Route every net globally again
+# The nets changed before any global route was opened, and an incremental
+# route then takes none of them (run record 030: the detailed route left
+# nets unrouted). A whole global route gives every signal net new guides;
+# the clock nets keep their wires. Every net must come out with guides.
+global_route -allow_congestion
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  utl::error FLW 967 "[llength $unguided] nets have no global route, first [lindex $unguided 0]"
+}
+utl::info FLW 966 "Every net with two or more pins has a global route"
 set_thread_count $::env(NUM_CORES)
 set drc_report $::env(REPORTS_DIR)/6_0_revb_drc.rpt
 file delete -force $drc_report
