@@ -644,6 +644,36 @@ the clock tree and routing.
      - not measured
      - 10,324 (first pass)
      - 
+   * - 51
+     - 807d653 (revision B's ECO with the estimate and a whole global route, on run 50's stripe, 8 threads; run record 031)
+     - stripe_revb
+     - sign-off (SIGNOFF PASS, 28 passed, record renewed)
+     - +8.6 (sign-off)
+     - 0.0
+     - +9.6 ps (fast, sign-off)
+     - 0
+     - 0 (sign-off ``drc``)
+     - 2,585.7
+   * - t5
+     - 807d653's top flow with one site of padding each side of every cell in detailed placement, and the scan output step's route allowed to end congested (7 threads, on run 50's stripe views; trial, run record 031)
+     - bridge
+     - detailed route, four passes (``-droute_end_iter 3``)
+     - -0.11 (global route)
+     - -0.11
+     - +0.16 ps (global route)
+     - 0 (first route); not counted after the scan output step
+     - 23,388, 3,625, 2,630, 109 (passes 0 to 3)
+     - 
+   * - t6
+     - t5's tree database, global route again with M2 derated by 45% (5 threads; trial, run record 031)
+     - bridge
+     - detailed route, first pass; second pass stopped at 70% of its work (8,598)
+     - +0.10 (global route)
+     - 0.0
+     - +0.11 ps (global route)
+     - 0
+     - 20,619 (first pass)
+     - 
 
 RTL freeze
 ----------
@@ -738,12 +768,16 @@ Records
 - :doc:`030_log_table_case_and_revb_estimate`: the bench case that looks up
   every logarithm table entry, revision B's ECO estimating the patch's wires
   before its repair, trial rb1 and run 50.
+- :doc:`031_revb_whole_route_and_padding`: revision B's stripe ECO routed
+  globally anew after its repair on estimated wires, run 51 (revision B's
+  stripe signed off on the mended RTL), and trials t5 and t6 of the top.
 
 The layout pictures are ``stripe_placed.png`` and ``bridge_placed.png``,
 written by ``make images`` from the databases of runs 5 and 6, and
 ``stripe_routed.png`` from the final stripe of run 23 (run 28's stripe has
 the same netlist), ``bridge_routed.png`` from run 34's final top, and
-``stripe_revb_routed.png`` from run 20's, and ``bridge_grt_run46.png`` from
+``stripe_revb_routed.png`` from run 20's, ``stripe_revb_routed_run51.png``
+from run 51's (revision B's stripe of the mended RTL), and ``bridge_grt_run46.png`` from
 run 46's top after global route, and ``bridge_grt_t4.png`` from trial t4's
 top after global route (run record 029). The routed ones come from
 ``scripts/layout_image.tcl`` with ``IMAGE_DB`` set to the final database,

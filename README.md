@@ -32,8 +32,8 @@ misses the timing plan's 35 ps of skew at both levels (see Status).
 Run 48, a clean `make signoff` of the mended RTL, is the furthest that its
 top's layout has gone (run record 028, and the row `clean_signoff_mended_rtl`
 of `signoff/pending`). Run 50 built and signed off the mended stripe again
-and tried revision B's stripe ECO with an estimate of its patch's wires,
-which stands as a trial (run record 030).
+(run record 030), and run 51 applied revision B's ECO to that stripe and
+signed off revision B's stripe (run record 031).
 
 ## Targets and results
 
@@ -88,6 +88,11 @@ The figures below come from run 37.
 | Frozen pins, outline, clock tree | unchanged from revision A | | pass (sign-off `frozen`) |
 | Hand-off views | all present | 24 of 24 | 24 of 24 |
 
+On the RTL of commit 5010196, revision B's stripe of run 51 (commit 807d653
+on run 50's stripe) passed sign-off on its own: setup +8.6 ps, hold +9.6 ps,
+149 cells added or moved, frozen pins, outline and clock tree (run record
+031). Its top has not been built.
+
 No traffic that the interface allows makes a write wait 16 cycles, so the
 rule never acts on the bench. It is checked by SBY proofs on the changed RTL
 and by a directed stripe bench outside the interface (`make revb-check`).
@@ -121,8 +126,8 @@ it a plain folder.
 
 ## Trial scripts
 
-Six trials whose changes are not in the flow stand in `runs/`, outside the
-build and CI. Each applies to the commit that its run record names.
+Seven trials stand in `runs/`, outside the build and CI, none of them in the flow as written.
+Each applies to the commit that its run record names.
 
 | File | Applies to | Run record |
 | --- | --- | --- |
@@ -131,7 +136,8 @@ build and CI. Each applies to the commit that its run record names.
 | `runs/016_threshold_trial.tcl` | run 23's routed top (commit 1cbd860), as a flow `RUN_SCRIPT` | 016 |
 | `runs/017_def_reroute_trial.patch` | the top flow of commit 087f216 (`git apply`) | 017 |
 | `runs/029_stripe_corridors_trial.patch` | the stripe flow of commit daa9b6d (`git apply`), written by `git diff daa9b6d 843caa5` on the stripe's files | 029 |
-| `runs/030_revb_estimate_trial.patch` | revision B's stripe ECO of commit 88dafa0 and later (`git apply`), written by `git diff 88dafa0` on `flow/scripts/stripe_revb_eco.tcl` | 030 |
+| `runs/030_revb_estimate_trial.patch` | revision B's stripe ECO of commit 88dafa0 (`git apply`), written by `git diff 88dafa0` on `flow/scripts/stripe_revb_eco.tcl`; commit 807d653 keeps its estimate and replaces its incremental global route by a whole one | 030, 031 |
+| `runs/031_top_padding_m2_trial.patch` | the top flow of commit 807d653 (`git apply`); trial t5 had all but its M2 line, trial t6 all of it | 031 |
 
 ## Releases
 
@@ -162,27 +168,23 @@ Open, each a row of `signoff/pending` with its figure:
   passed), and the record was renewed from that build. The top left
   -142.9 ps on five `scan_out` ports after its tree step, and its global
   route stopped with GRT-0116 in the step that takes scan outputs from their
-  flip-flops. Revision B's stripe ECO was cut short by the stop, and flat
-  timing, the netlist simulations and the hand-off were not run. The top's
+  flip-flops. Flat timing, the netlist simulations and the hand-off were
+  not run. The top's
   chains now end beside their ports after the tree order, and the scan
-  output step passed in trials t3 and t4 (run record 029), but the top's
-  detailed route still leaves about 25,700 violations after its first pass,
-  all but about 700 on M2 to M4 and their vias (where they lie was not
-  measured). Run 50 (run record 030) built the stripe of commit 88dafa0
+  output step passed in trials t3 and t4 (run record 029). The top's
+  detailed route has not been run to its end. Its first pass leaves about
+  20,600 to 25,700 violations, nearly all on M2 to M4 and their vias, spread
+  along the whole strip. In trial t5 (run record 031: one site of padding
+  around each cell, on the final stripe views) four passes took that to
+  3,625, 2,630 and 109 violations in 2 h 58 min at 7 threads, where run 46's
+  fourth pass had not ended after about 4 h. The scan output step's
+  incremental route stopped t5's first global route with GRT-0116, as it
+  had run 48's, on nets between two channels that cross a stripe. Run 50
+  (run record 030) built the stripe of commit 88dafa0
   again at 10 threads and signed it off (SIGNOFF PASS, setup +3.8 ps, hold
-  +7.5 ps), and tried revision B's ECO with an estimate of the patch's wires
-  on it.
-- `stripe_revb:slack`, `stripe_revb:electrical` and `stripe_revb:record`:
-  revision B's stripe of commit 88dafa0 missed setup by 142 ps into the
-  enable of clock gate `_16837_` and the slew limit on 31 pins at SS, since
-  its ECO repairs the patch with no wires on the patch's nets. With those
-  wires estimated from placement the repair reached +5.2 ps on run 50's
-  stripe, but the incremental global route after it took none of the changed
-  nets, and the ECO stopped with nets unrouted (FLW-0993), so the change stands as
-  `runs/030_revb_estimate_trial.patch` and the flow is that of commit
-  88dafa0. The record holds run 37's revision B of the first freeze (54
-  cells added), which the patch of the mended RTL does not repeat (130 added
-  on commit 88dafa0).
+  +7.5 ps). Run 51 (run record 031) applied revision B's ECO of commit
+  807d653 to that stripe and signed it off (SIGNOFF PASS, setup +8.6 ps,
+  hold +9.6 ps, 149 cells added or moved), and its record is renewed.
 - `stripe_clock_skew` and `bridge_clock_skew`: launch and capture pairs miss
   the timing plan's 35 ps at SS and 24 ps at FF at both levels (run 37's
   files). Three stripe trees and five top trees missed it, the designed
@@ -228,24 +230,29 @@ Known weaknesses:
   sibling's change reads up to 100 ps early (run record 015).
 - The top's first routed repair keeps a stale view of the nets that it
   splits. Its threshold swaps stop the flow when they lower hold below 5 ps,
-  instead of undoing the swap. Revision B's swap rounds print stale
-  worst-slack figures.
+  instead of undoing the swap.
 - The routed repairs and revision B's patch route every signal net again.
   On run 37's top that took about 40 minutes each. On the mended top the
-  detailed route's first pass alone takes 50 to 80 minutes and leaves about
-  24,700 violations on M2 and M3, and later passes gain little, because 91%
-  of the top's cells stand in the 30 um strip under the stripes (run record
-  028). No routed mended top exists yet.
+  detailed route's first pass alone takes 45 to 80 minutes, since 91% of
+  the top's cells stand in the 30 um strip under the stripes (run records
+  028 and 031). No routed mended top exists yet.
+- The placer puts connected logic of the top in two channels between the
+  stripes, whose nets then cross a stripe in the global route's first tries
+  (run record 031).
 - A top chain whose share of the tree walk lies far from the scan ports
   ends on another share's flip-flop beside its port, and the two links that
   the move makes join leaves of the tree, which the tree step's hold repair
   pays for (run record 029). The scan output step after global route routes
   its changes incrementally, without the extra iterations that remove
-  overflow: it stopped run 48's global route with GRT-0116 and passed in
-  trials t3 and t4.
-- Revision B's ECO repairs its patch on sign-off's extraction of revision
-  A, which has no wires for the patch's nets; the threshold swaps after the
-  route keep footprints and cannot mend slew (run record 030).
+  overflow: it stopped the global route of run 48 and of trial t5 with
+  GRT-0116, and passed in trials t3, t4 and t6.
+- Revision B's ECO repairs its patch on wires estimated from placement for
+  the nets whose pins changed; the routed wires read worse (-6.8 ps of setup
+  after the route in run 51, mended by threshold swaps), and the swaps keep
+  footprints and cannot mend slew (run records 030 and 031). In run 51 the
+  swap step's own session read -945.5 ps after its first round while the
+  database it wrote reads +8.6 ps, so its swaps were judged against a wrong
+  figure.
 - Equal results at 6, 12 and 14 threads (runs 34, 36 and 37) are a
   comparison, not a proof (run record 023).
 - Mutants that survive the bench are listed in the Verification chapter.
